@@ -242,7 +242,7 @@ Each record is sent as one packet of four 64-bit beats, beat 0 first, with ``axi
 Register ring
 -------------
 
-The ring runs on ``clk_ring``. Every node passes each word from its input to its output through one register, so the ring's latency is one cycle for each node: the top's node, then ``u_band0`` to ``u_band3``.
+The ring runs on ``clk_ring``. Every node passes each word from its input to its output through two registers, so the ring's latency is two cycles for each node and ten in all: the top's node, then ``u_band0`` to ``u_band3``. The second register is needed because an answer's status depends on the address word, which follows the header.
 
 Frames
 ~~~~~~
@@ -275,8 +275,9 @@ Fields and their two halves
 
 Registers are 32-bit fields at even word addresses. The low half of field ``a`` is word ``a`` and the high half is word ``a + 1``. A field narrower than 32 bits reads its unused bits as 0.
 
-- A write of the low half goes to the node's holding register and is answered done. A write of the high half commits the whole field, with the low half taken from the holding register.
-- A read of either half of a field that is not in the node's read buffer starts a read of the whole field if no read is in flight, and is answered busy. Once the value has arrived, a read of either half of that field is answered done with that half. A done read of the high half empties the buffer, and so does any committed write.
+- A write of the low half goes to the node's holding register and is answered done. A write of the high half commits the whole field, with the low half taken from the holding register. There is one holding register a node, so a high half that was answered busy is repeated together with its low half.
+- The identity field is read-only. A write to it is answered done and has no effect.
+- A read of either half of a field that is not in the node's read buffer starts a read of the whole field if no read is in flight, and is answered busy. Once the value has arrived, a read of either half of that field is answered done with that half. A done read of the high half empties the buffer, and so does any committed write, which also drops the value of a read still in flight. A read is answered busy without starting while the queue is full.
 
 Status
 ~~~~~~
@@ -285,7 +286,7 @@ Status
 - Busy: the access was not taken, because the posted-write queue is full or a read is not finished. Firmware repeats it.
 - In reset: the access was not taken, because the clock domain behind the field is in reset. Firmware repeats it after the reset.
 
-Each node has a posted queue of eight entries, on the ring side. Writes and read starts enter it in order, so a read returns the value after every earlier write of that node. The ring side passes one entry at a time to ``clk_core`` by a request and acknowledge handshake through two-flop synchronizers, with the entry held stable. Core-domain fields answer in reset while ``rst_core_n`` is asserted and until the ring side has seen the release. Ring-domain fields (the identity field and the holding registers) answer in reset only while ``rst_ring_n`` is asserted.
+Each node has a posted queue of eight entries, on the ring side, and one more access can be in transfer to ``clk_core`` beside them. Writes and read starts enter it in order, so a read returns the value after every earlier write of that node. The ring side passes one entry at a time to ``clk_core`` by a request and acknowledge handshake through two-flop synchronizers, with the entry held stable. Core-domain fields answer in reset while ``rst_core_n`` is asserted and until the ring side has seen the release. Ring-domain fields (the identity field and the holding registers) answer in reset only while ``rst_ring_n`` is asserted. Core fields also answer in reset during a ring reset and for three ring cycles after its release.
 
 A core reset discards every queued entry and any transfer in progress, whether it was answered done or not. None of them takes effect after the release, and firmware must issue them again. A ring reset discards the queue, the holding registers and the read buffer, and the clk_core logic keeps running on its last settings. A ring access in the first cycle after either reset ends is answered by the rule for the state that the node is then in: in reset until the ring side has seen the core release, then normally.
 

@@ -33,13 +33,13 @@ The decimator of each partition turns the ADC stream into 75 Msps complex sample
 
 - ADC sample ``n`` is the code pair captured on the n-th ``clk_core`` edge after the partition's ``rst_core_n`` is seen high, counting from 0.
 - The mixer multiplies by ``exp(-j 2 pi phase)``, where the 32-bit phase starts at 0 and grows by ``FREQ`` each ADC sample.
-- A second-order comb by 2, the IIR by 3 and the half-band by 2 follow. Every stage output is rounded to nearest even and saturated, and each saturation is an event.
+- A second-order comb by 2, the IIR by 3 and the half-band by 2 follow. Every stage output that drops bits is rounded to nearest even, and every output that can overflow is saturated. Each saturated value is an event, counted in the epoch of the output sample that it belongs to, as the decimator note defines.
 - The output is shifted right by the gain shift, rounded, and saturated to 6-bit I and Q (-32 to +31). Output sample ``m`` is the chunk sample ``m``.
 
 Epochs and chunks
 ~~~~~~~~~~~~~~~~~
 
-Output samples are numbered from 0 after the core reset. Chunk ``k`` holds samples ``64k`` to ``64k + 63``, and the 24-bit chunk counter gives its number, which serves as the record's time tag. The epoch counter counts output samples modulo ``EPOCH_LENGTH`` and gives the band epoch strobe on sample ``E - 1`` of each epoch. The saturation events of an epoch are counted, saturating at 65535, and the count moves to ``SATURATION`` at the strobe.
+Output samples are numbered from 0 after the core reset. Chunk ``k`` holds samples ``64k`` to ``64k + 63``, and the 24-bit chunk counter gives its number, which serves as the record's time tag. The epoch counter counts output samples modulo ``EPOCH_LENGTH`` and gives the band epoch strobe on sample ``E - 1`` of each epoch. A length of 0 acts as 1, and a length lowered below the current count ends the epoch at the next sample. The saturation events of an epoch are counted, saturating at 65535, and the count moves to ``SATURATION`` at the strobe.
 
 Chunk buffer
 ~~~~~~~~~~~~
@@ -115,9 +115,9 @@ Carrier. With phase ``theta`` and rate ``omega`` (both 2^-32 cycle), sample ``s`
 
 The entries are ``round(7 cos(2 pi (i + 0.5) / 16))`` and the like for sine. The wiped sample is ``u_I = x_I cos + x_Q sin`` and ``u_Q = x_Q cos - x_I sin``.
 
-Code positions. With chip index ``I0``, fraction ``F0`` and code rate ``R``, the prompt position of sample ``s`` is ``P(s) = I0 2^32 + F0 + s R`` in 2^-32 chip. The early position is ``P(s) + D R`` and the late one ``P(s) - D R``, where ``D`` is 4 samples (2 in revision B when configuration bit 15 is set). For a tap at position ``X``, the chip is window bit ``floor(X / 2^32) - I0 + 1`` and the tap's half is bit 31 of ``X``.
+Code positions. With chip index ``I0``, fraction ``F0`` and code rate ``R``, the prompt position of sample ``s`` is ``P(s) = I0 2^32 + F0 + s R`` in 2^-32 chip. Positions are signed integers, so the late tap of sample 0 at chip index 0 lies below zero and its floor is -1. The early position is ``P(s) + D R`` and the late one ``P(s) - D R``, where ``D`` is 4 samples (2 in revision B when configuration bit 15 is set). For a tap at position ``X``, the chip is window bit ``floor(X / 2^32) - I0 + 1`` and the tap's half is bit 31 of ``X``.
 
-Code window. Window bit 0 is the previous chip and bits 1 to 15 are chips ``I0`` to ``I0 + 14`` of the code, each index taken modulo the code length. Because ``R`` is below 0.2 chip a sample, every tap of the job lies in the window. LFSR codes take the chips from the code generator. Memory codes take them from the top, with one request a job for address ``code base + I0``, whose response bits 0 to 14 become window bits 1 to 15.
+Code window. Window bit 0 is the previous chip and bits 1 to 15 are chips ``I0`` to ``I0 + 14`` of the code, each index taken modulo the code length. Because ``R`` is below 0.2 chip a sample (0x3333_3333), every tap of the job lies in the window. Sums for larger rates are undefined. LFSR codes take the chips from the code generator. Memory codes take them from the top, with one request a job for address ``code base + I0``, whose response bits 0 to 14 become window bits 1 to 15.
 
 Replica. A chip bit ``b`` gives ``+1`` for 0 and ``-1`` for 1. Each tap multiplies it by a factor from the tap's half ``h``:
 
@@ -136,13 +136,13 @@ Replica. A chip bit ``b`` gives ``+1`` for 0 and ``-1`` for 1. Each tap multipli
    * - 2 (L2C CL)
      - 0
      - 1
-   * - others
+   * - 0, 3 to 6, and reserved 8 to 15
      - 1
      - 1
 
 L2C sends CM and CL chips alternately in half-chip slots of the 511.5 kchip/s codes, CM first, so a CM replica is zero in the CL slots and the other way round. E1 and B1C carry the BOC(1,1) subcarrier, whose sign inverts half way through every chip.
 
-Accumulation. Each of the six sums (early, prompt and late, times I and Q) adds ``replica x u`` over the 64 samples to its 24-bit accumulator. The result saturates to -2^23 to 2^23 - 1 once, at the end of the job.
+Accumulation. Each of the six sums (early, prompt and late, times I and Q) adds ``replica x u`` over the 64 samples to its 24-bit accumulator. A wiped sample is at most 32 x 10 = 320 in size, so a job's sum stays within 20,480 and fits 16 bits. The accumulator result saturates to -2^23 to 2^23 - 1 once, at the end of the job.
 
 State update. At the end of the job the carrier phase becomes ``theta + 64 omega``, and the code position becomes ``P(64)``. The chip index advances by ``dI = floor((F0 + 64 R) / 2^32)``, modulo the code length. The generator state becomes the one for the new chip index, and the previous chip becomes window bit ``dI``. The integration count grows by ``dI``.
 
@@ -153,7 +153,7 @@ Start and stop. A channel whose enable is set becomes active at the next band ep
 Code generators
 ---------------
 
-One code generator in each partition serves the jobs in turn. It steps a 28-bit state one chip a clock, starting from the state for chip ``I0``, to give chips ``I0`` to ``I0 + 14`` and the state for ``I0 + dI``. When a step reaches chip index 0 (the code length), the state is reloaded from the start state instead, so codes that are cut short of their register's period (L2C, L5, E5a, B2a) restart correctly.
+One code generator in each partition serves the jobs in turn. It steps a 28-bit state two chips a clock, starting from the state for chip ``I0``, to give chips ``I0`` to ``I0 + 14`` and the state for ``I0 + dI``, 10 clocks after its start. When a step reaches chip index 0 (the code length), the state is reloaded from the start state instead, so codes that are cut short of their register's period (L2C, L5, E5a, B2a) restart correctly.
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +195,7 @@ One code generator in each partition serves the jobs in turn. It steps a 28-bit 
      - none
      - as stored
 
-The polynomials, output stages and state bit order are those of the code generator note, which matches each signal's interface document. Firmware writes the start state that selects the satellite, and the model gives it for every satellite.
+The polynomials, output stages and state bit order are those of the code generator note, which matches each signal's interface document. Type 3 serves L5 I5 and Q5, type 4 E5a-I and E5a-Q, and type 5 the B2a data component, each with its own start state. Firmware writes the start state that selects the satellite. The model gives it for GPS C/A, L2C and L5 I5 satellites and for E5a-I satellite 1, the values that its tests check against published first chips or end states. Types 8 to 15 are reserved, and the generator gives zero chips for them.
 
 Memory codes
 ~~~~~~~~~~~~
@@ -215,7 +215,7 @@ Group delay correction
 
 The decimator delays the signal, so the replica that the lanes align is late by the group delay ``d`` at the channel's carrier frequency. The code phase at the antenna is therefore the lanes' code phase plus ``d`` times the code rate. The top adds that term to every record.
 
-The delay is held in 2^-8 of an output sample as a signed 16-bit value. For GPS, Galileo and BeiDou it is piecewise linear in the carrier rate ``c`` (record bits 215:200, signed). The segment is ``c[15:13]`` taken as 0 to 7, and ``x = c[12:0]`` unsigned:
+Output sample ``m`` is dated at ADC sample ``12m``, so the delay is the decimator's group delay in ADC samples, less 11, divided by 12 (0.43 output samples at the band centre). The delay is held in 2^-8 of an output sample as a signed 16-bit value. For GPS, Galileo and BeiDou it is piecewise linear in the carrier rate ``c`` (record bits 215:200, signed). The segment is ``c[15:13]`` taken as 0 to 7, and ``x = c[12:0]`` unsigned:
 
 ``d = offset[segment] + floor(slope[segment] x / 2^13)``
 

@@ -1,0 +1,397 @@
+Decimator
+=========
+
+The decimator of each partition turns the 900 Msps ADC codes into 75 Msps complex samples of 6-bit I and Q. A complex mixer moves the band to zero frequency. A second-order comb halves the rate, a minimum-phase parallel-allpass IIR divides it by 3 and an allpass half-band halves it again. A gain shift with rounding and saturation gives the output word. The filters are the 4 x 3 x 2 IIR decimator of *Low Power Reduced Complexity Filtering and Improved Tracking Accuracy for GNSS* (Section 5.2.2 and Appendix A.2), used here at 7.5 times its sample rates. This note defines the arithmetic sample by sample. The reference model is ``model/decimator.py``, and the RTL is ``rtl/band/decimator.sv`` and its stage modules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Input rate
+     - Output rate
+     - Output word
+     - Module
+   * - Mixer
+     - 900 Msps
+     - 900 Msps
+     - 8 bits, integer
+     - ``adc_mixer``
+   * - Comb by 2
+     - 900 Msps
+     - 450 Msps
+     - 10 bits, integer
+     - ``comb_decimator``
+   * - IIR by 3
+     - 450 Msps
+     - 150 Msps
+     - 10 bits, integer
+     - ``iir_decimator``
+   * - Half-band by 2
+     - 150 Msps
+     - 75 Msps
+     - 10 bits, integer
+     - ``halfband_decimator``, ``halfband_section``
+   * - Gain shift
+     - 75 Msps
+     - 75 Msps
+     - 6 bits
+     - ``output_scaler``
+
+All words are two's complement. Internal words carry two fraction bits. ``R_k(v)`` below means ``v / 2^k`` rounded to the nearest integer with ties to even, and ``sat_b`` clamps to a signed ``b``-bit word.
+
+Sample numbering
+----------------
+
+ADC sample ``n`` is the code pair captured on the n-th clock edge at which the decimator's ``rst_n`` is high, counting from 0. Its levels are ``x_I = 2 c_I - 7`` and ``x_Q = 2 c_Q - 7``. Every filter state is zero before sample 0.
+
+The chain keeps the newest phase of each decimation, so output sample ``m`` is computed from ADC samples 0 to ``12m + 11`` and no later one. The comb output ``j`` uses ADC samples up to ``2j + 1``, the IIR output ``i`` uses comb outputs up to ``3i + 2``, and the half-band output ``m`` uses IIR outputs up to ``2m + 1``.
+
+In the RTL, ``sample_valid`` is high for output sample ``m`` in clock ``12m + 34``, where clock 0 is the one after the edge that captures ADC sample 0. That is 23 clocks after the edge that captures ADC sample ``12m + 11``.
+
+Mixer
+-----
+
+The phase is a 32-bit accumulator in 2^-32 cycle. It starts at 0 and grows by ``FREQ`` every ADC sample, ``phase(n + 1) = phase(n) + FREQ`` modulo 2^32. The top five bits ``k = phase[31:27]`` select one of 32 table entries, ``cos_k = round(13 cos(2 pi (k + 0.5) / 32))`` and ``sin_k`` alike:
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+   * - cos
+     - 13
+     - 12
+     - 11
+     - 10
+     - 8
+     - 6
+     - 4
+     - 1
+     - -1
+     - -4
+     - -6
+     - -8
+     - -10
+     - -11
+     - -12
+     - -13
+   * - sin
+     - 1
+     - 4
+     - 6
+     - 8
+     - 10
+     - 11
+     - 12
+     - 13
+     - 13
+     - 12
+     - 11
+     - 10
+     - 8
+     - 6
+     - 4
+     - 1
+
+Entries 16 to 31 are those of entries 0 to 15 with the sign inverted. The mixer multiplies by ``exp(-j 2 pi phase)``:
+
+``v_I[n] = x_I cos_k + x_Q sin_k``, ``v_Q[n] = x_Q cos_k - x_I sin_k``
+
+The largest ``|cos_k| + |sin_k|`` is 18, so ``|v| <= 126`` and the 8-bit output can never overflow. The mixer has no rounding and no saturation point. The largest spur, from the 5-bit phase, is about 29 dB below the carrier.
+
+The RTL keeps the eight entries of the first quarter and derives the others by symmetry. Its FREQ port is registered, and a new value first seen on edge ``t`` sets the step from ``phase(t + 1)`` to ``phase(t + 2)``. A change of FREQ therefore moves the frequency without a phase jump. The accumulator is split into two 16-bit halves, and the high half adds the low half's carry one clock later.
+
+Comb by 2
+---------
+
+``c[j] = v[2j - 1] + 2 v[2j] + v[2j + 1]``, with ``v[-1] = 0``.
+
+This is ``(1 + z^-1)^2`` at 900 Msps, DC gain 4, with a double zero at 450 MHz. It attenuates everything that folds into the ±30 MHz band by at least 39 dB. The output is at most 504 in magnitude, so its 10-bit word cannot overflow and the comb has no saturation point. The RTL forms the I and Q sums on alternate clocks, I on even clocks, and sends them to the IIR in that order.
+
+IIR by 3
+--------
+
+The stage is ``H2(z) = (A0(z) + A1(z)) / 2`` at 450 Msps, with a first-order top branch and a second-order bottom branch:
+
+``A0(z) = (at + z^-1) / (1 + at z^-1)``
+
+``A1(z) = (ab + bb z^-1 + z^-2) / (1 + bb z^-1 + ab z^-2)``
+
+with ``at = -1/4``, ``ab = 1/2`` and ``bb = -7/8``. In Figure 5.16 the coefficient named ``a`` is the constant term of each section, as it is in the first-order top branch, and ``b`` is the middle term. The bottom denominator is then ``z^2 - 0.875 z + 0.5``, with poles of radius 0.707 at ±64.7 MHz. Reading ``ab`` as the middle term instead gives ``z^2 + 0.5 z - 0.875``, whose pole at -1.22 makes the branch unstable. Among the other sign choices of either reading, the stable ones reach 10 dB of stopband at best. The top branch's pole is at 0.25. The sum has zeros on the unit circle at ±108.0 MHz and 225 MHz.
+
+The datapath holds each product on the state rather than on a difference, so that the one-sample feedback is a single add. With ``x[n] = 4 c[n]`` in quarter steps:
+
+``y0[n] = x[n - 1] - x[n] / 4 + R_2(y0[n - 1])``
+
+``p[n] = R_1(4 c[n] - 7 c[n - 1]) + x[n - 2]``
+
+``y1[n] = p[n] - R_1(y1[n - 2]) + y1[n - 1] - R_3(y1[n - 1])``
+
+The values ``y0``, ``p`` and ``y1`` are in quarter steps, and ``x[n] / 4 = c[n]`` is exact. Only every third sum leaves the stage:
+
+``d[i] = sat_10(R_3(y0[3i + 2] + y1[3i + 2]))``
+
+I and Q share the datapath on alternate clocks, so the same channel returns every second clock. The top recursion and the bottom one-sample term each pass one adder and two registers and close in two clocks. The two-sample term has four clocks. There is no multicycle path.
+
+Half-band by 2
+--------------
+
+The stage is ``H3(z) = (T(z^2) + z^-1 B(z^2)) / 2`` at 150 Msps, each branch a cascade of two first-order sections in ``z^-2``:
+
+``T(z^2) = S(z^2, 8/64) S(z^2, 42/64)``, ``B(z^2) = S(z^2, 25/64) S(z^2, 57/64)``, where ``S(w, a) = (a + w^-1) / (1 + a w^-1)``
+
+These are ``at2 = 0.125``, ``at3 = 0.65625``, ``ab2 = 0.390625`` and ``ab3 = 0.890625`` of Appendix A.2. The top branch takes the odd IIR outputs, ``u_T[m] = 4 d[2m + 1]``, and the bottom branch the even ones, ``u_B[m] = 4 d[2m]``, so both run at the 75 Msps output rate. Every section computes, in quarter steps,
+
+``y[m] = R_6(64 u[m - 1] + k (u[m] - y[m - 1]))``
+
+with ``k`` the coefficient in 64ths, and the first section's output is the second section's input. The output is
+
+``e[m] = sat_10(R_3(y_T[m] + y_B[m]))``
+
+The largest pole radius is 0.944 (coefficient 57/64). The RTL passes each sample through a section in four clocks (difference, two shift-add partial sums, total, rounding), I one clock ahead of Q. Every stage register sits behind its own clock gate, which is open for two clocks of every twelve.
+
+Gain shift
+----------
+
+``o[m] = sat_6(R_g(e[m]))`` for I and Q, with ``g`` the CONTROL gain shift (0 to 7). The output range is -32 to +31. In the RTL the gain is registered, and for sample ``m`` it is taken from the value on the port in clock ``12m + 30`` for I and ``12m + 31`` for Q, so a change between those two clocks applies to one channel of that sample only.
+
+Word widths
+-----------
+
+The words follow the L1-norm guard-bit rule of the reference. A node whose impulse response from the stage input has L1 norm ``L`` needs ``ceil(log2 L)`` bits above the 10-bit input word. The bound in the table adds, for every rounding point, the L1 norm from that point to the node times half an LSB. The model's ``node_bounds`` derives these figures, and a unit test holds every word to its bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Node
+     - L1 norm
+     - Guard bits
+     - Integer bits
+     - Fraction bits
+     - Largest value
+   * - IIR ``x[n - 1] - x[n] / 4``
+     - 1.250
+     - 1
+     - 11
+     - 2
+     - 640.0
+   * - IIR ``y0``
+     - 1.500
+     - 1
+     - 11
+     - 2
+     - 768.2
+   * - IIR ``(4 c[n] - 7 c[n - 1]) / 8``
+     - 1.375
+     - 1
+     - 11
+     - 3
+     - 704.0
+   * - IIR ``p``
+     - 2.375
+     - 2
+     - 12
+     - 2
+     - 1216.1
+   * - IIR ``p - R_1(y1[n - 2])``
+     - 3.189
+     - 2
+     - 12
+     - 2
+     - 1633.8
+   * - IIR ``y1[n - 1] - R_3(y1[n - 1])``
+     - 2.300
+     - 2
+     - 12
+     - 2
+     - 1178.8
+   * - IIR ``y1``
+     - 2.629
+     - 2
+     - 12
+     - 2
+     - 1347.1
+   * - IIR ``y0 + y1``
+     - 2.744
+     - 2
+     - 12
+     - 2
+     - 1406.3
+   * - Half-band top, first difference
+     - 2.250
+     - 2
+     - 12
+     - 2
+     - 1152.1
+   * - Half-band top, first section
+     - 1.250
+     - 1
+     - 11
+     - 2
+     - 640.1
+   * - Half-band top, second difference
+     - 3.485
+     - 2
+     - 12
+     - 2
+     - 1785.2
+   * - Half-band top, second section
+     - 2.434
+     - 2
+     - 12
+     - 2
+     - 1247.0
+   * - Half-band bottom, first difference
+     - 2.781
+     - 2
+     - 12
+     - 2
+     - 1424.2
+   * - Half-band bottom, first section
+     - 1.781
+     - 1
+     - 11
+     - 2
+     - 912.2
+   * - Half-band bottom, second difference
+     - 3.984
+     - 2
+     - 12
+     - 2
+     - 2041.7
+   * - Half-band bottom, second section
+     - 3.054
+     - 2
+     - 12
+     - 2
+     - 1565.3
+   * - Half-band ``y_T + y_B``
+     - 5.488
+     - 3
+     - 13
+     - 2
+     - 2812.3
+
+The largest value is in integer units, for an input of -512. The two branches of the half-band see different samples, so the L1 norm of their sum is the sum of their norms. The section totals before ``R_6`` are 21 bits. The IIR and half-band outputs have L1 norms of 1.37 and 2.74 from their 10-bit inputs, so they can exceed their 10-bit words, and there they saturate.
+
+Two fraction bits keep the internal rounding well below the output rounding. On a 3.1 MHz tone at 300 units rms, the half-band output differs from the floating-point chain by at most 1.25 and by 0.52 rms, most of it from the integer rounding of ``d`` and ``e``.
+
+Rounding and saturation
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Rounding
+     - Saturation
+   * - Mixer output
+     - none, exact
+     - none, cannot overflow
+   * - Comb output
+     - none, exact
+     - none, cannot overflow
+   * - IIR ``R_2(y0)``, ``R_1`` of the bottom feedforward, ``R_1(y1)``, ``R_3(y1)``
+     - ties to even
+     - none, words hold the bound
+   * - IIR output ``d``
+     - ``R_3``, ties to even
+     - 10 bits, one event per I or Q value
+   * - Half-band section outputs
+     - ``R_6``, ties to even
+     - none, words hold the bound
+   * - Half-band output ``e``
+     - ``R_3``, ties to even
+     - 10 bits, one event per I or Q value
+   * - Output ``o``
+     - ``R_g``, ties to even
+     - 6 bits, one event per I or Q value
+
+Saturation events
+-----------------
+
+Each clamped value is one event, so I and Q count separately. The events of output sample ``m`` are those of ``d[2m]``, ``d[2m + 1]``, ``e[m]`` and ``o[m]``, at most 8. The IIR outputs ``d[2m]`` and ``d[2m + 1]`` feed no earlier output sample, which is why they count with ``m``.
+
+The RTL shows these events on ``saturation_count`` in clocks ``12m + 33`` (I) and ``12m + 34`` (Q), after the previous sample's ``sample_valid`` and no later than sample ``m``'s. The IIR events travel with the data through the half-band to get there. ``band_timing`` adds ``saturation_count`` every clock into a 16-bit count that saturates at 65535. At the epoch strobe, the count including that clock's events moves to ``SATURATION``, and counting starts again from 0. The ``SATURATION`` value of an epoch is therefore the sum of the events of its output samples, saturated.
+
+Epochs, chunks and the chunk buffer
+-----------------------------------
+
+``band_timing`` counts output samples. The epoch strobe is high with ``sample_valid`` for sample ``E - 1`` of each epoch, where ``E`` is ``EPOCH_LENGTH`` as it stood one clock before. A length of 0 acts as 1, and a length below the current position ends the epoch at the next sample. ``chunk_done`` is high with ``sample_valid`` for sample ``64k + 63``, and from the next clock ``chunk_number`` reads ``k``.
+
+``chunk_buffer`` writes sample ``m`` to bank ``(m / 64) mod 2`` at index ``m mod 64``. A read of bank ``b`` and group ``g`` returns samples ``g L`` to ``g L + L - 1`` of that bank in the next clock, and 0 for lanes past sample 63. Each of the 128 entries has its own clock gate. A reset opens every gate and so fills the buffer with zero samples.
+
+Response
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+     - Table 5.9 passband ripple
+     - This design
+     - Table 5.9 stopband
+     - This design
+   * - IIR by 3
+     - 5.16
+     - 0.007 dB
+     - 0.0105 dB to 30 MHz, 0.007 dB to 28.5 MHz
+     - 25 dB
+     - 22.7 dB from 112.5 MHz
+   * - Half-band by 2
+     - 5.17
+     - 0.007 dB
+     - 0.012 dB to 35.25 MHz, 0.007 dB to 35.1 MHz
+     - 26 dB
+     - 25.6 dB from 39.75 MHz
+
+The band edges are the reference's 4 MHz passband and its alias edges, scaled to our rates. The half-band matches Table 5.9 within 0.4 dB. For the IIR we found no reading of Figure 5.16 that reaches 25 dB with these coefficients. The one above is the only stable lowpass among the sign and naming choices, and its worst stopband lobe is 22.7 dB near 146 MHz. The whole chain's passband droops by 0.11 dB at 30 MHz, mostly in the comb, and everything that folds into the ±30 MHz band is at least 24.9 dB down.
+
+Group delay
+-----------
+
+The chain's filter delay ``D(f)`` in ADC samples is the comb's one sample, plus twice the IIR's group delay at 450 Msps, plus six times the half-band's at 150 Msps. We date output sample ``m`` at ADC sample ``12m``. Because it carries the signal of ADC sample ``12m + 11 - D(f)``, its delay behind its date is ``d(f) = (D(f) - 11) / 12`` output samples. The model gives this as ``group_delay_samples(f)``, which is even in ``f``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Baseband frequency
+     - ``D(f)``, ADC samples
+     - ``d(f)``, output samples
+   * - 0 (band centre)
+     - 16.155
+     - 0.4296
+   * - 5 MHz
+     - 16.416
+     - 0.4514
+   * - 10 MHz
+     - 17.254
+     - 0.5212
+   * - 15 MHz
+     - 18.858
+     - 0.6548
+   * - 20 MHz
+     - 21.677
+     - 0.8897
+   * - 25 MHz
+     - 26.824
+     - 1.3187
+   * - 30 MHz
+     - 37.806
+     - 2.2338

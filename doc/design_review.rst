@@ -1,0 +1,99 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. They worked concrete cases through it and reported faults that they could show. A second reading of the plan added the cases S1 to S5. The table keeps each finding, its severity, the fix and the test or run that covers it. A test named here is one that exists in the repository; where it does not pass yet, the pending list says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With every code in the shared memory, 48 L5, E5a and B2a codes with their copies need 497,184 chips against 262,144, and an L2C CL code (767,250 chips) can never be stored. The code generator state was also missing.
+     - high
+     - One LFSR code generator a partition, with its state in ``nco_ram``. Only E1 and B1C come from memory, and the specification states the capacity (225,576 chips).
+     - ``tests/test_codes.py``; band bench runs ``codes`` and ``memory``
+   * - R2
+     - Records carried no receive time, so two channels that dump one chunk apart (853 ns, 256 m) cannot be told apart.
+     - high
+     - A 24-bit chunk time tag in every record, common to all bands since the partitions leave reset in one cycle.
+     - band bench ``workload`` compares time tags with the model
+   * - R3
+     - A core reset with TREADY low cut an AXI4-Stream packet, and the lost-record count was cleared by the reset that lost the records.
+     - high
+     - The FIFO holds whole records, both its pointers belong to the nav reset, and the AXI side finishes what it started. No count of records discarded by a core reset is claimed.
+     - top bench ``resets``
+   * - R4
+     - At 3 or 5 lanes a job rounded up to 22 or 13 clocks, giving 34 or 59 channels instead of 36 or 60.
+     - medium
+     - Jobs pack at sample granularity when 64 is not a multiple of the lane count. At 4 lanes this logic is not generated.
+     - lane count fixed at 4 by the first synthesis; packing not built
+   * - R5
+     - The group delay correction had no constellation for band 0, a GPS table in chips was ten times wrong on L1 or L5, and a delay subtracted from a phase 0 to 63 samples past the epoch went negative.
+     - medium
+     - Constellation and slot in the record, the delay held in time units and scaled by the record's code rate, and the code phase kept as a signed offset from the named epoch.
+     - ``tests/test_top.py``; top bench ``correction``
+   * - R6
+     - The ring had no flow control, so the second half of a 32-bit write could be lost, and a half-written rate could be merged at a load.
+     - medium
+     - An 8-entry posted queue, a status in every answer with retry, reads answered in a later frame, and 32-bit fields that commit on their high half.
+     - band bench ``ring``
+   * - R7
+     - Without a write mask, a ring write to a phase between a slot's load and write-back was undone by the write-back.
+     - medium
+     - A direct access to channel word c waits while slot c is in flight, and writes to enabled channels are merged at the load.
+     - band bench ``ring``
+   * - R8
+     - The cell estimates left out SRAM hold repair, about three buffers for each of 1,636 top SRAM inputs.
+     - medium
+     - Hold repair counted at both levels, with the code and dump write data hold-fixed ahead of their fan-out.
+     - cell counts in the run records
+   * - R9
+     - The partitions run in lockstep, so all four could ask for a code window in the same clock of every slot.
+     - medium
+     - Slot schedules offset by ``band_id`` x 4 clocks, with the round-robin bound of 7 for any overlap.
+     - top bench ``workload`` and ``contention`` (``FIGURE code_latency``)
+   * - R10
+     - With one sign convention, the IIR by 3's second-order branch has a pole at -1.22.
+     - medium
+     - Section forms and signs derived from the reference's figure, and stability and the response checked by the model.
+     - ``tests/test_decimator.py``
+   * - R11
+     - A 2.0% top share of the IR limit is tight at a likely bump pitch.
+     - medium
+     - Split of 2.5% at the top and 0.5% inside a partition.
+     - ``signoff ir`` at both levels (not run yet)
+   * - R12
+     - Revision A might drop the reserved configuration bit or the reserved record flag, and M1 routing would break the metal-only XOR.
+     - medium
+     - The whole configuration word goes to ``nco_ram``, flags pass the top unchanged, signal routing starts at M2.
+     - band bench ``ring`` (reserved bits read back); top bench ``correction`` (flags unchanged)
+   * - S1
+     - The correction subtracted the delay. A C/A replica aligned 2 samples late (0.0273 chip) read 4.9727 chips, and the correction gave 4.9454 instead of 5.0000, doubling the error.
+     - high
+     - The delay times the code rate is added.
+     - ``tests/test_top.py`` (decimator-delayed code against the phase at the ADC)
+   * - S2
+     - Bare chips as replicas correlate E1 and B1C to zero, since BOC(1,1) inverts half way through each chip, and an L2C CM replica held over both slots gives a flat correlation over 73 samples.
+     - high
+     - Each tap derives a factor from its half chip: the BOC sign for E1 and B1C, and zero in the other code's slots for L2C.
+     - ``tests/test_correlator.py``; band bench ``memory``
+   * - S3
+     - Integration counted in code epochs lets an L2C CL channel dump only every 1.5 s.
+     - high
+     - Integration length in chips, separate from the code length, with the epoch count naming these intervals.
+     - ``tests/test_band_model.py``; band bench ``codes`` (CL channel at 10,230 chips)
+   * - S4
+     - Truncated LFSR codes had no start state to return to at the code length, the code base could not hold a 27-bit start state, and E5a needs 28 bits.
+     - high
+     - A 28-bit current state and a 28-bit start state a channel, reloaded at the code length.
+     - ``tests/test_codes.py`` (full-length wrap of every type); band bench ``codes``
+   * - S5
+     - Posted writes already answered done had no defined outcome at a core reset.
+     - medium
+     - A core reset discards every queued and partly transferred access, and none takes effect after the release.
+     - band bench ``resets`` (full queue at a core reset)
