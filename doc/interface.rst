@@ -75,7 +75,7 @@ Top ports
      - shift clocks
      - Scan chains 0 to 9
 
-The scan ports are declared in the RTL. ``scan_out`` is driven low there, and the chains are stitched in the layout.
+The scan ports are declared in the RTL. There, ``scan_in[8:0]`` runs through ``u_band0`` to ``u_band3`` to ``scan_out[8:0]``, each partition drives its ``scan_out`` low, and ``scan_out[9]`` is low. The chains are stitched in the layout.
 
 Partition ports
 ---------------
@@ -237,7 +237,7 @@ The top replaces the code phase by the corrected one and passes every other bit,
 AXI4-Stream output
 ~~~~~~~~~~~~~~~~~~
 
-Each record is sent as one packet of four 64-bit beats, beat 0 first, with ``axis_tlast`` on beat 3. ``axis_tvalid`` stays low while ``rst_nav_n`` is asserted and until a whole record is queued. A beat is transferred on a ``clk_nav`` edge with both ``axis_tvalid`` and ``axis_tready`` high, and ``axis_tdata`` holds while ``axis_tready`` is low. Records of one band come out in the order in which that band sent them; the order between bands is free.
+The record FIFO holds two records. Each record is sent as one packet of four 64-bit beats, beat 0 first, with ``axis_tlast`` on beat 3. ``axis_tvalid`` stays low while ``rst_nav_n`` is asserted and until a whole record is queued. A beat is transferred on a ``clk_nav`` edge with both ``axis_tvalid`` and ``axis_tready`` high, and ``axis_tdata`` holds while ``axis_tready`` is low. Records of one band come out in the order in which that band sent them; the order between bands is free.
 
 Register ring
 -------------
@@ -470,7 +470,7 @@ A channel's enable applies at the next band epoch. Its first job processes the f
 Top registers
 ~~~~~~~~~~~~~
 
-Node 0. RW fields reset when ``rst_core_n`` is asserted.
+Node 0. RW fields reset to 0 when ``rst_core_n`` is asserted. ``CODE_WRITE`` and ``CODE_READ`` read as 0. GLONASS slots -8 and +7, which the configuration word can hold, get a delay of 0.
 
 .. list-table::
    :header-rows: 1
