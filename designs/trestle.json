@@ -1,30 +1,85 @@
 {
   "top": "trestle",
-  "files": ["rtl/common/*.sv", "rtl/band/*.sv", "rtl/top/*.sv"],
+  "files": [
+    "rtl/common/*.sv",
+    "rtl/band/*.sv",
+    "rtl/top/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "clk_nav", "period_ns": 2.0, "target_ns": 2.0},
-    {"port": "clk_ring", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "clk_nav",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_nav_n", "active": "low", "sync": false},
-    {"port": "rst_ring_n", "active": "low", "sync": false}
+    {
+      "port": "rst_nav_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "trestle_tb",
-    "files": ["tb/trestle_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases/trestle"],
+    "files": [
+      "tb/trestle_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases/top_*"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/top.py",
-  "macros": ["band", "fakeram7_64x256", "fakeram_256x128", "fakeram7_256x256"],
+  "macros": [
+    "band",
+    "fakeram7_64x256",
+    "fakeram_256x128",
+    "fakeram7_256x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/Makefile", "sdc": ["flow/constraints/trestle_func.sdc", "flow/constraints/trestle_shift.sdc"]},
-  "goal": {"figure": "bench_max_code_latency", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Low power reduced complexity filtering and improved tracking accuracy for GNSS, Section 6.4"]}
+  "flow": {
+    "config": "flow/Makefile",
+    "sdc": [
+      "flow/constraints/trestle_func.sdc",
+      "flow/constraints/trestle_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_code_latency",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Low power reduced complexity filtering and improved tracking accuracy for GNSS, Section 6.4"
+    ]
+  }
 }

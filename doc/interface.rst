@@ -75,7 +75,7 @@ Top ports
      - shift clocks
      - Scan chains 0 to 9
 
-The scan ports are declared in the RTL. There, ``scan_in[8:0]`` runs through ``u_band0`` to ``u_band3`` to ``scan_out[8:0]``, each partition drives its ``scan_out`` low, and ``scan_out[9]`` is low. The chains are stitched in the layout.
+The scan ports are declared in the RTL. There, ``scan_in[8:0]`` runs through ``u_band0`` to ``u_band3`` to ``scan_out[8:0]``, each partition drives its ``scan_out`` low, and ``scan_out[9]`` is low. The chains are stitched in the layout. Each ends in a lockup latch and an AND gate with ``scan_en``, so ``scan_out`` stays low outside shift and changes on the falling edge of the shift clock in shift. A chain gives its input back after its length in flops, inverted when the length is odd. The flops of the synchronizers are not on any chain.
 
 Partition ports
 ---------------
