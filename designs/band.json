@@ -47,7 +47,8 @@
       "+test=memory",
       "+test=ring",
       "+test=resets",
-      "+test=control"
+      "+test=control",
+      "+test=mixer"
     ]
   },
   "spec": "doc/specification.rst",

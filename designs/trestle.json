@@ -53,7 +53,12 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=contention",
+      "+test=correction",
+      "+test=resets",
+      "+test=overflow",
+      "+test=ring"
     ]
   },
   "spec": "doc/specification.rst",

@@ -21,7 +21,7 @@ The plan was reviewed before design work by readers who had no part in it and ha
      - Records carried no receive time, so two channels that dump one chunk apart (853 ns, 256 m) cannot be told apart.
      - high
      - A 24-bit chunk time tag in every record, common to all bands since the partitions leave reset in one cycle.
-     - band bench ``workload`` compares time tags with the model
+     - every bench run compares time tags with the model; band ``control`` starts channels at three epochs
    * - R3
      - A core reset with TREADY low cut an AXI4-Stream packet, and the lost-record count was cleared by the reset that lost the records.
      - high
@@ -31,7 +31,7 @@ The plan was reviewed before design work by readers who had no part in it and ha
      - At 3 or 5 lanes a job rounded up to 22 or 13 clocks, giving 34 or 59 channels instead of 36 or 60.
      - medium
      - Jobs pack at sample granularity when 64 is not a multiple of the lane count. At 4 lanes this logic is not generated.
-     - lane count fixed at 4 by the first synthesis; packing not built
+     - lane count fixed at 4 by the first synthesis, so packing is not generated; band ``workload`` shows 48 channels at 16 clocks a job
    * - R5
      - The group delay correction had no constellation for band 0, a GPS table in chips was ten times wrong on L1 or L5, and a delay subtracted from a phase 0 to 63 samples past the epoch went negative.
      - medium
@@ -46,7 +46,7 @@ The plan was reviewed before design work by readers who had no part in it and ha
      - Without a write mask, a ring write to a phase between a slot's load and write-back was undone by the write-back.
      - medium
      - A direct access to channel word c waits while slot c is in flight, and writes to enabled channels are merged at the load.
-     - band bench ``ring``
+     - band bench ``control`` (disable and phase write swept around a slot)
    * - R8
      - The cell estimates left out SRAM hold repair, about three buffers for each of 1,636 top SRAM inputs.
      - medium
@@ -56,7 +56,7 @@ The plan was reviewed before design work by readers who had no part in it and ha
      - The partitions run in lockstep, so all four could ask for a code window in the same clock of every slot.
      - medium
      - Slot schedules offset by ``band_id`` x 4 clocks, with the round-robin bound of 7 for any overlap.
-     - top bench ``workload`` and ``contention`` (``FIGURE code_latency``)
+     - top bench ``workload`` and ``contention`` (``FIGURE code_latency``: 4 and 7)
    * - R10
      - With one sign convention, the IIR by 3's second-order branch has a pole at -1.22.
      - medium
@@ -71,7 +71,7 @@ The plan was reviewed before design work by readers who had no part in it and ha
      - Revision A might drop the reserved configuration bit or the reserved record flag, and M1 routing would break the metal-only XOR.
      - medium
      - The whole configuration word goes to ``nco_ram``, flags pass the top unchanged, signal routing starts at M2.
-     - band bench ``ring`` (reserved bits read back); top bench ``correction`` (flags unchanged)
+     - band bench ``ring`` and ``memory`` (reserved bits read back and kept); record flags compared in every run
    * - S1
      - The correction subtracted the delay. A C/A replica aligned 2 samples late (0.0273 chip) read 4.9727 chips, and the correction gave 4.9454 instead of 5.0000, doubling the error.
      - high
@@ -86,7 +86,7 @@ The plan was reviewed before design work by readers who had no part in it and ha
      - Integration counted in code epochs lets an L2C CL channel dump only every 1.5 s.
      - high
      - Integration length in chips, separate from the code length, with the epoch count naming these intervals.
-     - ``tests/test_band_model.py``; band bench ``codes`` (CL channel at 10,230 chips)
+     - ``tests/test_band_model.py``; band bench ``codes`` (CL channels at 100 and 1,023 chips across the CL code's wrap)
    * - S4
      - Truncated LFSR codes had no start state to return to at the code length, the code base could not hold a 27-bit start state, and E5a needs 28 bits.
      - high

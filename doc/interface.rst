@@ -154,7 +154,7 @@ Partition ports
      - shift clocks
      - Chains 0 to 7 on ``clk_core``, chain 8 on ``clk_ring``
 
-All partition outputs come from registers, and every input except ``band_id`` goes to a register first.
+All partition outputs come from registers, and every input except ``band_id`` goes to a register first. The partition registers ``rst_core_n`` and the ADC codes together, so ADC sample 0 is still the pair at the port on the first edge that sees ``rst_core_n`` high. At the top, ADC sample 0 is the pair at the ``adcN`` ports on the fourth ``clk_core`` edge after ``rst_core_n`` is released (two synchronizer stages and the partition reset register).
 
 ADC codes
 ~~~~~~~~~
@@ -230,7 +230,7 @@ Record format
      - chunk number of the chunk that ends the integration
    * - 255:240
      - Epoch count
-     - integration interval that this record ends
+     - integration intervals ended, this one included (1 on the first record)
 
 The top replaces the code phase by the corrected one and passes every other bit, flags included, unchanged.
 
@@ -286,7 +286,7 @@ Status
 - Busy: the access was not taken, because the posted-write queue is full or a read is not finished. Firmware repeats it.
 - In reset: the access was not taken, because the clock domain behind the field is in reset. Firmware repeats it after the reset.
 
-Each node has a posted queue of eight entries, on the ring side, and one more access can be in transfer to ``clk_core`` beside them. Writes and read starts enter it in order, so a read returns the value after every earlier write of that node. The ring side passes one entry at a time to ``clk_core`` by a request and acknowledge handshake through two-flop synchronizers, with the entry held stable. Core-domain fields answer in reset while ``rst_core_n`` is asserted and until the ring side has seen the release. Ring-domain fields (the identity field and the holding registers) answer in reset only while ``rst_ring_n`` is asserted. Core fields also answer in reset during a ring reset and for three ring cycles after its release.
+Each node has a posted queue of eight entries, on the ring side, and one more access can be in transfer to ``clk_core`` beside them. Writes and read starts enter it in order, so a read returns the value after every earlier write of that node. The ring side passes one entry at a time to ``clk_core`` by a request and acknowledge handshake through two-flop synchronizers, with the entry held stable. Core-domain fields answer in reset while ``rst_core_n`` is asserted and until the ring side has seen the release. Ring-domain fields (the identity field and the holding registers) answer in reset only while ``rst_ring_n`` is asserted. Core fields also answer in reset during a ring reset and for three ring cycles after its release. At the top, ``rst_ring_n`` passes a two-stage synchronizer, so every field of every node answers in reset for the first ring cycles after the pin is released.
 
 A core reset discards every queued entry and any transfer in progress, whether it was answered done or not. None of them takes effect after the release, and firmware must issue them again. A ring reset discards the queue, the holding registers and the read buffer, and the clk_core logic keeps running on its last settings. A ring access in the first cycle after either reset ends is answered by the rule for the state that the node is then in: in reset until the ring side has seen the core release, then normally.
 
@@ -354,7 +354,7 @@ Word addresses of the low halves. RW fields reset to the value given when ``rst_
      - accumulator field f (0 to 9) of channel c
      - not reset
 
-The slot offset applies from the next chunk boundary and may only be changed while every channel is disabled. Writing the same offset to every partition makes their code requests meet in one cycle, which is how the arbiter's worst case is tested.
+The mixer phase accumulates from the core reset, so a change of ``FREQ`` keeps the phase continuous and takes effect from the sample at which the write is performed. The slot offset applies from the next chunk boundary and may only be changed while every channel is disabled. Writing the same offset to every partition makes their code requests meet in one cycle, which is how the arbiter's worst case is tested.
 
 Channel state fields (``nco_ram``, one 256-bit word a channel):
 
@@ -463,7 +463,7 @@ Configuration word:
 Channel accesses
 ~~~~~~~~~~~~~~~~
 
-A write to a field of an enabled channel is merged into the channel's state at its next state load, so the job that follows writes it back with the new value and a job in flight cannot overwrite it. It is answered done when posted and holds the queue until it is merged, up to 768 clocks. A write to a disabled channel is a read-modify-write of the state word in cycles that the sequencer leaves free, and waits while that channel's slot is between its load and its write-back. Reads return the word as last written back. Firmware writes phases and accumulators only while the channel is disabled.
+A write to a field of a running channel, or of one that starts with the next chunk, is merged into the channel's state at its next state load, so the job that follows writes it back with the new value and a job in flight cannot overwrite it. It is answered done when posted and holds the queue until that job's write-back, up to about 820 clocks. On a channel's first job the accumulators, integration count and epoch count are cleared first and a pending write is merged after. A write to any other channel, disabled or enabled but still waiting for its epoch, is a read-modify-write of the state word in cycles that the sequencer leaves free, and waits while that channel's slot is between its load and its write-back. Reads return the word as last written back. Firmware writes phases and accumulators only while the channel is disabled. Jobs write the unused bits of both words (255:241 and 255:218) as 0. A chip index at or above the code length, or a code rate at or above 0x3333_3333, gives undefined results.
 
 A channel's enable applies at the next band epoch. Its first job processes the first chunk that starts after that epoch strobe, and that job starts from accumulators, integration count and epoch count of zero. Clearing an enable stops the channel from its next slot. A core reset clears every enable.
 

@@ -144,7 +144,7 @@ L2C sends CM and CL chips alternately in half-chip slots of the 511.5 kchip/s co
 
 Accumulation. Each of the six sums (early, prompt and late, times I and Q) adds ``replica x u`` over the 64 samples to its 24-bit accumulator. A wiped sample is at most 32 x 10 = 320 in size, so a job's sum stays within 20,480 and fits 16 bits. The accumulator result saturates to -2^23 to 2^23 - 1 once, at the end of the job.
 
-State update. At the end of the job the carrier phase becomes ``theta + 64 omega``, and the code position becomes ``P(64)``. The chip index advances by ``dI = floor((F0 + 64 R) / 2^32)``, modulo the code length. The generator state becomes the one for the new chip index, and the previous chip becomes window bit ``dI``. The integration count grows by ``dI``.
+State update. At the end of the job the carrier phase becomes ``theta + 64 omega``, and the code position becomes ``P(64)``. The chip index advances by ``dI = floor((F0 + 64 R) / 2^32)``, modulo the code length. The generator state becomes the one for the new chip index (a memory-code job leaves it unchanged), and the previous chip becomes window bit ``dI``. The integration count grows by ``dI``.
 
 Dump. When the integration count reaches or passes the integration length, the job ends an integration. It sends a record and clears the accumulators. The integration count becomes the count minus the length, or 0 if that is still not below the length. The epoch count grows by one. The record's code phase is ``(new integration count) 2^16 + F[31:16]``, where ``F`` is the new fraction, saturated to 24 bits, so that it gives the prompt position at the end of the chunk as an offset from the epoch just passed.
 
@@ -254,6 +254,9 @@ Sizes
    * - Code round trip
      - 4 to 7 clocks
      - 4 registers, plus 3 cycles of waiting behind the other partitions
+   * - Output link capacity
+     - about 107 records a chunk
+     - 768 clocks at 1.111 ns over four beats of 2 ns
    * - Integration of a 1 ms code
      - about 1172 chunks
      - 75,000 samples / 64

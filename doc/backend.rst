@@ -1,0 +1,65 @@
+Back end
+========
+
+The back end takes each level from its placed database (``3_place.odb``) to a routed, filled layout and its GDS, and writes the partition's abstract views for the top. Every stage is one OpenROAD session that reads the previous stage's database and writes its own, with its log in ``build/LEVEL/logs`` and its reports in ``build/LEVEL/reports``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Writes
+   * - Clock tree
+     - ``cts.tcl``
+     - ``4_cts.odb``
+   * - Global route and repair
+     - ``global_route.tcl``
+     - ``5_1_global_route.odb``
+   * - Detailed route
+     - ``detail_route.tcl``
+     - ``5_2_detail_route.odb``
+   * - Fill and layout
+     - ``finish.tcl``
+     - ``6_final.odb``, ``.def``, ``.v``, ``.spef``, ``.gds``
+   * - Partition views
+     - ``abstract.tcl``
+     - ``band.lef``, ``band_slow.lib``, ``band_typical.lib``, ``band_fast.lib``
+   * - Final report
+     - ``final_report.tcl``
+     - ``reports/final_func.txt``, ``reports/final_shift.txt``
+
+The targets are ``LEVEL-cts``, ``LEVEL-route`` and ``LEVEL-final`` in ``flow/backend.mk``.
+
+Clock tree
+----------
+
+We build one tree per clock with LVT buffers only (``BUFx4``, ``BUFx8`` and ``BUFx12``, with a ``BUFx12`` root). The root net gets the kit's double-spacing rule. While the tree is built, clock wires are estimated with M5's resistance and capacitance. The platform's default clock estimate assumes about 51 ohm/um, where M5 has 19, and the tree is routed on M4 and above. With the default the builder spends buffers and insertion delay on a resistance that the routes will not have.
+
+The SRAM clock pins are taken off the clock net before the tree is built. Left on, the builder puts them on a macro tree of their own and balances that tree against the registers only coarsely, so that the memories were clocked well ahead of their flops. Once the register tree exists, each SRAM gets a buffer of its own next to its clock pin. That buffer is fed from the net that feeds the nearest leaf buffer, so the SRAM sees as many stages as the flops of that leaf.
+
+The clock gates (``ICG`` cells behind the wrapper) stay on the tree. The builder treats them as sinks with an insertion delay of their own and delays the ungated registers to match, which costs about 110 ps of insertion delay at SS in the partition. An enable path into a clock gate is captured at the gate's early clock, so it has less of the period than a register-to-register path.
+
+At the top, the partitions' clock pins stay on the tree. Their Liberty views carry the partition's own insertion delay (``min_clock_tree_path`` and ``max_clock_tree_path``), and the builder balances the partitions' registers against the top's registers with it. The top's SRAMs are hung on the register tree as in the partition.
+
+After the tree, the constraints are read again with ``clock_tree_built`` set, so that every port budget refers to the mean clock arrival of the built tree. Setup is then repaired with LVT and SLVT, and hold with LVT only and a margin of 20 ps. The margin covers the 4 to 6 ps that flat timing at the top costs inside a block, and the difference between estimated and extracted parasitics.
+
+Routing
+-------
+
+Signal routing uses M2 to M6 in the partition and M2 to M7 at the top, and clocks use M4 and above. The global router keeps spare capacity of 50% on M2, 30% on M3 and 20% above. M2 and M3 carry most of the demand and all the pin access, while M5 and M6 were almost empty after placement. Crowded lower layers make detailed routing slow.
+
+After global routing, slew, capacitance and fanout are repaired, and then setup and hold again, all on global-route parasitics. The kit's technology LEF has no antenna rules and the library has no diode. Antenna repair therefore has nothing to do, and ``check_antennas`` must find nothing.
+
+The detailed router runs on four threads. It stops early once it is clean, and a run that still has markers after 30 passes fails the stage, with its database kept as ``5_2_detail_route_failed.odb``.
+
+Fill and layout
+---------------
+
+Rows are filled with the plain filler cells only. The decap cells carry M1 shapes, which can come too close to wires that are already routed. The database, DEF and netlist are written before extraction, because extraction drops the router's patches. The kit has one set of extraction rules, which serves every corner.
+
+KLayout streams the GDS from the DEF, with the platform's technology file and layer map, and keeps the cells as instances of the kit's GDS. KLayout finds the LEF files of the technology file relative to the DEF's folder, and a LEF that it cannot find costs the layout its vias with only a warning. The technology file is therefore written into the build folder for each run. Pins go on datatype 251, as the platform's technology file sets. The fakeram macros have no layout and stay empty cells.
+
+Partition views
+---------------
+
+The LEF is written by ``write_abstract_lef`` with every layer from M1 to M6 covered, so the top routes over a partition only on M7. The Liberty views are written by ``write_timing_model``, one corner per OpenROAD session: with several corners loaded, every view takes the slow corner's clock-to-output, which hides hold misses at the top. The views are written from a copy of the functional constraints without ``set_driving_cell`` on the clocks, because ``write_timing_model`` counts the clock's driving cell into every arc (about 25 ps on this kit). A routed source is timed with its extracted parasitics. A source from before the tree gets a trial tree in the view's session only.
