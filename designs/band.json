@@ -60,8 +60,7 @@
   "flow": {
     "config": "flow/Makefile",
     "sdc": [
-      "flow/constraints/band_func.sdc",
-      "flow/constraints/band_shift.sdc"
+      "flow/constraints/band_func.sdc"
     ]
   },
   "goal": {

@@ -73,8 +73,7 @@
   "flow": {
     "config": "flow/Makefile",
     "sdc": [
-      "flow/constraints/trestle_func.sdc",
-      "flow/constraints/trestle_shift.sdc"
+      "flow/constraints/trestle_func.sdc"
     ]
   },
   "goal": {

@@ -354,7 +354,7 @@ Word addresses of the low halves. RW fields reset to the value given when ``rst_
      - accumulator field f (0 to 9) of channel c
      - not reset
 
-The mixer phase accumulates from the core reset, so a change of ``FREQ`` keeps the phase continuous and takes effect from the sample at which the write is performed. The slot offset applies from the next chunk boundary and may only be changed while every channel is disabled. Writing the same offset to every partition makes their code requests meet in one cycle, which is how the arbiter's worst case is tested.
+The mixer phase accumulates from the core reset, so a change of ``FREQ`` keeps the phase continuous and takes effect from the sample at which the write is performed. An access to an address outside the map (an unused partition address, channel 48 or above, field 10 or above of a channel word) is answered done, reads 0 and changes nothing. The slot offset applies from the next chunk boundary and may only be changed while every channel is disabled. Writing the same offset to every partition makes their code requests meet in one cycle, which is how the arbiter's worst case is tested.
 
 Channel state fields (``nco_ram``, one 256-bit word a channel):
 
@@ -463,7 +463,7 @@ Configuration word:
 Channel accesses
 ~~~~~~~~~~~~~~~~
 
-A write to a field of a running channel, or of one that starts with the next chunk, is merged into the channel's state at its next state load, so the job that follows writes it back with the new value and a job in flight cannot overwrite it. It is answered done when posted and holds the queue until that job's write-back, up to about 820 clocks. On a channel's first job the accumulators, integration count and epoch count are cleared first and a pending write is merged after. A write to any other channel, disabled or enabled but still waiting for its epoch, is a read-modify-write of the state word in cycles that the sequencer leaves free, and waits while that channel's slot is between its load and its write-back. Reads return the word as last written back. Firmware writes phases and accumulators only while the channel is disabled. Jobs write the unused bits of both words (255:241 and 255:218) as 0. A chip index at or above the code length, or a code rate at or above 0x3333_3333, gives undefined results.
+A write to a field of a running channel, or of one that starts with the next chunk, is merged into the channel's state at its next state load, so the job that follows writes it back with the new value and a job in flight cannot overwrite it. It is answered done when posted and holds the queue until that job's write-back, up to about 820 clocks. On a channel's first job the accumulators, integration count and epoch count are cleared first and a pending write is merged after. A write to any other channel, disabled or enabled but still waiting for its epoch, is a read-modify-write of the state word in cycles that the sequencer leaves free, and waits while that channel's slot is between its load and its write-back. Reads return the word as last written back. Firmware writes the carrier phase, the code phase fraction, the chip index, the generator state and the six accumulators only while the channel is disabled; the other fields may be changed on a running channel. Jobs write the unused bits of both words (255:241 and 255:218) as 0. A chip index at or above the code length, or a code rate at or above 0x3333_3333, gives undefined results.
 
 A channel's enable applies at the next band epoch. Its first job processes the first chunk that starts after that epoch strobe, and that job starts from accumulators, integration count and epoch count of zero. Clearing an enable stops the channel from its next slot. A core reset clears every enable.
 

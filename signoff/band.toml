@@ -14,6 +14,143 @@ sdc = ["flow/constraints/band_func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/band_shift.sdc"]
 
+# PARTITION PORT BUDGETS
+# Top link ports are registered on both sides: each side gets 35% of the period.
+[[timing.port]]
+name = "adc_*"
+modes = ["func"]
+input_ns = [0.0, 0.55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "code_rsp_*"
+modes = ["func"]
+input_ns = [0.0, 0.722]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "band_id*"
+modes = ["func"]
+input_ns = [0.0, 0.722]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "rst_core_n"
+modes = ["func"]
+input_ns = [0.0, 0.722]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "code_req_*"
+modes = ["func"]
+output_ns = [0.0, 0.722]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "dump_*"
+modes = ["func"]
+output_ns = [0.0, 0.722]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.722]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.722]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "ring_*"
+modes = ["func"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "rst_ring_n"
+modes = ["func"]
+input_ns = [0.0, 10.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+# Shift: chains pass from one partition to the next within the 10 ns shift period.
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 6.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 3.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "adc_*"
+modes = ["shift"]
+input_ns = [0.0, 4.95]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "code_rsp_*"
+modes = ["shift"]
+input_ns = [0.0, 6.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "band_id*"
+modes = ["shift"]
+input_ns = [0.0, 6.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "rst_core_n"
+modes = ["shift"]
+input_ns = [0.0, 6.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "code_req_*"
+modes = ["shift"]
+output_ns = [0.0, 6.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "dump_*"
+modes = ["shift"]
+output_ns = [0.0, 6.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "rst_ring_n"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+# Clock and scan enable drivers.
+[[timing.port]]
+name = "clk_*"
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "scan_en"
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/macros/fakeram7_64x256.sv"]

@@ -14,6 +14,55 @@ sdc = ["flow/constraints/trestle_func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/trestle_shift.sdc"]
 
+# TOP PORT BUDGETS OUTSIDE THE LOCKED ONES
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "adc*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "axis_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "clk_*"
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "rst_*"
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "scan_en"
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 [[macro]]
 name = "band"
 lef = "build/band/band.lef"

@@ -715,7 +715,7 @@ E1_CODES = [memory_chips(101, 4092), memory_chips(102, 4092)]
 B1C_CODES = [memory_chips(201, 10230), memory_chips(202, 10230)]
 
 
-# Short memory codes keep the top runs' code memory loading brief. Their
+# Short memory codes keep the top runs' code memory loading short. Their
 # lengths are not multiples of 128, so windows cross into the stored copy.
 SHORT_CODES = [memory_chips(301, 1000), memory_chips(302, 700), memory_chips(303, 900), memory_chips(304, 1100)]
 
@@ -1085,6 +1085,18 @@ class RingRun(BandRun):
         script.read(node, rate, 0x22223333)
         script.read(node, other, 0x0BAD_F00D)
 
+        # A committed write drops the value of a read still in flight. The read
+        # start waits in the queue behind a write to a running channel, which
+        # holds the link until that channel's next load.
+        held = 3
+        chunk = script.clock // CHUNK_CLOCKS + 2
+        script.wait_core(self.load_clock(chunk, held) + 100)
+        script.write(node, nco_address(held, CARRIER_RATE), self.states[held][0]['carrier_rate'])
+        script.half_read(node, other, BUSY)
+        script.write(node, other, 0x7654_3210)
+        script.half_read(node, other, BUSY)
+        script.read(node, other, 0x7654_3210)
+
         # Unused bits read as 0 and reserved bits are kept
         for address, value in ((nco_address(41, CONFIGURATION), 0xFC03), (nco_address(41, CHIP_INDEX), 0xFFFFF),
                                (nco_address(41, GENERATOR_STATE), 0xFFFFFFF),
@@ -1096,6 +1108,14 @@ class RingRun(BandRun):
             written = 0xFC03 if value == 0xFC03 else MASK32
             script.write(node, address, written)
             script.read(node, address, value)
+
+        # Addresses outside the channel map hold nothing and disturb no channel
+        phase = nco_address(41, CARRIER_PHASE)
+        script.write(node, phase, 0x2468_ACE0)
+        for address in (nco_address(50, CARRIER_PHASE), acc_address(47, 12), phase + 0x2000):
+            script.write(node, address, 0x1357_9BDF)
+            script.read(node, address, 0)
+        script.read(node, phase, 0x2468_ACE0)
 
         # A load between the two halves of a running channel's rate write
         channel = 5
@@ -1214,6 +1234,11 @@ def band_resets():
 
 # CONTROL
 
+# Channels of the control run whose state words are read back at its end: one
+# of each code type, the stopped one, the shortened one and the long count.
+STATE_READ_CHANNELS = (0, 13, 30, 31, 32)
+
+
 class ControlRun(BandRun):
     """Start and stop by epoch, a lowered integration length, status registers and the R7 sweep."""
 
@@ -1246,12 +1271,20 @@ class ControlRun(BandRun):
         script.write(node, acc_address(31, INTEGRATION_LENGTH), 60)
         self.model.write(acc_address(31, INTEGRATION_LENGTH), 60, 0, clock + 60)
 
+        # Raise a running channel's integration count to just below 1024 chips,
+        # so that its next jobs count past it before the integration ends
+        chunk = script.clock // CHUNK_CLOCKS + 2
+        clock = self.load_clock(chunk, 32) + CHUNK_CLOCKS // 2
+        script.wait_core(clock)
+        script.write(node, acc_address(32, INTEGRATION_COUNT), 1015)
+        self.model.write(acc_address(32, INTEGRATION_COUNT), 1015, 0, clock + 60)
+
         # Disable channel 24 and write its phase at clocks around its load. The
         # write must never be undone by the write-back of a job in flight.
         for i in range(8):
             chunk = script.clock // CHUNK_CLOCKS + 2
-            lead = 30
-            clock = self.load_clock(chunk, 24) - lead + (-24 + 12 * i)
+            ahead = 30
+            clock = self.load_clock(chunk, 24) - ahead + (-24 + 12 * i)
             phase = (0x1111_1111 * (i + 1) + 0x0102_0304) & MASK32
             script.wait_core(clock, slack=20)
             script.write(node, ENABLE_LOW, mask & ~(1 << 24) & MASK32)
@@ -1266,6 +1299,22 @@ class ControlRun(BandRun):
         script.read(node, ID, 0x00010000 | self.plan.band_id)
         script.read(node, EPOCH_LENGTH, self.plan.epoch_length)
 
+        # Stop every channel while the frame's last slots are idle, then read
+        # back the state words that the last jobs wrote
+        chunk = script.clock // CHUNK_CLOCKS + 2
+        clock = self.load_clock(chunk, 36)
+        script.wait_core(clock)
+        script.write(node, ENABLE_LOW, 0)
+        script.write(node, ENABLE_HIGH, 0)
+        self.model.write(ENABLE_LOW, 0, 0, clock + 60)
+        self.model.write(ENABLE_HIGH, 0, 0, clock + 60)
+        self.state_reads = []
+        for channel in STATE_READ_CHANNELS:
+            for memory in (band_model_module.NCO, band_model_module.ACC):
+                for f in range(10):
+                    address = nco_address(channel, f) if memory == band_model_module.NCO else acc_address(channel, f)
+                    self.state_reads.append((script.read(node, address, 0), channel, memory, f))
+
     def expectation(self):
         events = self.samples[2]
         counts = decimator.epoch_saturation(events, self.plan.epoch_length)
@@ -1273,7 +1322,12 @@ class ControlRun(BandRun):
             if counts[epoch] == 0:
                 raise SystemExit("no saturation event in the epoch that SATURATION reports")
             self.script.set_expected(line, counts[epoch])
-        return super().expectation()
+        phase = super().expectation()
+        for line, channel, memory, f in self.state_reads:
+            word = self.model.acc[channel] if memory == band_model_module.ACC else self.model.nco[channel]
+            _, low, width = band_model_module.field_table(memory)[f]
+            self.script.set_expected(line, (word >> low) & ((1 << width) - 1))
+        return phase
 
     def build(self):
         self.script = Script(self.ring_ps, self.plan.band_id)
@@ -1303,6 +1357,7 @@ def band_control():
                                     checked=n != 24))
     channels[31].integration = 400
     channels[31].offset = 0.0
+    channels[32].integration = 1100
     plan = BandPlan(3, BandSignal(satellites), channels, epoch_length=320, gain_shift=2)
     ControlRun("control", plan, ring_ps=2500, run_chunks=20).build()
 
@@ -1506,6 +1561,11 @@ def fdma_satellites(slots, chip_rate, amplitude=3):
             for i, k in enumerate(slots)]
 
 
+# The large gain shifts of bands 1 and 3 round away the low bits of the
+# half-band output, which the other runs leave at a shift of 4.
+WORKLOAD_GAINS = (4, 6, 4, 7)
+
+
 def top_workload():
     memory, bases = stored_codes(SHORT_CODES)
     band0 = workload_satellites(SHORT_CODES[:2], SHORT_CODES[2:])
@@ -1522,8 +1582,11 @@ def top_workload():
             channel.aligned = False
             if band_id == 1:
                 channel.slot = ([-7, -5, -3, -1, 1, 3, 5, 6, -6, -2, 2, 4])[channel.satellite]
-        plans.append(BandPlan(band_id, BandSignal(satellites), channels, epoch_length=128, gain_shift=4,
-                              code_bases=band0_bases if band_id == 0 else {}))
+        plans.append(BandPlan(band_id, BandSignal(satellites), channels, epoch_length=128,
+                              gain_shift=WORKLOAD_GAINS[band_id], code_bases=band0_bases if band_id == 0 else {}))
+
+    # A code cut to 13 chips restarts inside every window of band 2's channel 2
+    plans[2].channels[2].length = 13
     slots = [(k, k * 562.5e3) for k in range(-7, 7)]
     words = sorted({w for w in range(top.CODE_WORDS) if memory.words[w]})
     run = TopRun("workload", plans, ring_ps=1250, run_chunks=3, memory=memory, tables=fitted_tables(slots),
@@ -1734,7 +1797,23 @@ def top_overflow():
         stall = script.clock // CHUNK_CLOCKS + 2
         script.wait_core(run.chunk_clock(stall), slack=20000)
         script.tready(2)
-        script.clock += 12 * CHUNK_CLOCKS
+        filled = script.clock + 12 * CHUNK_CLOCKS
+
+        # Ring traffic while the buffer fills. Every partition answers a core
+        # field and band 0 a channel word. A committed write then drops the value
+        # of a read still in flight, whose start waits behind a write to a running
+        # channel of band 3 until that channel's next load.
+        for plan in run.plans:
+            script.read(plan.band_id + 1, EPOCH_LENGTH, plan.epoch_length)
+        script.read(1, nco_address(0, CODE_RATE), run.states[0][0][0]['code_rate'])
+        script.write(4, nco_address(0, CARRIER_RATE), run.states[3][0][0]['carrier_rate'])
+        unused = nco_address(20, CODE_RATE)
+        script.half_read(4, unused, BUSY)
+        script.write(4, unused, 0x0246_8ACE)
+        script.half_read(4, unused, BUSY)
+        script.read(4, unused, 0x0246_8ACE)
+
+        script.clock = max(script.clock, filled)
         script.wait_level(512)
         script.wait_clocks(CHUNK_CLOCKS)
         script.read(0, LEVEL, 512)
@@ -1781,6 +1860,9 @@ def top_ring():
         script.raw_frame(3, header(0x1, 5, 47), ID, 0, echo=True)
         script.raw_frame(3, header(0x2, 9, 48), FREQ, 0x1234, echo=True)
         script.read(0, CODE_LATENCY, 0)
+        script.read(0, LEVEL, 0)
+        script.write(0, DROPPED, 0)
+        script.read(0, DROPPED, 0)
     run.early = early
 
     def steps(script):
@@ -1793,8 +1875,6 @@ def top_ring():
         script.write(0, CODE_READ, 2047)
         script.read(0, CODE_DATA, 0x5555_AAAA)
         script.read(0, CODE_DATA + 6, 0x9ABC_DEF0)
-        script.read(0, LEVEL, 0, 0x3FF)
-        script.read(0, DROPPED, 0)
     run.steps = steps
     run.build()
 

@@ -77,8 +77,10 @@ module ring_core_port (
           end
         end
         BUSY: begin
-          if (core_done) begin
-            state <= request_sync ? ACKNOWLEDGE : IDLE;
+          if (core_done && request_sync) begin
+            state <= ACKNOWLEDGE;
+          end else if (core_done) begin
+            state <= IDLE;
           end else if (!request_sync) begin
             state <= DRAIN;
           end
