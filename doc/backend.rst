@@ -41,7 +41,7 @@ The clock gates (``ICG`` cells behind the wrapper) stay on the tree. The builder
 
 At the top, the partitions' clock pins stay on the tree. Their Liberty views carry the partition's own insertion delay (``min_clock_tree_path`` and ``max_clock_tree_path``), and the builder balances the partitions' registers against the top's registers with it. The top's SRAMs are hung on the register tree as in the partition.
 
-After the tree, the constraints are read again with ``clock_tree_built`` set, so that every port budget refers to the mean clock arrival of the built tree. Setup is then repaired with LVT and SLVT, and hold with LVT only and a margin of 20 ps. The margin covers the 4 to 6 ps that flat timing at the top costs inside a block, and the difference between estimated and extracted parasitics.
+After the tree, the constraints are read again with ``clock_tree_built`` set, so that every port budget refers to the mean clock arrival of the built tree. Setup is then repaired with LVT and SLVT, and hold with LVT only and a margin of 10 ps. The margin covers the 4 to 6 ps that flat timing at the top costs inside a block, and part of the step from estimated to extracted parasitics. With the scan chains stitched, a margin of 20 ps put a hold buffer on every scan input of the partition, 12,391 buffers against 6,077 at 10 ps, so we kept the smaller margin.
 
 Routing
 -------

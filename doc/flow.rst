@@ -33,6 +33,9 @@ Stages
    * - ``3_1_global_place.odb``
      - ``global_place.tcl``
      - timing- and routability-driven global placement
+   * - ``3_1_scan.odb``
+     - ``scan_stitch.tcl``
+     - scan chains stitched in placement order (see the scan note)
    * - ``3_2_resize.odb``
      - ``resize.tcl``
      - port buffers, electrical repair
@@ -50,14 +53,14 @@ Settings live in ``flow/settings/band.tcl`` and ``flow/settings/trestle.tcl``, g
 Synthesis
 ---------
 
-Yosys reads the RTL with ``read_slang`` and maps it to the LVT cells of the SS corner. Each unit above about 3,000 gates keeps its hierarchy while it is mapped, so that registers replicated per unit (the reset pipelines in particular) are not merged across units. The netlist that is written is flat. Adders are not mapped to the kit's full-adder cells, which are slow at SS. Their carries are built as Kogge-Stone prefix trees, and ABC then maps all logic for delay at the clock period. On the partition this took the worst synthesized path from -121 ps to +148 ps for 1.4% more area. Every flop gets a scan twin later, so ``DFFHQx4`` and ``DFFLQx4``, which have none, are not used. The fractional-drive cells are left out as well, as in the kit's own flow, since they crowd the lower metals. Registers take the names of their outputs, which keeps them recognizable for equivalence.
+Yosys reads the RTL with ``read_slang`` and maps it to the LVT cells of the SS corner. Each unit above about 3,000 gates keeps its hierarchy while it is mapped, so that registers replicated per unit (the reset pipelines in particular) are not merged across units. The netlist that is written is flat. Adders are not mapped to the kit's full-adder cells, which are slow at SS. Their carries are built as Kogge-Stone prefix trees, and ABC then maps all logic for delay at the clock period. On the partition's synthesized netlist this took the worst path from -121 ps to +148 ps for 1.4% more area. Every flop gets a scan twin later, so ``DFFHQx4`` and ``DFFLQx4``, which have none, are not used. The fractional-drive cells are left out as well, as in the kit's own flow, since they crowd the lower metals. Registers take the names of their outputs, which keeps them recognizable for equivalence.
 
 Memories and the partition at the top are boxes with their Liberty or RTL ports. The partition's local parameter ``LANES`` is removed from its instances, since the partition is placed as one parameter-free macro.
 
 Scan swap
 ---------
 
-OpenROAD's scan replacement fails on this kit, so the floorplan stage swaps each ``DFFHQNx*`` for the ``SDFHx*`` of the same drive by odb. The scan enable goes to ``scan_en``, and the scan input to the flop's own output until the chains are stitched. That loads each output as a chain will, so that placement and repair see the scan flops' real timing. The four flops of the top's reset synchronizers have no scan twin and are listed in ``scan_exempt``. The flow sessions leave ``scan_en`` free, so that repair sees both the functional and the shift paths and builds the enable's buffer tree.
+OpenROAD's scan replacement fails on this kit, so the floorplan stage swaps each ``DFFHQNx*`` for the ``SDFHx*`` of the same drive by odb. The scan enable goes to ``scan_en``, and the scan input to the flop's own output until the chains are stitched. That loads each output as a chain will, so that placement and repair see the scan flops' real timing. The eight flops of the top's four reset synchronizers have no scan twin and are listed in ``scan_exempt``. The flow sessions leave ``scan_en`` free, so that repair sees both the functional and the shift paths and builds the enable's buffer tree.
 
 Partition floorplan
 -------------------
@@ -70,13 +73,13 @@ The outline is set from the measured area, not from a guess. After synthesis buf
    * - Quantity
      - Value
    * - Standard cells after the swap
-     - 5,468 um2
+     - 5,472 um2
    * - Two fakeram7_64x256
      - 3,112 um2
    * - Core at 52%, 1.25 to 1
-     - 143.640 x 115.020 um
+     - 143.694 x 115.020 um
    * - Die
-     - 145.800 x 117.180 um
+     - 145.854 x 117.180 um
 
 The two state memories sit flush in the north-west and north-east corners of the core. Their pins are all on one edge, so the west memory is mirrored (MY) and both pin edges face the sequencer between them. The top link pins (code window, dumps, clocks, resets, ``band_id`` and scan) are on the north edge between the two memories, over the sequencer. The ADC pins are at the centre of the south edge beside the mixer, and the ring enters on the west edge and leaves on the east edge at mid-height, so that the ring passes straight through the row of partitions at the top. Rows stop 2.16 um short of each memory, which leaves its pin edge free for access. Signal routing is M2 to M6.
 
@@ -146,7 +149,7 @@ The constraints are written per mode, in ps and fF: ``band_func.sdc``, ``band_sh
      - 500, 900, 10000 ps
      - 4500, 4500, 5000 ps
    * - Top scan ports
-     - as the interface on the chain's clock, outputs from the falling edge
+     - inputs as the interface on the chain's clock, outputs 0 from the falling edge
      - 3000 ps
 
 Minimum delays are 0 everywhere. The partition's top link gets 35% of the period on each side (0.65 x 1111 ps = 722 ps of outside delay), and the top wire the rest. In shift mode every functional port keeps its share of the period. The scan inputs of a partition follow the top-link rule at the shift period, since chains pass straight from one partition to the next. Each chain leaves through a lockup latch that opens on the falling edge, so the output share of ``scan_out`` is counted from there (3500 ps of outside delay). Outside shift a chain output is held low behind ``scan_en``, but the partition's timing views and the flow sessions see its path, so its functional budget is counted from the falling edge as well.
@@ -184,8 +187,48 @@ The flow stops on the faults that would spoil every later stage. A name in the c
 Results
 -------
 
+The partition was built through detailed placement from the RTL as it stood, with scan flops, stitched chains, clock gates, 5% derates and the uncertainty in place. Slack is at SS in functional mode, with ideal clocks and parasitics estimated from placement, so it is an estimate before the clock tree. The fakeram views are typical only.
+
 .. list-table::
    :header-rows: 1
 
-   * - Partition, as placed
+   * - Partition
      - Value
+   * - Synthesized cells, area with memories
+     - 36,729, 8,125 um2
+   * - Placed cells (no taps), flops
+     - 35,917, 7,611 scan flops
+   * - Utilization at the floorplan, as placed
+     - 52.0%, 53.3%
+   * - Setup WNS, TNS (SS, functional)
+     - +36.5 ps, 0
+   * - Hold WNS (FF, ideal clocks)
+     - -13.1 ps, at the state memories' write data
+   * - Vt mix
+     - LVT 99.6%, RVT 0.4% (the clock gates), SLVT 0%
+   * - Global-route overflow
+     - 0, 12.9% of the M2 to M6 capacity used
+
+The worst setup paths run from the lane-0 load flag of the correlator to the carrier phase and table index registers of the lanes, through 24 to 28 cells. The hold misses are at the 64x256 memories' inputs, which need 58 ps with the derate of a typical-only view, and are left to the hold repair after the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Runtime
+   * - Synthesis
+     - 65 s
+   * - Floorplan with the scan swap
+     - 31 s
+   * - Macros, pins, taps, grid
+     - 5 s
+   * - Global placement
+     - 427 s
+   * - Scan stitching
+     - 11 s
+   * - Port buffers and electrical repair
+     - 60 s
+   * - Detailed placement and setup repair
+     - 120 s
+   * - Report, each mode
+     - about 75 s

@@ -254,9 +254,20 @@ Sizes
    * - Code round trip
      - 4 to 7 clocks
      - 4 registers, plus 3 cycles of waiting behind the other partitions
+   * - Cells a partition
+     - 36,729
+     - first synthesis at 4 lanes; planned 26,000
+   * - Cells of the top's own logic
+     - 25,132
+     - first synthesis; planned 14,000
    * - Output link capacity
      - about 107 records a chunk
      - 768 clocks at 1.111 ns over four beats of 2 ns
    * - Integration of a 1 ms code
      - about 1172 chunks
      - 75,000 samples / 64
+
+Lane count
+----------
+
+The lane count sets the channel count (12 per lane) and most of the correlator's size. At four lanes the first synthesis gave 36,729 cells a partition, of which the four lanes are about 8,500 to 10,200. Three lanes would save about 2,300 cells but need the sample-granular packing of jobs (a second set of job registers, buffer reads that start at any sample, and a lane mask that splits each adder tree into two sums), because 64 is not a multiple of 3. No lane count from 3 to 5 brings the partition near the planned 26,000 cells, so we keep four lanes, which need no packing, and take about 37,000 cells as the partition's planned size.

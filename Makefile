@@ -1,0 +1,51 @@
+PYTHON ?= python3
+SIGNOFF ?= signoff
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: test model-test cases function function-band function-trestle \
+        place-band check-floorplan early early-band early-trestle \
+        synth-trestle abstract-band clean
+
+# CI
+test: model-test function place-band check-floorplan early
+
+# MODEL
+model-test:
+	$(PYTHON) -m unittest discover -s tests
+
+cases:
+	$(PYTHON) tests/gen_cases.py
+
+# FUNCTION
+function: function-band function-trestle
+
+function-band:
+	$(SIGNOFF) run signoff/band.toml --only $(FUNCTION_CHECKS)
+
+function-trestle:
+	$(SIGNOFF) run signoff/trestle.toml --only $(FUNCTION_CHECKS)
+
+# LAYOUT
+place-band:
+	$(MAKE) -C flow band-place band-report
+
+synth-trestle:
+	$(MAKE) -C flow trestle-synth
+
+abstract-band:
+	$(MAKE) -C flow band-abstract
+
+check-floorplan: place-band
+	$(MAKE) -C flow band-check check-floorplan-selftest
+
+# CONSTRAINTS BEFORE ROUTING
+early: early-band early-trestle
+
+early-band: place-band
+	$(SIGNOFF) run signoff/band.toml --early build/band/3_place.odb
+
+early-trestle: synth-trestle
+	$(SIGNOFF) run signoff/trestle.toml --early build/trestle/1_synth.v
+
+clean:
+	rm -rf build/band build/trestle build/signoff

@@ -1,0 +1,99 @@
+# CLOCKS
+create_clock -name clk_core -period 1111 [get_ports clk_core]
+create_clock -name clk_nav -period 2000 [get_ports clk_nav]
+create_clock -name clk_ring -period 20000 [get_ports clk_ring]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# MODE
+# Scan shift is off in functional mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# PORT ELECTRICAL
+set_load 10 [all_outputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk_core clk_nav clk_ring}]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The fakeram views are typical only, so they carry twice the cell derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+set nav [at_mean_arrival clk_nav]
+set ring [at_mean_arrival clk_ring]
+
+# ADC
+set adc_inputs [get_ports {adc0_* adc1_* adc2_* adc3_*}]
+set_input_delay {*}$core -max 500 $adc_inputs
+set_input_delay {*}$core -min 0 $adc_inputs
+
+# AXI4-Stream
+set axis_inputs [get_ports axis_tready]
+set_input_delay {*}$nav -max 900 $axis_inputs
+set_input_delay {*}$nav -min 0 $axis_inputs
+set axis_outputs [get_ports {axis_tdata* axis_tvalid axis_tlast}]
+set_output_delay {*}$nav -max 900 $axis_outputs
+set_output_delay {*}$nav -min 0 $axis_outputs
+
+# Ring
+set ring_inputs [get_ports {ring_in_valid ring_in_data*}]
+set_input_delay {*}$ring -max 10000 $ring_inputs
+set_input_delay {*}$ring -min 0 $ring_inputs
+set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
+set_output_delay {*}$ring -max 10000 $ring_outputs
+set_output_delay {*}$ring -min 0 $ring_outputs
+
+# Scan
+# Outside shift each chain's inputs take the budget of the interface on its
+# clock. A chain output is held low behind scan_en, but the partitions' views
+# still show its path. It leaves through a lockup latch that opens on the
+# falling edge, so it is timed from that edge with no outside delay.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}$core -max 500 $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+set_input_delay {*}$ring -max 10000 [get_ports {scan_in[8]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[8]}]
+set_input_delay {*}$nav -max 900 [get_ports {scan_in[9]}]
+set_input_delay {*}$nav -min 0 [get_ports {scan_in[9]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay {*}$core -clock_fall -max 0 $core_scan_outputs
+set_output_delay {*}$core -clock_fall -min 0 $core_scan_outputs
+set_output_delay {*}$ring -clock_fall -max 0 [get_ports {scan_out[8]}]
+set_output_delay {*}$ring -clock_fall -min 0 [get_ports {scan_out[8]}]
+set_output_delay {*}$nav -clock_fall -max 0 [get_ports {scan_out[9]}]
+set_output_delay {*}$nav -clock_fall -min 0 [get_ports {scan_out[9]}]
+
+# RESETS
+# The resets are asynchronous at the pins and end only on the synchronizers'
+# clear pins, so each is bounded to one core period and has no hold check.
+set reset_inputs [get_ports {rst_core_n rst_nav_n rst_ring_n}]
+set_max_delay -ignore_clock_latency 1111 -from $reset_inputs
+set_false_path -hold -from $reset_inputs
+
+# CROSSINGS
+# Ring node: the request and acknowledge pass two-flop synchronizers and the
+# entry they qualify is held until acknowledged, so every path across needs
+# only to arrive within one core period.
+set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
+
+# Ring node answers return the same way, held until the ring side has seen the
+# synchronized acknowledge, so they need only to settle within one ring period.
+set_max_delay -ignore_clock_latency 20000 -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+
+# Record FIFO: Gray pointers cross through two-flop synchronizers and an entry
+# is read only after its pointer has crossed, so the pointer bits must not
+# skew by more than one core period.
+set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk_core] -to [get_clocks clk_nav]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_nav]
+set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk_nav] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_nav] -to [get_clocks clk_core]

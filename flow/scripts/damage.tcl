@@ -1,0 +1,19 @@
+source [file dirname [info script]]/open.tcl
+open_stage 3_place 0
+
+# A database that breaks the plan twice: the north-west memory turned so that
+# its pins face the die edge, and signal routing allowed up to M7.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "MY"} {
+    set location [$inst getLocation]
+    $inst setPlacementStatus PLACED
+    $inst setOrient R0
+    $inst setLocation {*}$location
+    $inst setPlacementStatus FIRM
+    break
+  }
+}
+set_routing_layers -signal M2-M7
+
+write_db $build_dir/damaged.odb

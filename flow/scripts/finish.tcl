@@ -1,0 +1,76 @@
+source [file dirname [info script]]/open.tcl
+open_stage 5_2_detail_route 0
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# FILL
+# Plain fillers only: decap cells carry M1 shapes that can come too close to
+# wires that are already routed.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# DATABASE, DEF AND NETLIST
+# Both are written before extraction, which drops the router's patches.
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+
+set physical_only {}
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $build_dir/6_final.v
+
+# PARASITICS
+# The kit has one set of extraction rules, which serves every corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+
+# GDS
+# KLayout reads the DEF with the LEFs that the technology file names, and
+# finds them relative to the DEF's folder. A LEF that it cannot find costs
+# the layout its vias with no more than a warning, so the paths are written
+# here for this build folder. Cells stay instances of the kit's GDS.
+set lefs [list $tech_lef {*}[stdcell_lefs {LVT RVT SLVT}]]
+foreach name $macros {
+  lappend lefs [macro_lef $name]
+}
+foreach name $hard_blocks {
+  lappend lefs [hard_block_view $name lef]
+}
+exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py \
+  --template $platform_dir/KLayout/asap7.lyt \
+  --output $build_dir/klayout.lyt \
+  --reference-dir $build_dir \
+  --lef-files {*}$lefs
+
+set gds_files {}
+foreach vt {L R SL} {
+  lappend gds_files $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+foreach name $hard_blocks {
+  lappend gds_files [file dirname $build_dir]/$name/6_final.gds
+}
+
+# The fakeram models have no layout, so their cells stay empty.
+set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
+exec klayout -zz \
+  -rd design_name=$design_top \
+  -rd in_def=$build_dir/6_final.def \
+  -rd in_files=[join $gds_files] \
+  -rd seal_file= \
+  -rd layer_map= \
+  -rd out_file=$build_dir/6_final.gds \
+  -rd tech_file=$build_dir/klayout.lyt \
+  -r $::env(FLOW_HOME)/util/def2stream.py >& $build_dir/logs/6_gds.log
+puts "stage 6_final took [expr {[clock seconds] - $stage_start}] s"

@@ -1,0 +1,65 @@
+source [file dirname [info script]]/open.tcl
+
+# The port budgets take their reference pins from the built tree.
+set ::clock_tree_built 1
+open_stage 4_cts
+
+set report $build_dir/reports/5_1_global_route.txt
+file delete $report
+
+# LAYERS
+# M2 and M3 carry most of the demand and all the pin access, so they keep
+# more spare tracks than the upper layers, which were almost empty after
+# placement. Crowded lower layers make detailed routing slow.
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set top_layer [lindex $signal_layers 1]
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-$top_layer 0.2
+
+# ROUTE
+tee -quiet -file $build_dir/reports/5_1_congestion.txt {
+  global_route -congestion_report_file $build_dir/reports/5_1_congestion.rpt -verbose
+}
+estimate_parasitics -global_routing
+
+# ELECTRICAL REPAIR
+set_cell_usage $repair_vts
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# TIMING REPAIR
+set_cell_usage $timing_repair_vts
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80
+set_cell_usage $repair_vts
+repair_timing -hold -hold_margin 10 -max_utilization 80
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+estimate_parasitics -global_routing
+
+# ANTENNAS
+# The kit's technology LEF has no antenna rules and the library no diode, so
+# there is nothing to repair. The check stays so that a new LEF with rules
+# cannot pass unnoticed.
+set antenna_nets [check_antennas -report_file $build_dir/reports/5_1_antennas.txt]
+if {$antenna_nets > 0} {
+  error "$antenna_nets nets break the antenna rules, and the library has no diode"
+}
+
+# REPORTS
+report_worst_slack -max -digits 1 >> $report
+report_tns -max -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_tns -min -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+foreach corner {ss ff} {
+  report_clock_latency -scenes $corner -include_internal_latency -digits 1 >> $report
+}
+report_design_area
+
+save_stage 5_1_global_route

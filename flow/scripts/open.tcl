@@ -1,0 +1,102 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/scripts/platform.tcl
+source $flow_dir/settings/$::env(LEVEL).tcl
+set build_dir $::env(BUILD_DIR)
+set stage_start [clock seconds]
+
+set_thread_count 4
+suppress_message STA 1212
+suppress_message STA 1111
+
+proc read_libraries {} {
+  global macros hard_blocks
+  define_corners ss ff
+  foreach corner {ss ff} {
+    foreach lib [stdcell_libs $corner {LVT RVT SLVT}] {
+      read_liberty -corner $corner $lib
+    }
+    foreach name $macros {
+      read_liberty -corner $corner [macro_lib $name]
+    }
+    foreach name $hard_blocks {
+      read_liberty -corner $corner [hard_block_view $name lib $corner]
+    }
+  }
+}
+
+proc read_physical {} {
+  global tech_lef macros hard_blocks
+  read_lef $tech_lef
+  foreach lef [stdcell_lefs {LVT RVT SLVT}] {
+    read_lef $lef
+  }
+  foreach name $macros {
+    read_lef [macro_lef $name]
+  }
+  foreach name $hard_blocks {
+    read_lef [hard_block_view $name lef]
+  }
+}
+
+proc hard_block_view {name kind {corner ""}} {
+  set directory [file dirname $::build_dir]/$name
+  if {$kind eq "lef"} {
+    return $directory/$name.lef
+  }
+  return $directory/${name}_[dict get {ss slow tt typical ff fast} $corner].lib
+}
+
+proc set_wire_parasitics {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+
+  # The kit gives M8 and M9 no resistance, which stops drop analysis. They take
+  # sign-off's resistance and a capacitance near that of M7.
+  set_layer_rc -layer M8 -resistance 0.01 -capacitance 0.15
+  set_layer_rc -layer M9 -resistance 0.01 -capacitance 0.15
+}
+
+# A name in the constraints that matches nothing stops the stage.
+proc read_mode {mode} {
+  global flow_dir design_top
+  tee -variable messages [list read_sdc $flow_dir/constraints/${design_top}_$mode.sdc]
+  if {[regexp {STA-0(363|366|367|368|369|372)} $messages]} {
+    error "constraints of mode $mode name objects that do not exist"
+  }
+}
+
+proc set_cell_usage {vts} {
+  global dont_use_cells vt_tag
+  dict for {vt tag} $vt_tag {
+    if {$vt in $vts} {
+      unset_dont_use [get_lib_cells */*_ASAP7_75t_$tag]
+    } else {
+      set_dont_use [get_lib_cells */*_ASAP7_75t_$tag]
+    }
+  }
+  foreach pattern $dont_use_cells {
+    set_dont_use [get_lib_cells */$pattern]
+  }
+}
+
+# Physical stages skip the libraries and constraints to save their load time.
+# The others leave scan_en free, so that repair sees the shift paths and the
+# enable's own tree beside the functional paths.
+proc open_stage {name {timing 1}} {
+  global build_dir
+  if {$timing} {
+    read_libraries
+  }
+  read_db $build_dir/$name.odb
+  if {$timing} {
+    set_wire_parasitics
+    read_mode func
+    unset_case_analysis [get_ports scan_en]
+  }
+}
+
+proc save_stage {name} {
+  global build_dir stage_start
+  write_db $build_dir/$name.odb
+  puts "stage $name took [expr {[clock seconds] - $stage_start}] s"
+}

@@ -1,0 +1,15 @@
+source [file dirname [info script]]/open.tcl
+open_stage 3_1_scan
+set_cell_usage $repair_vts
+estimate_parasitics -placement
+
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own. The flow leaves scan_en
+# free of case analysis, so it is buffered here too.
+buffer_ports -inputs -outputs -buffer_cell $buffer_cell
+
+# ELECTRICAL REPAIR
+repair_design
+report_design_area
+
+save_stage 3_2_resize

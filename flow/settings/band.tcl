@@ -1,0 +1,36 @@
+# DESIGN
+set design_top band
+set macros {fakeram7_64x256}
+set blackbox_modules {}
+set hard_blocks {}
+set clock_period 1111
+set modes {func shift}
+
+# SYNTHESIS
+set synth_vts {LVT}
+set keep_hierarchy_cost 3000
+
+# FLOORPLAN
+set aspect_ratio 1.25
+set target_utilization 0.52
+set core_margin 1.08
+set signal_layers {M2 M6}
+set clock_layers {M4 M6}
+
+# MACROS
+set macro_halo 2.16
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# POWER
+set supply_pin_layer M6
+set strap_pitch_m5 2.16
+set strap_pitch_m6 4.32
+
+# PLACEMENT
+set place_density 0.62
+set repair_vts {LVT}
+set timing_repair_vts {LVT SLVT}
+set setup_margin 0

@@ -1,0 +1,41 @@
+# DESIGN
+set design_top trestle
+set macros {fakeram_256x128 fakeram7_256x256}
+set blackbox_modules {band}
+set hard_blocks {band}
+set scan_exempt {u_*_reset_sync.* core_reset_n$* nav_reset_n$* nav_write_reset_n$* ring_reset_n$*}
+set clock_period 1111
+set modes {func shift}
+
+# SYNTHESIS
+set synth_vts {LVT}
+set keep_hierarchy_cost 3000
+
+# FLOORPLAN
+set partition_gap 10.0
+set partition_gap_limit 12.0
+set keep_out_share 0.2
+set keep_out_channel 20.0
+set edge_margin 5.0
+set core_margin 1.08
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+
+# MACROS
+set macro_halo 2.16
+set macro_channel 8.64
+set memory_arbiter_space 30.0
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# POWER
+set supply_pin_layer M9
+set bump_pitch 50.0
+
+# PLACEMENT
+set place_density 0.55
+set repair_vts {LVT}
+set timing_repair_vts {LVT SLVT}
+set setup_margin 0
