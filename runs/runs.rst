@@ -1,0 +1,43 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at SS in functional mode unless a row says otherwise; before the clock tree it is taken with ideal clocks and parasitics estimated from placement. The commit is the one whose RTL, constraints and scripts the run used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+     - Commit
+     - Record
+   * - band_trial
+     - band
+     - detailed placement
+     - +36.5 ps
+     - 0
+     - -13.1 ps (ideal clocks)
+     - 0
+     - not routed
+     - core 16,528 um2, cells 5,738 um2
+     - f014def
+     - ``band_trial.rst``
+   * - trestle_trial
+     - trestle
+     - detailed placement
+     - +5.3 ps
+     - 0
+     - -26.7 ps (ideal clocks)
+     - 0
+     - not routed
+     - core 165,970 um2, cells 4,769 um2
+     - f014def
+     - ``trestle_trial.rst``
+
+Runs that failed or were stopped are described in the record of the run that followed them.
