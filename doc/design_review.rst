@@ -31,7 +31,7 @@ The plan was reviewed before design work by readers who had no part in it and ha
      - At 3 or 5 lanes a job rounded up to 22 or 13 clocks, giving 34 or 59 channels instead of 36 or 60.
      - medium
      - Jobs pack at sample granularity when 64 is not a multiple of the lane count. At 4 lanes this logic is not generated.
-     - lane count fixed at 4 by the first synthesis, so packing is not generated; band ``workload`` shows 48 channels at 16 clocks a job
+     - ``tests/test_band_model.py`` (36, 48 and 60 channels at 3, 4 and 5 lanes fill the chunk period with equal results); lane count fixed at 4 by the first synthesis, so the RTL generates no packing; band ``workload`` shows 48 channels at 16 clocks a job
    * - R5
      - The group delay correction had no constellation for band 0, a GPS table in chips was ten times wrong on L1 or L5, and a delay subtracted from a phase 0 to 63 samples past the epoch went negative.
      - medium

@@ -270,4 +270,4 @@ Sizes
 Lane count
 ----------
 
-The lane count sets the channel count (12 per lane) and most of the correlator's size. At four lanes the first synthesis gave 36,729 cells a partition, of which the four lanes are about 8,500 to 10,200. Three lanes would save about 2,300 cells but need the sample-granular packing of jobs (a second set of job registers, buffer reads that start at any sample, and a lane mask that splits each adder tree into two sums), because 64 is not a multiple of 3. No lane count from 3 to 5 brings the partition near the planned 26,000 cells, so we keep four lanes, which need no packing, and take about 37,000 cells as the partition's planned size.
+The lane count sets the channel count (12 per lane) and most of the correlator's size. At four lanes the first synthesis gave 36,729 cells a partition, of which the four lanes are about 8,500 to 10,200. Three lanes would save about 2,300 cells but need the sample-granular packing of jobs (a second set of job registers, buffer reads that start at any sample, and a lane mask that splits each adder tree into two sums), because 64 is not a multiple of 3. No lane count from 3 to 5 brings the partition near the planned 26,000 cells, so we keep four lanes, which need no packing, and take about 37,000 cells as the partition's planned size. The model runs at 3, 4 and 5 lanes, with channel c's job starting 64c/L clocks into the chunk period, and its results do not depend on the lane count.

@@ -155,7 +155,7 @@ def field_address(channel, memory, field):
     return CHANNEL_BASE + CHANNEL_STRIDE * channel + offset + 2 * field
 
 
-def decode_field_address(address):
+def decode_field_address(address, channels=CHANNELS):
     """Channel, memory and field of a channel field address, or None."""
     if address < CHANNEL_BASE or address & 1:
         return None
@@ -163,7 +163,7 @@ def decode_field_address(address):
     channel = relative // CHANNEL_STRIDE
     memory = ACC if relative & ACC_OFFSET else NCO
     field = (relative & 0x1F) >> 1
-    if channel >= CHANNELS or field >= 10:
+    if channel >= channels or field >= 10:
         return None
     return channel, memory, field
 
@@ -294,8 +294,12 @@ class Band:
     """
 
     def __init__(self, band_id=0, epoch_length=75000, slot_offset=None, code_memory=None,
-                 revision='A'):
+                 revision='A', lanes=4):
         self.band_id = band_id
+        # 12 channels a lane; jobs are packed at sample granularity, so channel c
+        # starts 64 c / lanes clocks into the frame.
+        self.lanes = lanes
+        self.channels = 12 * lanes
         self.code_memory = code_memory
         self.revision = revision
         self.registers = {
@@ -305,17 +309,17 @@ class Band:
             ENABLE_LOW: 0,
             ENABLE_HIGH: 0,
         }
-        self.nco = [0] * CHANNELS
-        self.acc = [0] * CHANNELS
+        self.nco = [0] * self.channels
+        self.acc = [0] * self.channels
         self.armed = 0
         self.starting = 0
         self.active = 0
         self.first = 0
-        self.pending = [[] for _ in range(CHANNELS)]
+        self.pending = [[] for _ in range(self.channels)]
         self.writes = []
         self.epoch_position = 0
         self.record_clocks = []
-        self.write_backs = [[] for _ in range(CHANNELS)]
+        self.write_backs = [[] for _ in range(self.channels)]
 
     # CONFIGURATION
 
@@ -333,7 +337,8 @@ class Band:
 
     @property
     def enable(self):
-        return self.registers[ENABLE_LOW] | (self.registers[ENABLE_HIGH] & MASK16) << 32
+        high = self.registers[ENABLE_HIGH] & ((1 << (self.channels - 32)) - 1)
+        return self.registers[ENABLE_LOW] | high << 32
 
     @property
     def slot_offset(self):
@@ -352,14 +357,14 @@ class Band:
         self.starting &= enable
         self.active &= enable
         self.first &= enable
-        for channel in range(CHANNELS):
+        for channel in range(self.channels):
             if not enable >> channel & 1 and self.pending[channel]:
                 for memory, field, data in self.pending[channel]:
                     self._merge(channel, memory, field, data)
                 self.pending[channel] = []
 
     def _field_write(self, address, value):
-        decoded = decode_field_address(address)
+        decoded = decode_field_address(address, self.channels)
         if decoded is None:
             return
         channel, memory, field = decoded
@@ -466,8 +471,9 @@ class Band:
                 if chunk_done and chunk + 1 < chunks:
                     offset = self.slot_offset
                     push(clock + FRAME_START + offset, 2, 'frame')
-                    for channel in range(CHANNELS):
-                        decision = clock + LOAD_DECISION + offset + SLOT_CLOCKS * channel
+                    for channel in range(self.channels):
+                        start = CHUNK_SAMPLES * channel // self.lanes
+                        decision = clock + LOAD_DECISION + offset + start
                         push(decision, 3, 'load', channel, chunk + 1)
                 if sample + 1 < chunks * CHUNK_SAMPLES:
                     push(clock + SAMPLE_CLOCKS, 1, 'sample', sample + 1)

@@ -228,3 +228,51 @@ class Sequencing(unittest.TestCase):
 
 if __name__ == '__main__':
     unittest.main()
+
+
+class LaneCount(unittest.TestCase):
+
+    def run_lanes(self, lanes):
+        partition = band.Band(epoch_length=64, lanes=lanes)
+        for channel in range(partition.channels):
+            nco, acc = ca_channel(integration_length=1)
+            nco['carrier_rate'] = 0x0100_0000 * (channel + 1)
+            partition.set_channel(channel, nco, acc)
+        mask = (1 << partition.channels) - 1
+        partition.write(band.ENABLE_LOW, mask & band.MASK32, 0, 10)
+        partition.write(band.ENABLE_HIGH, mask >> 32, 0, 12)
+        generator = random.Random(7)
+        count = 6 * band.CHUNK_SAMPLES
+        samples_i = [generator.randrange(-32, 32) for _ in range(count)]
+        samples_q = [generator.randrange(-32, 32) for _ in range(count)]
+        records = partition.run(samples_i, samples_q)
+        return partition, records, partition.record_clocks
+
+    def test_twelve_channels_a_lane(self):
+        for lanes in (3, 4, 5):
+            with self.subTest(lanes=lanes):
+                partition, records, _ = self.run_lanes(lanes)
+                by_chunk = {}
+                for chunk, record in records:
+                    by_chunk.setdefault(chunk, set()).add(band.unpack_record(record)['channel'])
+                for chunk in (2, 3, 4):
+                    self.assertEqual(by_chunk[chunk], set(range(12 * lanes)))
+
+    def test_jobs_fill_the_chunk_period(self):
+        for lanes in (3, 4, 5):
+            with self.subTest(lanes=lanes):
+                _, records, clocks = self.run_lanes(lanes)
+                frame = [clock for (chunk, _), clock in zip(records, clocks) if chunk == 3]
+                spacing = (max(frame) - min(frame)) / (len(frame) - 1)
+                self.assertAlmostEqual(spacing, 64 / lanes, delta=0.5)
+                self.assertLess(max(frame) - min(frame), band.CHUNK_CLOCKS)
+
+    def test_results_do_not_depend_on_lanes(self):
+        _, four, _ = self.run_lanes(4)
+        _, three, _ = self.run_lanes(3)
+        _, five, _ = self.run_lanes(5)
+        def of(records, channel):
+            return [record for _, record in records if band.unpack_record(record)['channel'] == channel]
+        for channel in (0, 17, 35):
+            self.assertEqual(of(three, channel), of(four, channel))
+            self.assertEqual(of(five, channel), of(four, channel))
