@@ -7,7 +7,7 @@ FUNCTION_CHECKS ?= lock,design,bench,mutants
         synth-trestle abstract-band clean
 
 # CI
-test: model-test function place-band check-floorplan early
+test: model-test four-state four-state-selftest function place-band check-floorplan early
 
 # MODEL
 model-test:
@@ -46,6 +46,8 @@ early-band: place-band
 
 early-trestle: synth-trestle
 	$(SIGNOFF) run signoff/trestle.toml --early build/trestle/1_synth.v
+
+include checks/checks.mk
 
 clean:
 	rm -rf build/band build/trestle build/signoff

@@ -247,7 +247,7 @@ The ring runs on ``clk_ring``. Every node passes each word from its input to its
 Frames
 ~~~~~~
 
-A frame is three words on consecutive cycles with ``valid`` high: header, address and data. Frames are separated by at least one cycle with ``valid`` low. A node counts the words of a frame from the first valid word after an idle cycle, so a broken frame does not shift the next one.
+A frame is three words on consecutive cycles with ``valid`` high: header, address and data. The ring's data path has no reset, so ``rst_ring_n`` must be held for at least 10 ``clk_ring`` cycles with ``ring_in_valid`` low, which flushes every stage. Frames are separated by at least one cycle with ``valid`` low. A node counts the words of a frame from the first valid word after an idle cycle, so a broken frame does not shift the next one.
 
 .. list-table::
    :header-rows: 1

@@ -104,7 +104,7 @@ module code_arbiter (
     granted_address  = '0;
     granted_row_next = '0;
     for (int p = 0; p < 4; p++) begin
-      row_next[p] = pending_address[p][17:10] + 8'd1;
+      row_next[p] = 8'(pending_address[p] >> 10) + 8'd1;
       if (grant[p]) begin
         granted_address  = granted_address | pending_address[p];
         granted_row_next = granted_row_next | row_next[p];

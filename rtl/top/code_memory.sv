@@ -88,7 +88,7 @@ module code_memory (
     high_word = '0;
     for (int b = 0; b < 8; b++) begin
       low_word  = low_word | ({128{read_low_select[b]}} & bank_read_data[b]);
-      high_word = high_word | ({127{read_high_select[b]}} & bank_read_data[b][126:0]);
+      high_word = high_word | ({127{read_high_select[b]}} & 127'(bank_read_data[b]));
     end
   end
 

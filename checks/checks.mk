@@ -1,0 +1,105 @@
+# PROJECT CHECKS
+# The checks that sign-off leaves to the project. The file also runs on its
+# own (make -f checks/checks.mk TARGET).
+CHECKS := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+CHECKS_ROOT := $(patsubst %/,%,$(dir $(CHECKS)))
+CHECKS_WORK ?= $(CHECKS_ROOT)/build/checks
+CHECKS_PYTHON ?= python3
+CHECKS_OPENROAD := openroad -exit -no_init -threads 2
+CHECKS_ODB_PYTHON := openroad -python -exit -no_init
+CHECKS_STA := sta -no_splash -exit
+
+# Stage whose databases the target check reads.
+TARGETS_SOURCE ?= 6_final
+
+.PHONY: checks checks-selftest four-state four-state-selftest flat-timing flat-timing-placed \
+        flat-timing-selftest targets targets-selftest
+
+checks: four-state flat-timing targets
+
+checks-selftest: four-state-selftest flat-timing-selftest targets-selftest
+
+# FOUR-STATE SIMULATION
+four-state:
+	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) checks/four_state.py --work $(CHECKS_WORK)/four_state
+
+# Passes only if an unknown ring input and a chunk counter without its reset
+# are both reported.
+four-state-selftest:
+	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) checks/four_state.py --work $(CHECKS_WORK)/four_state --selftest --level band
+
+# FLAT TIMING
+# The top and every copy of the partition from their final netlists and
+# SPEF, one session for each mode and corner.
+FLAT_RUNS := func-slow func-fast shift-slow shift-fast
+FLAT_REPORTS ?= $(CHECKS_WORK)/flat_timing
+FLAT_SETTINGS ?=
+
+define flat_run
+.PHONY: flat-timing-$(1)
+flat-timing-$(1):
+	@mkdir -p $$(FLAT_REPORTS)
+	cd $(CHECKS_ROOT) && MODE=$(word 1,$(subst -, ,$(1))) CORNER=$(word 2,$(subst -, ,$(1))) \
+	  REPORT_DIR=$$(FLAT_REPORTS) $$(FLAT_SETTINGS) $(CHECKS_STA) checks/flat_timing.tcl \
+	  > $$(FLAT_REPORTS)/$(1).log 2>&1 || { tail -3 $$(FLAT_REPORTS)/$(1).log; exit 1; }
+	@tail -1 $$(FLAT_REPORTS)/$(1).log
+endef
+
+$(foreach run,$(FLAT_RUNS),$(eval $(call flat_run,$(run))))
+
+flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
+
+# Before routing, the placed databases stand in, with estimated parasitics
+# and ideal clocks.
+FLAT_VIEWS := $(CHECKS_WORK)/views
+PLACED_SETTINGS := CLOCKS=ideal \
+  TOP_NETLIST=$(FLAT_VIEWS)/trestle_3_place.v TOP_SPEF=$(FLAT_VIEWS)/trestle_3_place.spef \
+  PARTITION_NETLIST=$(FLAT_VIEWS)/band_3_place.v PARTITION_SPEF=$(FLAT_VIEWS)/band_3_place.spef
+
+$(FLAT_VIEWS)/%_3_place.v: $(CHECKS_ROOT)/build/%/3_place.odb $(CHECKS)/placed_views.tcl
+	@mkdir -p $(@D)
+	cd $(CHECKS_ROOT) && LEVEL=$* SOURCE=3_place OUTPUT_DIR=$(@D) $(CHECKS_OPENROAD) $(CHECKS)/placed_views.tcl \
+	  > $(@D)/$*_3_place.log 2>&1 || { tail -5 $(@D)/$*_3_place.log; exit 1; }
+
+flat-timing-placed: $(FLAT_VIEWS)/band_3_place.v $(FLAT_VIEWS)/trestle_3_place.v
+	$(MAKE) -f $(CHECKS)/checks.mk flat-timing FLAT_REPORTS=$(CHECKS_WORK)/flat_timing_placed \
+	  FLAT_SETTINGS="$(PLACED_SETTINGS)"
+
+# Passes only if the script stops on a missing SPEF and on a partition
+# netlist that has lost a port. The placed views serve as the good input.
+FLAT_SELFTEST := $(CHECKS_WORK)/flat_timing_selftest
+
+flat-timing-selftest: $(FLAT_VIEWS)/band_3_place.v $(FLAT_VIEWS)/trestle_3_place.v
+	@mkdir -p $(FLAT_SELFTEST)
+	sed 's/\bdump_valid\b/dump_valid_cut/g' $(FLAT_VIEWS)/band_3_place.v > $(FLAT_SELFTEST)/band_cut.v
+	cd $(CHECKS_ROOT) && if $(MAKE) -f $(CHECKS)/checks.mk flat-timing-func-slow FLAT_REPORTS=$(FLAT_SELFTEST) \
+	  FLAT_SETTINGS="$(PLACED_SETTINGS) TOP_SPEF=$(FLAT_SELFTEST)/missing.spef" > /dev/null 2>&1; then \
+	  echo "flat_timing.tcl ran without the top's SPEF"; exit 1; fi
+	grep -q "^FAIL flat_timing: .*missing.spef not found" $(FLAT_SELFTEST)/func-slow.log \
+	  || { cat $(FLAT_SELFTEST)/func-slow.log; exit 1; }
+	cd $(CHECKS_ROOT) && if $(MAKE) -f $(CHECKS)/checks.mk flat-timing-func-slow FLAT_REPORTS=$(FLAT_SELFTEST) \
+	  FLAT_SETTINGS="$(PLACED_SETTINGS) PARTITION_NETLIST=$(FLAT_SELFTEST)/band_cut.v" > /dev/null 2>&1; then \
+	  echo "flat_timing.tcl linked a partition without dump_valid"; exit 1; fi
+	grep -q "^FAIL flat_timing: u_band0 connects pins that band lacks (dump_valid) and leaves ports open (dump_valid_cut)" \
+	  $(FLAT_SELFTEST)/func-slow.log \
+	  || { tail -5 $(FLAT_SELFTEST)/func-slow.log; exit 1; }
+	@echo "flat_timing.tcl stopped on a missing SPEF and on a partition port that the top cannot link"
+
+# TARGETS
+targets:
+	cd $(CHECKS_ROOT) && $(CHECKS_ODB_PYTHON) checks/targets.py \
+	  build/band/$(TARGETS_SOURCE).odb build/trestle/$(TARGETS_SOURCE).odb
+
+# Passes only if SLVT swapped into 40% of the cells and a fill shape in the
+# keep-out are each reported. The faults are planted in memory, in the
+# placed databases.
+targets-selftest:
+	@mkdir -p $(CHECKS_WORK)
+	cd $(CHECKS_ROOT) && if $(CHECKS_ODB_PYTHON) checks/targets.py --plant slvt,fill \
+	  build/band/3_place.odb build/trestle/3_place.odb > $(CHECKS_WORK)/targets_selftest.log 2>&1; then \
+	  echo "targets.py passed planted faults"; exit 1; fi
+	grep -q "^FAIL targets_band_slvt" $(CHECKS_WORK)/targets_selftest.log \
+	  && grep -q "^FAIL targets_trestle_slvt" $(CHECKS_WORK)/targets_selftest.log \
+	  && grep -q "^FAIL targets_trestle_keep_out_fill" $(CHECKS_WORK)/targets_selftest.log \
+	  || { cat $(CHECKS_WORK)/targets_selftest.log; exit 1; }
+	@echo "targets.py reported the planted SLVT share and keep-out fill"

@@ -1,0 +1,287 @@
+set checks_dir [file dirname [file normalize [info script]]]
+set root [file dirname $checks_dir]
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc stop {message} {
+  puts "FAIL flat_timing: $message"
+  exit 1
+}
+
+# SETTINGS
+set corner [setting CORNER slow]
+set mode [setting MODE func]
+set parasitics [setting PARASITICS spef]
+set clocks [setting CLOCKS propagated]
+set top_netlist [setting TOP_NETLIST $root/build/trestle/6_final.v]
+set partition_netlist [setting PARTITION_NETLIST $root/build/band/6_final.v]
+set top_spef [setting TOP_SPEF $root/build/trestle/6_final.spef]
+set partition_spef [setting PARTITION_SPEF $root/build/band/6_final.spef]
+set report_dir [setting REPORT_DIR $root/build/checks/flat_timing]
+set path_count [setting PATH_COUNT 5]
+
+if {![dict exists {slow ss fast ff} $corner]} {
+  stop "CORNER is $corner, not slow or fast"
+}
+if {$parasitics ni {spef none}} {
+  stop "PARASITICS is $parasitics, not spef or none"
+}
+if {$clocks ni {propagated ideal}} {
+  stop "CLOCKS is $clocks, not propagated or ideal"
+}
+
+source $root/flow/scripts/platform.tcl
+source $root/flow/settings/band.tcl
+set partition $design_top
+set macro_names $macros
+source $root/flow/settings/trestle.tcl
+set top $design_top
+lappend macro_names {*}$macros
+set constraints $root/flow/constraints/${top}_$mode.sdc
+
+set inputs [list $top_netlist $partition_netlist $constraints]
+if {$parasitics eq "spef"} {
+  lappend inputs $top_spef $partition_spef
+}
+foreach file $inputs {
+  if {![file readable $file]} {
+    stop "$file not found"
+  }
+}
+file mkdir $report_dir
+set report $report_dir/flat_timing_${mode}_$corner.txt
+sta::set_thread_count 2
+
+# LIBRARIES
+# The partitions are linked from their netlist, so their abstract views are
+# not read.
+foreach lib [stdcell_libs [dict get {slow ss fast ff} $corner] {LVT RVT SLVT}] {
+  read_liberty $lib
+}
+foreach name [lsort -unique $macro_names] {
+  read_liberty [macro_lib $name]
+}
+
+# NETLISTS
+# The partition's netlist has a scalar port for every bus bit (\dump_data[3]),
+# while the top connects each bus whole. A copy of the top's netlist connects
+# the partitions bit by bit.
+proc split_bits {block} {
+  set result ""
+  set position 0
+  while {[regexp -start $position -indices {\.(\w+)\(\{([^\}]*)\}\)} $block match port bits]} {
+    append result [string range $block $position [expr {[lindex $match 0] - 1}]]
+    set name [string range $block {*}$port]
+    set members [split [string range $block {*}$bits] ","]
+    set index [llength $members]
+    set connections {}
+    foreach member $members {
+      incr index -1
+      lappend connections ".\\$name\[$index\] ([string trim $member] )"
+    }
+    append result [join $connections ",\n    "]
+    set position [expr {[lindex $match 1] + 1}]
+  }
+  append result [string range $block $position end]
+  return $result
+}
+
+# Each copy must connect exactly the partition's ports, because the link
+# would leave a missing or misnamed port open with no more than a warning.
+set handle [open $partition_netlist]
+set ports {}
+foreach {whole name} [regexp -all -inline -line {^\s*(?:input|output|inout)\s+(?:\[[^\]]*\]\s*)?\\?(\S+?)\s*;} [read $handle]] {
+  lappend ports $name
+}
+close $handle
+set ports [lsort -unique $ports]
+if {[llength $ports] == 0} {
+  stop "$partition_netlist declares no port"
+}
+
+set handle [open $top_netlist]
+set text [read $handle]
+close $handle
+set flat ""
+set position 0
+set copies {}
+while {[regexp -start $position -indices -line "^\\s*$partition\\s+(\\S+)\\s*\\(" $text match instance]} {
+  set end [string first ");" $text [lindex $match 1]]
+  set copy [string range $text {*}$instance]
+  set block [split_bits [string range $text [lindex $match 0] $end]]
+  set connected {}
+  foreach {whole name} [regexp -all -inline {\.\\?(\S+?)\s*\(} $block] {
+    lappend connected $name
+  }
+  set connected [lsort -unique $connected]
+  if {$connected ne $ports} {
+    set unknown [lmap name $connected {expr {$name in $ports ? [continue] : $name}}]
+    set open [lmap name $ports {expr {$name in $connected ? [continue] : $name}}]
+    stop "$copy connects pins that $partition lacks ([lrange $unknown 0 3]) and leaves ports open ([lrange $open 0 3])"
+  }
+  lappend copies $copy
+  append flat [string range $text $position [expr {[lindex $match 0] - 1}]]
+  append flat $block
+  set position [expr {$end + 1}]
+}
+append flat [string range $text $position end]
+if {[llength $copies] == 0} {
+  stop "$top_netlist instantiates no $partition"
+}
+set handle [open $report_dir/${top}_flat.v w]
+puts -nonewline $handle $flat
+close $handle
+unset text flat
+
+read_verilog $partition_netlist
+read_verilog $report_dir/${top}_flat.v
+if {![link_design $top]} {
+  stop "$top does not link"
+}
+foreach copy $copies {
+  if {[llength [get_pins $copy/*]] != [llength $ports]} {
+    stop "$copy links [llength [get_pins $copy/*]] of [llength $ports] ports"
+  }
+}
+
+# PARASITICS
+# The top's SPEF names a partition's bus pins as bus bits (u_band0:dump_data[3]),
+# which the bit-by-bit link does not know, so a copy names them as escaped
+# scalars as the partition's own SPEF does. A copy may also go by its number
+# in the name map.
+if {$parasitics eq "spef"} {
+  set handle [open $top_spef]
+  set text [read $handle]
+  close $handle
+  set names $copies
+  foreach {whole number} [regexp -all -inline -line "^\\*(\\d+)\\s+(?:[join $copies |])\$" $text] {
+    lappend names "\\*$number"
+  }
+  set pattern "(^|\\s)([join $names |]):(\\w+)\\\[(\\d+)\\\]"
+  set renamed [regsub -all -line $pattern $text {\1\2:\3\\[\4\\]} text]
+  if {$renamed == 0} {
+    stop "$top_spef names no pin of [join $copies {, }]"
+  }
+  set handle [open $report_dir/${top}_flat.spef w]
+  puts -nonewline $handle $text
+  close $handle
+  unset text
+
+  read_spef $report_dir/${top}_flat.spef
+  foreach copy $copies {
+    read_spef -path $copy $partition_spef
+  }
+}
+
+# CONSTRAINTS
+# The top's constraints time the whole hierarchy. Port budgets count from the
+# built tree's mean arrival, so the tree is declared before they are read.
+if {$clocks eq "propagated"} {
+  set ::clock_tree_built 1
+}
+read_sdc $constraints
+if {$clocks eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
+
+# SUMMARY
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+if {![string is double -strict $setup] || ![string is double -strict $hold]} {
+  stop "no constrained path: setup slack '$setup', hold slack '$hold'"
+}
+
+set handle [open $report w]
+puts $handle "$top with [llength $copies] copies of $partition, mode $mode, corner $corner"
+puts $handle "top netlist $top_netlist"
+puts $handle "partition netlist $partition_netlist"
+if {$parasitics eq "spef"} {
+  puts $handle "parasitics $top_spef, and $partition_spef for each copy"
+} else {
+  puts $handle "no parasitics"
+}
+puts $handle "clocks $clocks"
+puts $handle ""
+puts $handle [format "worst setup slack %.1f ps, total %.1f ps" $setup [total_negative_slack -max]]
+puts $handle [format "worst hold slack %.1f ps, total %.1f ps" $hold [total_negative_slack -min]]
+close $handle
+
+# A net left without parasitics would time optimistically.
+if {$parasitics eq "spef"} {
+  with_output_to_variable annotation {report_parasitic_annotation}
+  set handle [open $report a]
+  puts -nonewline $handle $annotation
+  close $handle
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    stop "no parasitic annotation report"
+  }
+  if {$unannotated > 0} {
+    stop "$unannotated drivers have no parasitics (see $report)"
+  }
+}
+
+# BOUNDARY PATHS
+# Each copy's ports are taken apart by direction, and the worst path through
+# each side is listed. A side that no path crosses means a broken link.
+set boundary {}
+set rows {}
+foreach copy $copies {
+  foreach direction {input output} {
+    set pins {}
+    foreach pin [get_pins $copy/* -filter "direction == $direction"] {
+      if {![string match clk_* [get_property $pin lib_pin_name]]} {
+        lappend pins $pin
+      }
+    }
+    lappend boundary {*}$pins
+    foreach check {max min} {
+      set path [lindex [find_timing_paths -through $pins -path_delay $check -group_path_count 1 -sort_by_slack] 0]
+      if {$path eq ""} {
+        stop "no $check path crosses the ${direction}s of $copy"
+      }
+      lappend rows [list $copy $direction [dict get {max setup min hold} $check] [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+}
+
+set handle [open $report a]
+puts $handle ""
+puts $handle "Worst paths across each partition boundary (ps):"
+puts $handle [format "%-9s %-7s %-6s %9s  %s" copy side check slack "startpoint -> endpoint"]
+foreach row $rows {
+  lassign $row copy direction check slack from to
+  puts $handle [format "%-9s %-7s %-6s %9.1f  %s -> %s" $copy $direction $check $slack $from $to]
+}
+close $handle
+
+foreach check {max min} {
+  report_checks -through $boundary -path_delay $check -group_path_count $path_count \
+    -fields {slew cap fanout} -digits 1 >> $report
+}
+foreach check {max min} {
+  report_checks -path_delay $check -group_path_count $path_count -format end -digits 1 >> $report
+}
+
+# VERDICT
+set handle [open $report]
+set lines [llength [split [read $handle] "\n"]]
+close $handle
+if {$lines < 20} {
+  stop "$report holds only $lines lines"
+}
+set crossing_setup [tcl::mathfunc::min {*}[lmap row $rows {expr {[lindex $row 2] eq "setup" ? [lindex $row 3] : 1e9}}]]
+set crossing_hold [tcl::mathfunc::min {*}[lmap row $rows {expr {[lindex $row 2] eq "hold" ? [lindex $row 3] : 1e9}}]]
+set summary [format "%s %s: setup %.1f ps, hold %.1f ps; across partitions setup %.1f ps, hold %.1f ps (%s)" \
+  $mode $corner $setup $hold $crossing_setup $crossing_hold $report]
+if {$setup < 0 || $hold < 0} {
+  puts "FAIL flat_timing $summary"
+  exit 1
+}
+puts "PASS flat_timing $summary"
+exit 0
