@@ -35,11 +35,11 @@ Clock tree
 
 We build one tree per clock with LVT buffers only (``BUFx4``, ``BUFx8`` and ``BUFx12``, with a ``BUFx12`` root). The root net gets the kit's double-spacing rule. While the tree is built, clock wires are estimated with M5's resistance and capacitance. The platform's default clock estimate assumes about 51 ohm/um, where M5 has 19, and the tree is routed on M4 and above. With the default the builder spends buffers and insertion delay on a resistance that the routes will not have.
 
-The SRAM clock pins are taken off the clock net before the tree is built. Left on, the builder puts them on a macro tree of their own and balances that tree against the registers only coarsely, so that the memories were clocked well ahead of their flops. Once the register tree exists, each SRAM gets a buffer of its own next to its clock pin. That buffer is fed from the net that feeds the nearest leaf buffer, so the SRAM sees as many stages as the flops of that leaf.
+The SRAM clock pins are taken off the clock net before the tree is built, and so are the partitions' clock pins at the top. Left on, the builder puts them on a macro tree of its own. It clocked the memories well ahead of their flops, and at the top it delayed every register of the top to about 1 ns at SS to meet the partitions. Once the register tree exists, each SRAM gets a buffer of its own next to its clock pin. That buffer is fed from the net that feeds the driver of the nearest ungated register, so the SRAM sees as many stages as that register.
 
 The clock gates (``ICG`` cells behind the wrapper) stay on the tree. The builder treats them as sinks with an insertion delay of their own and delays the ungated registers to match, which costs about 110 ps of insertion delay at SS in the partition. An enable path into a clock gate is captured at the gate's early clock, so it has less of the period than a register-to-register path.
 
-At the top, the partitions' clock pins stay on the tree. Their Liberty views carry the partition's own insertion delay (``min_clock_tree_path`` and ``max_clock_tree_path``), and the builder balances the partitions' registers against the top's registers with it. The top's SRAMs are hung on the register tree as in the partition.
+At the top, each partition clock pin gets a buffer next to it, fed from the clock's source net, and ``repair_clock_nets`` buffers the long wires to it. A partition's registers are clocked at its pin's arrival plus the insertion delay of its Liberty view (``max_clock_tree_path``). We compare that sum with the mean arrival of the top's own registers at SS and put a chain of ``BUFx4`` stages in front of the earlier side. The top's chain is rounded up and measured once it is in, and the partitions' chains use the measured stage delay. The result is written to ``reports/4_cts.txt``.
 
 After the tree, the constraints are read again with ``clock_tree_built`` set, so that every port budget refers to the mean clock arrival of the built tree. Setup is then repaired with LVT and SLVT, and hold with LVT only and a margin of 10 ps. The margin covers the 4 to 6 ps that flat timing at the top costs inside a block, and part of the step from estimated to extracted parasitics. With the scan chains stitched, a margin of 20 ps put a hold buffer on every scan input of the partition, 12,391 buffers against 6,077 at 10 ps, so we kept the smaller margin.
 

@@ -102,14 +102,14 @@ The top is sized around the partition's abstract. The four partitions stand west
    * - Keep-out
      - a fifth of the die width, square, north-east
 
-The keep-out has a placement blockage, an obstruction on every routing and cut layer, and rows cut back to its west edge, so no cell, tap, wire or via can enter it. The eight code memory banks stand along the north edge, centred over the boundary between ``u_band1`` and ``u_band2`` where the requests of all four partitions meet. They are placed in pairs whose pin edges face an 8.64 um channel, and the arbiter and funnel shift are placed in the space below them. The two dump buffer banks form one more facing pair to the west, under the AXI4-Stream pins. The ADC buses are on the south edge under their partitions. The ring, clocks, resets and scan are on the north edge, the ring entering at the west end and leaving west of the keep-out. ``clk_core`` enters beside the keep-out, where the PLL will sit. Signal routing is M2 to M7.
+The keep-out has a placement blockage, an obstruction on every routing and cut layer, and rows cut back to its west edge, so no cell, tap, wire or via can enter it. The eight code memory banks stand along the north edge, centred over the boundary between ``u_band1`` and ``u_band2`` where the requests of all four partitions meet. They are placed in pairs whose pin edges face an 8.64 um channel, and the space below them is left to the arbiter and funnel shift, which the placer pulls there by their connections. The two dump buffer banks form one more facing pair to the west, under the AXI4-Stream pins. The ADC buses are on the south edge under their partitions. The ring, clocks, resets and scan are on the north edge. The ring and the scan chains enter at the west end, where ``u_band0`` takes them, and leave west of the keep-out, near ``u_band3``. ``clk_core`` enters beside the keep-out, where the PLL will sit. Signal routing is M2 to M7.
 
 The top grid has the same rails and M5 and M6 straps at twice the partition's pitch, since the top's cells are sparse, adds M7 straps every 25 um, and ends in a mesh of 1.6 um straps on M8 and M9 at a 50 um pitch for each net. Every M9 strap is a supply pin. The bump sites are a regular 50 um array on the M9 straps, written to ``reports/bump_sites.toml`` as the feed points for sign-off. The partitions' M6 pins are joined to the M7 straps that cross them, and those to the mesh, by stacked vias. V6 and V8 arrays take cut pitches of 0.078 um and 0.114 um, since the default arrays break the kit's spacing. The kit gives M8 and M9 no resistance, which stops OpenROAD's drop analysis, so the flow gives both the resistance of 0.01 that sign-off uses. The static drop limit of 3% is split between 2.5% for the top grid and 0.5% inside a partition, since the drops of the two levels add.
 
 Partition abstract
 ------------------
 
-The top reads ``band`` as a macro. ``abstract.tcl`` writes ``build/band/band.lef`` and one Liberty view per corner (``band_slow.lib``, ``band_typical.lib``, ``band_fast.lib``), each in a session of its own, because with several corners loaded every view takes the slow clock-to-output. The SDC for the views has no driving cell on the clock, which the model would otherwise count into every arc. The views keep the scan arcs, so that the top times each chain's hop from one partition to the next and every partition scan pin is constrained there. Their arcs carry no condition on ``scan_en``, so the top's functional mode sees the scan paths too, which is why both levels count the chain outputs' budget from the falling edge. ``ABSTRACT_SOURCE`` names the partition stage that the views come from (``3_place`` for now). A database from before the clock tree gets a trial tree in the view session only, so that the views carry an insertion delay and a clock pin load like those of the finished block. Before routing, every signal layer of the partition is covered by an obstruction, so that the top cannot route through it.
+The top reads ``band`` as a macro. ``abstract.tcl`` writes ``build/band/band.lef`` and one Liberty view per corner (``band_slow.lib``, ``band_typical.lib``, ``band_fast.lib``), each in a session of its own, because with several corners loaded every view takes the slow clock-to-output. The SDC for the views has no driving cell on the clock, which the model would otherwise count into every arc. The views keep the scan arcs, so that the top times each chain's hop from one partition to the next and every partition scan pin is constrained there. Their arcs carry no condition on ``scan_en``, so the top's functional mode sees the scan paths too, which is why both levels count the chain outputs' budget from the falling edge. ``ABSTRACT_SOURCE`` names the partition stage that the views come from (``3_place`` for now). A database from before the clock tree gets a trial tree in the view session only, so that the views carry an insertion delay and a clock pin load like those of the finished block. Before routing, every signal layer of the partition carries an obstruction over the whole block, so that the top cannot route through it.
 
 Two repairs are made to the tools' output. The LEF writer escapes the brackets of bus bits, and the Liberty writer writes each bit as a pin of its own. The brackets are restored in the LEF, and ``liberty_buses.py`` gathers the bits into bus groups, so that the views link to the netlist's ports.
 
@@ -149,10 +149,10 @@ The constraints are written per mode, in ps and fF: ``band_func.sdc``, ``band_sh
      - 500, 900, 10000 ps
      - 4500, 4500, 5000 ps
    * - Top scan ports
-     - inputs as the interface on the chain's clock, outputs 0 from the falling edge
+     - as the interface on the chain's clock, outputs from the falling edge
      - 3000 ps
 
-Minimum delays are 0 everywhere. The partition's top link gets 35% of the period on each side (0.65 x 1111 ps = 722 ps of outside delay), and the top wire the rest. In shift mode every functional port keeps its share of the period. The scan inputs of a partition follow the top-link rule at the shift period, since chains pass straight from one partition to the next. Each chain leaves through a lockup latch that opens on the falling edge, so the output share of ``scan_out`` is counted from there (3500 ps of outside delay). Outside shift a chain output is held low behind ``scan_en``, but the partition's timing views and the flow sessions see its path, so its functional budget is counted from the falling edge as well.
+Minimum delays are 0 everywhere. The partition's top link gets 35% of the period on each side (0.65 x 1111 ps = 722 ps of outside delay), and the top wire the rest. In shift mode every functional port keeps its share of the period. The scan inputs of a partition follow the top-link rule at the shift period, since chains pass straight from one partition to the next. Each chain leaves through a lockup latch that opens on the falling edge, so an outside delay of 3500 ps on ``scan_out`` leaves it 1500 ps after that edge. Outside shift a chain output is held low behind ``scan_en``, but the partition's timing views and the flow sessions see its path, so its functional budget is counted from the falling edge as well.
 
 The exceptions are the bounded crossings and the asynchronous resets. Each crossing between ``clk_ring`` and ``clk_core`` (the ring node) and between ``clk_core`` and ``clk_nav`` (the record FIFO) has a ``set_max_delay -ignore_clock_latency`` and a ``set_false_path -hold``, with its reason beside it.
 
@@ -209,26 +209,54 @@ The partition was built through detailed placement from the RTL as it stood, wit
    * - Global-route overflow
      - 0, 12.9% of the M2 to M6 capacity used
 
-The worst setup paths run from the lane-0 load flag of the correlator to the carrier phase and table index registers of the lanes, through 24 to 28 cells. The hold misses are at the 64x256 memories' inputs, which need 58 ps with the derate of a typical-only view, and are left to the hold repair after the clock tree.
+The worst setup paths run from the lane-0 load flag of the correlator to the carrier phase and table index registers of the lanes, through 24 to 28 cells. The hold misses are at the 64x256 memories' inputs, which need 58 ps with the derate of a typical-only view, and are left to the hold repair after the clock tree. The global route of the report showed no capacity taken from M5 and M6 by the power straps, so its overflow figure is likely optimistic there.
+
+The top was placed around views of the partition written from its placed database (``ABSTRACT_SOURCE = 3_place``) with a trial clock tree, so its figures are estimates on that abstract as well.
 
 .. list-table::
    :header-rows: 1
 
-   * - Stage
+   * - Top
+     - Value
+   * - Die, keep-out
+     - 625.590 x 268.380 um, 125.118 um square
+   * - Synthesized cells, area with memories
+     - 25,133, 20,146 um2
+   * - Placed cells (no taps)
+     - 26,146, with 6,555 scan flops and the 8 reset synchronizer flops
+   * - Setup WNS, TNS (SS, functional)
+     - +5.3 ps, 0
+   * - Hold WNS (FF, ideal clocks)
+     - -27.1 ps, at registers fed from the partitions' outputs
+   * - Vt mix
+     - LVT 99.6%, RVT 0.3%, SLVT 0.1%
+   * - Global-route overflow
+     - 0, 5.1% of the M2 to M7 capacity used
+
+The top's worst setup paths end at the ring node's core read data register and at the delay correction's output register. The hold misses come from the partitions' views, whose clock-to-output includes their trial tree while the top's own clock is still ideal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (partition, top)
      - Runtime
    * - Synthesis
-     - 65 s
+     - 44 s, 36 s
    * - Floorplan with the scan swap
-     - 31 s
+     - 27 s, 22 s
    * - Macros, pins, taps, grid
-     - 5 s
+     - 5 s, 11 s
    * - Global placement
-     - 427 s
+     - 309 s, 358 s
    * - Scan stitching
-     - 11 s
+     - 9 s, 9 s
    * - Port buffers and electrical repair
-     - 60 s
+     - 40 s, 52 s
    * - Detailed placement and setup repair
-     - 120 s
+     - 91 s, 337 s
+   * - Partition views, each
+     - about 45 s
    * - Report, each mode
      - about 75 s
+
+``signoff run --early`` on both placed databases passed every check that it runs (lock, placement, exceptions, constrained, sdc). The flow described here stops at detailed placement. The clock tree, hold repair, routing, extraction and drop analysis are later stages and were not run for these figures.

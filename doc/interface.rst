@@ -154,7 +154,7 @@ Partition ports
      - shift clocks
      - Chains 0 to 7 on ``clk_core``, chain 8 on ``clk_ring``
 
-All partition outputs come from registers, and every input except ``band_id`` goes to a register first. The partition registers ``rst_core_n`` and the ADC codes together, so ADC sample 0 is still the pair at the port on the first edge that sees ``rst_core_n`` high. At the top, ADC sample 0 is the pair at the ``adcN`` ports on the fourth ``clk_core`` edge after ``rst_core_n`` is released (two synchronizer stages and the partition reset register).
+All partition outputs except ``scan_out`` come from registers, and every input except ``band_id`` goes to a register first. ``band_id`` is tied at the top and is timed as a top-link input. The partition registers ``rst_core_n`` and the ADC codes together, so ADC sample 0 is still the pair at the port on the first edge that sees ``rst_core_n`` high. At the top, ADC sample 0 is the pair at the ``adcN`` ports on the fourth ``clk_core`` edge after ``rst_core_n`` is released (two synchronizer stages and the partition reset register).
 
 ADC codes
 ~~~~~~~~~

@@ -78,9 +78,9 @@ endef
 
 $(foreach name,$(LEVELS),$(eval $(call level,$(name))))
 
-# Scan stitching between global placement and repair, and the back end from
-# the placed database, each in a file of its own.
-include $(FLOW)/scan.mk $(FLOW)/backend.mk
+# Spare cells and scan stitching between global placement and repair, and the
+# back end from the placed database, each in a file of its own.
+include $(FLOW)/spares.mk $(FLOW)/scan.mk $(FLOW)/backend.mk
 
 # PARTITION ABSTRACT
 # One LEF from the placed (or later) database, and one Liberty view per
@@ -110,6 +110,7 @@ check-floorplan-selftest: $(ROOT)/build/band/3_place.odb
 	  echo "check_floorplan.py passed a damaged database"; exit 1; fi
 	cd $(ROOT) && grep -q "^FAIL macro u_.*pins face west" build/band/logs/damage_check.log \
 	  && grep -q "^FAIL signal layers: M2 to M7" build/band/logs/damage_check.log \
-	  && grep -q "^2 failed" build/band/logs/damage_check.log \
+	  && grep -q "^FAIL supply connections: 1 supply pins" build/band/logs/damage_check.log \
+	  && grep -q "^3 failed" build/band/logs/damage_check.log \
 	  || { cat build/band/logs/damage_check.log; exit 1; }
-	@echo "check_floorplan.py rejected the damaged database for its two planted faults"
+	@echo "check_floorplan.py rejected the damaged database for its three planted faults"

@@ -7,7 +7,7 @@ SCAN_SOURCE ?= 3_place
 .PHONY: $(foreach name,$(LEVELS),$(name)-scan $(name)-scan-shift) scan-shift-selftest
 
 define scan_level
-$(call stage,$(1),3_1_scan,scan_stitch,3_1_global_place.odb)
+$(call stage,$(1),3_1_scan,scan_stitch,3_1_spares.odb)
 
 $(1)-scan: $(ROOT)/build/$(1)/3_1_scan.odb
 

@@ -28,6 +28,17 @@ Each row is one run of the flow that decided something. Slack is at SS in functi
      - core 16,528 um2, cells 5,738 um2
      - f014def
      - ``band_trial.rst``
+   * - band_spares
+     - band
+     - detailed placement
+     - +36.7 ps
+     - 0
+     - -13.5 ps (ideal clocks)
+     - 0
+     - not routed
+     - core 16,528 um2, 37,286 cells with 1,368 spares
+     - this table's commit
+     - ``eco_trial.rst``
    * - trestle_trial
      - trestle
      - detailed placement
@@ -39,5 +50,7 @@ Each row is one run of the flow that decided something. Slack is at SS in functi
      - core 165,970 um2, cells 4,769 um2
      - f014def
      - ``trestle_trial.rst``
+
+The trial of the two late changes and of the spare stage is recorded in ``eco_trial.rst``: with the spares in, the partition placed at +36.7 ps and 0 TNS, and the spares took 2.45% of the partition's cell area and 2.47% of the top's.
 
 Runs that failed or were stopped are described in the record of the run that followed them.

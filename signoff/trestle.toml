@@ -15,7 +15,7 @@ name = "shift"
 sdc = ["flow/constraints/trestle_shift.sdc"]
 
 # TOP PORT BUDGETS OUTSIDE THE LOCKED ONES
-# Outside shift the chain outputs are held low behind scan_en, so they get no outside delay.
+# Outside shift the chain ports take the budget of the interface on their clock.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
@@ -25,7 +25,7 @@ load_ff = 10
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 [[timing.port]]

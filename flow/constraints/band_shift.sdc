@@ -35,8 +35,8 @@ set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] sca
 set_input_delay {*}$core -max 6500 $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-# Each chain leaves through a lockup latch on the falling edge, so its output
-# share is counted from there.
+# Each chain leaves through a lockup latch on the falling edge, so 3500 ps of
+# outside delay leaves it 1500 ps after that edge.
 set_output_delay {*}$core -max 3500 $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
 set_input_delay {*}$ring -max 6500 [get_ports {scan_in[8]}]

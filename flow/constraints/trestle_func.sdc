@@ -52,10 +52,10 @@ set_output_delay {*}$ring -max 10000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # Scan
-# Outside shift each chain's inputs take the budget of the interface on its
+# Outside shift each chain's ports take the budget of the interface on its
 # clock. A chain output is held low behind scan_en, but the partitions' views
 # still show its path. It leaves through a lockup latch that opens on the
-# falling edge, so it is timed from that edge with no outside delay.
+# falling edge, so its budget is counted from that edge.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$core -max 500 $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
@@ -64,11 +64,11 @@ set_input_delay {*}$ring -min 0 [get_ports {scan_in[8]}]
 set_input_delay {*}$nav -max 900 [get_ports {scan_in[9]}]
 set_input_delay {*}$nav -min 0 [get_ports {scan_in[9]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay {*}$core -clock_fall -max 0 $core_scan_outputs
+set_output_delay {*}$core -clock_fall -max 500 $core_scan_outputs
 set_output_delay {*}$core -clock_fall -min 0 $core_scan_outputs
-set_output_delay {*}$ring -clock_fall -max 0 [get_ports {scan_out[8]}]
+set_output_delay {*}$ring -clock_fall -max 10000 [get_ports {scan_out[8]}]
 set_output_delay {*}$ring -clock_fall -min 0 [get_ports {scan_out[8]}]
-set_output_delay {*}$nav -clock_fall -max 0 [get_ports {scan_out[9]}]
+set_output_delay {*}$nav -clock_fall -max 900 [get_ports {scan_out[9]}]
 set_output_delay {*}$nav -clock_fall -min 0 [get_ports {scan_out[9]}]
 
 # RESETS

@@ -4,7 +4,7 @@ set view $::env(VIEW)
 set source $::env(SOURCE)
 
 # PHYSICAL VIEW
-# Every signal layer of the partition is covered, so the top routes over it
+# Every signal layer of the partition is blocked, so the top routes over it
 # only on M7. A routed database fills them anyway, but one from before
 # routing holds little more than the grid.
 if {$view eq "lef"} {

@@ -22,7 +22,7 @@ def read_settings(level):
     settings = {}
     with open(os.path.join(FLOW, "settings", f"{level}.tcl")) as handle:
         for line in handle:
-            match = re.match(r"set (\w+) (.*)$", line.strip())
+            match = re.match(r"set (\w+) (.*)$", line.split(";#")[0].strip())
             if match:
                 settings[match.group(1)] = match.group(2).strip("{}").split()
     return settings
@@ -163,6 +163,21 @@ def check_supply_pins(block, layer):
     check("supply pins", found == {layer}, f"on {sorted(found)} (plan {layer})")
 
 
+def check_supply_connections(block):
+    # check_power_grid only follows the grid, so a cell whose supply pin hangs
+    # free passes it. Every supply pin of every instance must be on a supply net.
+    loose = []
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            if iterm.getSigType() not in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            if net is None or net.getSigType() != iterm.getSigType():
+                loose.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    check("supply connections", not loose,
+          f"{len(loose)} supply pins off their supply net {loose[:3]}" if loose else "every instance supply pin is on its net")
+
+
 def check_scan(block, exempt):
     plain = []
     scan = 0
@@ -244,13 +259,13 @@ def check_top(block, settings):
             rect[1] < keep_out[3] - 0.001 and rect[3] > keep_out[1] + 0.001
 
     tech = block.getDataBase().getTech()
-    covered = set()
+    blocked_layers = set()
     for obstruction in block.getObstructions():
         rect = box(block, obstruction.getBBox())
         if all(abs(a - b) < 0.01 for a, b in zip(rect, keep_out)):
-            covered.add(obstruction.getBBox().getTechLayer().getName())
+            blocked_layers.add(obstruction.getBBox().getTechLayer().getName())
     layers = [layer.getName() for layer in tech.getLayers() if layer.getType() in ("ROUTING", "CUT")]
-    missing = [name for name in layers if name not in covered]
+    missing = [name for name in layers if name not in blocked_layers]
     check("keep-out obstructions", not missing,
           f"{side:.2f} um square at {keep_out[0]:.2f},{keep_out[1]:.2f}, "
           + ("every routing and cut layer blocked" if not missing else f"open on {missing[:6]}"))
@@ -329,6 +344,7 @@ def main():
     check_chains(block)
     check_layers(block, settings, limits)
     check_supply_pins(block, limits["top_supply_layer"])
+    check_supply_connections(block)
     if arguments.level == "band":
         target = float(settings["target_utilization"][0])
         floorplan = arguments.floorplan or os.path.join(os.path.dirname(arguments.database), "2_1_floorplan.odb")

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/open.tcl
 open_stage 3_place
 
+set db [ord::get_db]
 set block [ord::get_db_block]
 set report $build_dir/reports/4_cts.txt
 file delete $report
@@ -11,23 +12,31 @@ file delete $report
 # and insertion delay on a resistance that the routes will not have.
 set_wire_rc -clock -layer M5
 
-# MEMORY CLOCK PINS
-# The builder would put the memories on a macro tree of its own, balanced
-# only coarsely against the flops. Their pins leave the clock net here and
-# join the register tree once it is built.
+# MACRO CLOCK PINS
+# The builder would put memories and partitions on a macro tree of its own.
+# It clocked the memories well ahead of their flops, and at the top it
+# delayed every register to about 1 ns at SS to meet the partitions. Their
+# pins leave the clock nets here and are fed once the register tree exists.
 set memory_pins {}
+set partition_pins {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $macros} {
-    continue
+  set master_name [[$inst getMaster] getName]
+  if {$master_name in $macros} {
+    set pin [$inst findITerm clk]
+    lappend memory_pins $pin [$pin getNet]
+    $pin disconnect
+  } elseif {$master_name in $hard_blocks} {
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        lappend partition_pins $pin $net
+        $pin disconnect
+      }
+    }
   }
-  set pin [$inst findITerm clk]
-  lappend memory_pins $pin [$pin getNet]
-  $pin disconnect
 }
 
 # TREE
-# The partitions at the top stay on the net. The builder balances them by
-# the insertion delay that their Liberty views carry.
 set_cell_usage {LVT}
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
@@ -36,18 +45,28 @@ clock_tree_synthesis \
   -apply_ndr root_only \
   -repair_clock_nets
 
-# MEMORIES ON THE REGISTER TREE
-# Each memory gets a buffer of its own beside its clock pin, fed from the net
-# that feeds the nearest leaf buffer, so that it sees as many stages as the
-# flops of that leaf. The search stays in the ungated part of the tree.
+proc add_buffer {master name input output x y} {
+  set buffer [odb::dbInst_create $::block $master $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# The nets of a clock's tree down to its registers and clock gates, but not
+# through the gates.
 proc tree_nets {net} {
   set found [list $net]
   foreach load [$net getITerms] {
-    if {![$load isInputSignal]} {
-      continue
-    }
     set inst [$load getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
+    if {![$load isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
       continue
     }
     set output [[$inst findITerm Y] getNet]
@@ -58,50 +77,62 @@ proc tree_nets {net} {
   return $found
 }
 
-proc leaf_buffers {nets} {
-  set leaves {}
-  foreach net $nets {
-    set driver [$net getFirstOutput]
+# MEMORIES ON THE REGISTER TREE
+# Each memory gets a buffer of its own beside its clock pin, fed from the
+# net that feeds the driver of the nearest ungated register, so that it sees
+# as many stages as that register.
+set hung 0
+foreach {pin net} $memory_pins {
+  lassign [$pin getAvgXY] - x y
+  set best 1e30
+  foreach candidate [tree_nets $net] {
+    set driver [$candidate getFirstOutput]
     if {$driver eq "NULL"} {
       continue
     }
-    foreach load [$net getITerms] {
+    foreach load [$candidate getITerms] {
       set master [[$load getInst] getMaster]
-      if {[$load isInputSignal] && ![$master isBlock] && ![string match BUF* [$master getName]]} {
-        lappend leaves [$driver getInst]
-        break
+      if {![$load isInputSignal] || [$master isBlock] || [regexp {^(BUF|ICG)} [$master getName]]} {
+        continue
+      }
+      lassign [$load getAvgXY] - load_x load_y
+      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+      if {$distance < $best} {
+        set best $distance
+        set feed $candidate
+        if {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
+          set feed [[[$driver getInst] findITerm A] getNet]
+        }
       }
     }
   }
-  return $leaves
+  regsub -all {[^A-Za-z0-9_]} [[$pin getInst] getName] _ stem
+  set output [clock_net clknet_memory_$stem]
+  add_buffer [$db findMaster BUFx8_ASAP7_75t_L] clkbuf_memory_$stem $feed $output $x $y
+  $pin connect $output
+  puts "memory clock: [[$pin getInst] getName] fed from [$feed getName]"
+  incr hung
 }
 
-set hung 0
-foreach {pin net} $memory_pins {
-  set leaves [leaf_buffers [tree_nets $net]]
-  lassign [$pin getAvgXY] - x y
-  set nearest ""
-  set best 1e30
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $leaf
-    }
+# PARTITIONS
+# Each partition clock pin gets a buffer beside it, fed from the clock's
+# source net. The long wires to them are buffered by repair_clock_nets. The
+# tree's own roots on that net are kept for the balance below.
+set tree_roots {}
+set partition_feeds {}
+foreach {pin net} $partition_pins {
+  if {![dict exists $tree_roots $net]} {
+    dict set tree_roots $net [$net getITerms]
   }
-  set name [[$pin getInst] getName]
-  regsub -all {[^A-Za-z0-9_]} $name _ stem
-  set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_memory_$stem]
-  set memory_net [odb::dbNet_create $block clknet_memory_$stem]
-  $memory_net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  [$buffer findITerm Y] connect $memory_net
-  $pin connect $memory_net
-  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-  $buffer setPlacementStatus PLACED
-  puts "memory clock: $name on [[[$nearest findITerm A] getNet] getName], beside leaf [$nearest getName]"
-  incr hung
+  lassign [$pin getAvgXY] - x y
+  set stem [[$pin getInst] getName]_[[$pin getMTerm] getName]
+  set output [clock_net clknet_partition_$stem]
+  set buffer [add_buffer [$db findMaster BUFx12_ASAP7_75t_L] clkbuf_partition_$stem $net $output $x $y]
+  $pin connect $output
+  lappend partition_feeds $pin $buffer $net
+}
+if {[llength $partition_pins]} {
+  repair_clock_nets
 }
 global_connect
 detailed_placement
@@ -115,6 +146,107 @@ read_mode func
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
+# PARTITION BALANCE
+# A partition's registers see its pin's arrival plus the insertion delay
+# of its Liberty view. Where that differs from the mean of the top's own
+# registers, the earlier side gets a chain of buffers in front of it, so
+# that every partition meets the top's registers at the slow corner.
+proc register_mean {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set master [$::db findMaster [[[$pin instance] cell] name]]
+    if {$master ne "NULL" && [$master isBlock]} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+proc partition_insertion {pin} {
+  set master [[$pin getInst] getMaster]
+  set handle [open [hard_block_view [$master getName] lib ss]]
+  set text [read $handle]
+  close $handle
+  set start [string first "pin(\"[[$pin getMTerm] getName]\")" $text]
+  regexp -start $start {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> delay
+  return $delay
+}
+
+proc delay_chain {name input loads count x y} {
+  set master [$::db findMaster BUFx4_ASAP7_75t_L]
+  set net $input
+  for {set i 0} {$i < $count} {incr i} {
+    set next [clock_net ${name}_$i]
+    add_buffer $master ${name}_$i $net $next $x $y
+    set net $next
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+}
+
+proc partition_arrival {pin} {
+  set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+  return [expr {[get_property [get_pins $name] arrival_max_rise] + [partition_insertion $pin]}]
+}
+
+# A BUFx4 stage adds about 30 ps at SS. The top's chain is measured once it
+# is in, and the partitions' chains use that figure. The top's chain is
+# rounded up, so that no partition is left later than the top's registers.
+set stage_delay 30.0
+set balanced {}
+foreach {source roots} $tree_roots {
+  set port [[lindex [$source getBTerms] 0] getName]
+  foreach clock [all_clocks] {
+    if {[get_property [lindex [get_property $clock sources] 0] name] eq $port} {
+      set clock_name [get_property $clock name]
+    }
+  }
+  set top_mean [register_mean $clock_name]
+  set target $top_mean
+  foreach {pin buffer net} $partition_feeds {
+    if {$net eq $source} {
+      set target [expr {max($target, [partition_arrival $pin])}]
+    }
+  }
+  set count [expr {int(ceil(($target - $top_mean) / $stage_delay))}]
+  if {$count > 0} {
+    lassign [[lindex $roots 0] getAvgXY] - x y
+    delay_chain clkbuf_top_delay_$clock_name $source $roots $count $x $y
+    estimate_parasitics -placement
+    set target [register_mean $clock_name]
+    set stage_delay [expr {($target - $top_mean) / $count}]
+  }
+  foreach {pin buffer net} $partition_feeds {
+    set count [expr {round(($target - [partition_arrival $pin]) / $stage_delay)}]
+    if {$net eq $source && $count > 0} {
+      set input [$buffer findITerm A]
+      lassign [$buffer getLocation] x y
+      delay_chain [$buffer getName]_delay [$input getNet] [list $input] $count $x $y
+    }
+  }
+  lappend balanced $clock_name $source $target
+}
+if {[llength $balanced]} {
+  detailed_placement
+  estimate_parasitics -placement
+  set summary [open $report a]
+  foreach {clock_name source target} $balanced {
+    puts $summary [format "%s: target %.1f ps at SS, top registers %.1f ps" $clock_name $target [register_mean $clock_name]]
+    foreach {pin buffer net} $partition_feeds {
+      if {$net eq $source} {
+        puts $summary [format "  %s/%s with its insertion delay: %.1f ps" [[$pin getInst] getName] [[$pin getMTerm] getName] [partition_arrival $pin]]
+      }
+    }
+  }
+  close $summary
+}
+
+# REPAIR
 # The hold margin of 10 ps covers the 4 to 6 ps that flat timing at the top
 # costs inside the block, and part of the step to extracted parasitics. At
 # 20 ps every scan input needed a buffer, 12,400 in all against 6,100.

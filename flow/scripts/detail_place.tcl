@@ -15,7 +15,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# Every cell is legal now, so an unconnected supply pin shows here and stops the flow.
+# Repair buffers join the supply nets, and the grid is checked. check_power_grid
+# follows only the grid, so check_floorplan.py also checks every cell's supply pins.
+global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
 

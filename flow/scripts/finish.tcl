@@ -5,9 +5,14 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # FILL
-# Plain fillers only: decap cells carry M1 shapes that can come too close to
-# wires that are already routed.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers only, in each threshold flavour so that every gap can match
+# its neighbours' implant. Decap cells carry M1 shapes that can come too
+# close to wires that are already routed.
+set fillers {}
+foreach tag {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fillers
 check_placement -verbose
 
 # SUPPLIES

@@ -9,7 +9,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 if {$design_top eq "band"} {
   # CORE GRID
-  # Straps on M5 and M6 over the whole block; every M6 strap is a supply pin
+  # Straps on M5 and M6 cover the whole block. Every M6 strap is a supply pin
   # that the top reaches from above.
   define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -22,6 +22,7 @@ report_tns -min -digits 1 >> $report
 report_checks -path_delay max -scenes ss -group_path_count 10 -format end -digits 1 >> $report
 report_checks -path_delay min -scenes ff -group_path_count 5 -format end -digits 1 >> $report
 report_checks -path_delay max -scenes ss -group_path_count 5 -fields {fanout} -digits 1 > $paths
+
 # Inputs without an input delay are not asked for, since the top's
 # asynchronous resets are bounded by set_max_delay alone.
 tee -variable setup {check_setup -verbose -no_output_delay -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks}

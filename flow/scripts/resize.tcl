@@ -12,4 +12,8 @@ buffer_ports -inputs -outputs -buffer_cell $buffer_cell
 repair_design
 report_design_area
 
+# SUPPLIES
+# Port and repair buffers join the supply nets here.
+global_connect
+
 save_stage 3_2_resize

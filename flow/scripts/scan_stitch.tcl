@@ -1,5 +1,5 @@
 source [file dirname [info script]]/open.tcl
-open_stage 3_1_global_place 0
+open_stage 3_1_spares 0
 
 set db [ord::get_db]
 set block [ord::get_db_block]

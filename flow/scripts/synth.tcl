@@ -17,6 +17,7 @@ foreach lib [stdcell_libs ss RVT] {
     read_liberty -overwrite -setattr liberty_cell -lib $lib
   }
 }
+
 # Every memory that the design names is read, so that the wrappers of those
 # inside a hardened partition elaborate too.
 set design_macros [split [string trim [read [open $build_dir/macros.txt]]] "\n"]
@@ -51,6 +52,8 @@ foreach name $blackbox_modules {
 
 # COARSE
 synth -top $design_top -run :fine
+
+# Boxes count as one gate each when the units' sizes are estimated.
 setattr -mod -set gate_cost_equivalent 1 =A:blackbox
 keep_hierarchy -min_cost $keep_hierarchy_cost
 synth -top $design_top -flatten -run coarse:fine
@@ -77,6 +80,7 @@ dfflibmap {*}$liberty_args {*}$dont_use_args
 opt
 
 # LOGIC
+# ABC drives each output with the buffer and loads it with about four buffer inputs.
 set constraints [open $build_dir/abc.constr w]
 puts $constraints "set_driving_cell [lindex $buffer_cell 0]"
 puts $constraints "set_load 3.9"

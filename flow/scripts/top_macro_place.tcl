@@ -14,8 +14,8 @@ foreach inst $partitions {
 
 # CODE MEMORY
 # Eight banks in the north strip, centred over the boundary between u_band1
-# and u_band2. The banks stand in pairs with their pin edges facing a shared
-# channel, and the arbiter and funnel shift fill the space below them.
+# and u_band2. The banks stand in pairs with their pin edges facing a common
+# channel, and the space below them is left to the arbiter and funnel shift.
 set banks [macros_of fakeram_256x128]
 set bank_width [[[lindex $banks 0] getMaster] getWidth]
 set bank_height [[[lindex $banks 0] getMaster] getHeight]

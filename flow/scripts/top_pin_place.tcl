@@ -31,11 +31,12 @@ lassign [span_of fakeram7_256x256] west east
 set_io_pin_constraint -pin_names {axis_*} -region top:$west-$east
 
 # RING, CLOCKS, RESETS AND SCAN
-# The ring enters at the west end, where u_band0 takes it after the top's node,
-# and leaves west of the keep-out. The sample clock enters beside the keep-out,
-# where the PLL will sit.
+# The ring and the scan chains enter at the west end, where u_band0 takes them
+# after the top's own node and segments, and leave west of the keep-out, near
+# u_band3. The sample clock enters beside the keep-out, where the PLL will sit.
 set_io_pin_constraint -pin_names {ring_in_*} -region top:10-60
-set_io_pin_constraint -pin_names {clk_nav clk_ring rst_* scan_*} -region top:60-[expr {$west - 5}]
+set_io_pin_constraint -pin_names {clk_nav clk_ring rst_* scan_en scan_in*} -region top:60-[expr {$west - 5}]
+set_io_pin_constraint -pin_names {scan_out*} -region top:[expr {$width - $keep_out - 130}]-[expr {$width - $keep_out - 72}]
 set_io_pin_constraint -pin_names {ring_out_*} -region top:[expr {$width - $keep_out - 70}]-[expr {$width - $keep_out - 10}]
 set_io_pin_constraint -pin_names {clk_core} -region top:[expr {$width - $keep_out - 8}]-[expr {$width - $keep_out - 2}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks \

@@ -4,7 +4,6 @@ set macros {fakeram7_64x256}
 set blackbox_modules {}
 set hard_blocks {}
 set clock_period 1111
-set modes {func shift}
 
 # SYNTHESIS
 set synth_vts {LVT}
@@ -26,7 +25,7 @@ set pin_layer_vertical M5
 
 # POWER
 set supply_pin_layer M6
-set strap_pitch_m5 2.16
+set strap_pitch_m5 2.16 ;# dense, for the 0.5% drop share
 set strap_pitch_m6 4.32
 
 # PLACEMENT

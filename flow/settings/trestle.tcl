@@ -5,7 +5,6 @@ set blackbox_modules {band}
 set hard_blocks {band}
 set scan_exempt {u_*_reset_sync.* core_reset_n$* nav_reset_n$* nav_write_reset_n$* ring_reset_n$*}
 set clock_period 1111
-set modes {func shift}
 
 # SYNTHESIS
 set synth_vts {LVT}

@@ -19,13 +19,16 @@ The design is not signed off. It has been built at full size through placement a
 | Placed setup at SS, functional mode, scan flops and clock gates in, 5% OCV | WNS no worse than -55 ps | band +36.5 ps, top +5.3 ps | `band_trial`, `trestle_trial` | met |
 | Partition utilization and aspect | 52%, 1.25:1 | 52.0% at the floorplan, 1.25:1 | `band_trial` | met |
 | SLVT share | 35% at most | band 0%, top 0.4% | `band_trial`, `trestle_trial` | met |
+| Scan chains | 8 clk_core and 1 clk_ring chain a partition, 10 at the top, lockup latches | stitched; the shift simulation passes every chain at both levels | `flow/scripts/scan_shift.py` on the placed databases | met |
+| No control output unknown after reset | none | none at either level | `checks/four_state.py` | met |
+| Spare cells | 2% of cell area, spread evenly | partition 2.45%, top 2.47%, in a regular grid | `eco_trial` | met at placement |
 | Cells, partition | plan 26,000 | 36,729 at 4 lanes | `band_trial` | planned size corrected |
 | Cells, top's own | plan 14,000 | 25,132 | `trestle_trial` | planned size corrected |
 | IIR by 3 stopband (reference Table 5.9) | 25 dB | 22.7 dB | `tests/test_decimator.py` | open |
 | clk_core 900 MHz at SS after routing, hold at FF | slack not negative | not routed yet | | open |
 | Static IR drop | 0.5% partition, 2.5% top | not run | | open |
 | DRC, LVS, antennas, GDS | clean | not run | | open |
-| Metal-only respin for the two late changes | signed off, XOR clean | not started | | open |
+| Metal-only respin for the two late changes | signed off, XOR clean | patches and spare mix tried on the base netlist; no ECO on a routed database yet | `eco_trial` | open |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst) with the commit that each was made from. `signoff/pending` lists every open item with its figure.
 
@@ -38,8 +41,9 @@ The runs are listed in [runs/runs.rst](runs/runs.rst) with the commit that each 
 | `tb/`, `tests/` | benches of both levels, the model's tests, and the vector generator with the vectors it writes (`tests/cases/`) |
 | `flow/` | constraints by mode, and the Yosys and OpenROAD scripts, one a stage |
 | `checks/` | the project's own checks beside the sign-off command |
+| `eco/` | RTL patches of the two late changes, applied to a copy |
 | `signoff/` | sign-off configurations and the locked limits |
-| `doc/` | specification, interface, design review, decimator, code generator, ring, flow and scan notes |
+| `doc/` | specification, interface, design review, decimator, code generator, ring, flow, back end, scan and ECO notes |
 | `runs/` | the run table and a record of each run that decided something |
 
 ## Tools
@@ -52,4 +56,4 @@ The project needs the `signoff` command, which is its sign-off and is configured
 make test
 ```
 
-runs the model's tests, `signoff run --only lock,design,bench,mutants` at both levels, the partition's flow through placement with its floorplan check (and the check's own self-test), and `signoff run --early` on the placed partition and on the top's synthesized netlist. `.ci/run` installs what is missing and calls it. Other targets: `make place-band`, `make synth-trestle`, `make -C flow trestle-place` (which first writes the partition's abstract views), and `make cases`, which regenerates the bench vectors from the model.
+runs the model's tests, the four-state simulation of both levels with its self-test, `signoff run --only lock,design,bench,mutants` at both levels, the partition's flow through placement with its floorplan check (and the check's own self-test), and `signoff run --early` on the placed partition and on the top's synthesized netlist. `.ci/run` installs what is missing and calls it. Other targets: `make place-band`, `make synth-trestle`, `make -C flow trestle-place` (which first writes the partition's abstract views), and `make cases`, which regenerates the bench vectors from the model.
