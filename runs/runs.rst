@@ -37,7 +37,7 @@ Each row is one run of the flow that decided something. Slack is at SS in functi
      - 0
      - not routed
      - core 16,528 um2, 37,286 cells with 1,368 spares
-     - this table's commit
+     - 759db58
      - ``eco_trial.rst``
    * - trestle_trial
      - trestle
