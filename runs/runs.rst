@@ -39,6 +39,17 @@ Each row is one run of the flow that decided something. Slack is at SS in functi
      - core 16,528 um2, 37,286 cells with 1,368 spares
      - 759db58
      - ``eco_trial.rst``
+   * - band_route_attempt
+     - band
+     - detailed route, failed
+     - +17.4 ps (after global route)
+     - 0
+     - +9.9 ps
+     - 0
+     - 27,680 in the first pass, then DRT-0206
+     - as band_spares
+     - working copy, not in main
+     - ``band_route_attempt.rst``
    * - trestle_trial
      - trestle
      - detailed placement
