@@ -47,7 +47,7 @@ Each row is one run of the flow that decided something. Slack is at SS in functi
      - +9.9 ps
      - 0
      - 27,680 in the first pass, then DRT-0206
-     - as band_spares
+     - not recorded
      - working copy, not in main
      - ``band_route_attempt.rst``
    * - trestle_trial
