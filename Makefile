@@ -4,7 +4,8 @@ FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: test model-test cases function function-band function-trestle \
         place-band check-floorplan early early-band early-trestle \
-        synth-trestle abstract-band clean
+        synth-trestle abstract-band clean signoff signoff-band signoff-trestle \
+        layout-band views-band layout-trestle
 
 # CI
 test: model-test four-state four-state-selftest function place-band check-floorplan early
@@ -46,6 +47,28 @@ early-band: place-band
 
 early-trestle: synth-trestle
 	$(SIGNOFF) run signoff/trestle.toml --early build/trestle/1_synth.v
+
+# SIGN-OFF
+# Every level from its RTL to GDS, the partition's views from its routed
+# database, the command on each level, and the project's own checks. A level
+# that fails stops the run: use make -k to see every result.
+layout-band:
+	$(MAKE) -C flow band-final
+
+views-band: layout-band
+	$(MAKE) -C flow band-abstract ABSTRACT_SOURCE=6_final
+
+layout-trestle: views-band
+	$(MAKE) -C flow trestle-final ABSTRACT_SOURCE=6_final
+
+signoff-band: layout-band
+	$(SIGNOFF) run signoff/band.toml
+
+signoff-trestle: layout-trestle signoff-band
+	$(SIGNOFF) run signoff/trestle.toml
+
+signoff: signoff-band signoff-trestle
+	$(MAKE) checks
 
 include checks/checks.mk
 

@@ -41,7 +41,7 @@ The clock gates (``ICG`` cells behind the wrapper) stay on the tree. The builder
 
 At the top, each partition clock pin gets a buffer next to it, fed from the clock's source net, and ``repair_clock_nets`` buffers the long wires to it. A partition's registers are clocked at its pin's arrival plus the insertion delay of its Liberty view (``max_clock_tree_path``). We compare that sum with the mean arrival of the top's own registers at SS and put a chain of ``BUFx4`` stages in front of the earlier side. The top's chain is rounded up and measured once it is in, and the partitions' chains use the measured stage delay. The result is written to ``reports/4_cts.txt``.
 
-After the tree, the constraints are read again with ``clock_tree_built`` set, so that every port budget refers to the mean clock arrival of the built tree. Setup is then repaired with LVT and SLVT, and hold with LVT only and a margin of 10 ps. The margin covers the 4 to 6 ps that flat timing at the top costs inside a block, and part of the step from estimated to extracted parasitics. With the scan chains stitched, a margin of 20 ps put a hold buffer on every scan input of the partition, 12,391 buffers against 6,077 at 10 ps, so we kept the smaller margin.
+After the tree, the constraints are read again with ``clock_tree_built`` set, so that every port budget refers to the mean clock arrival of the built tree. Setup is then repaired with LVT and SLVT, and hold with LVT buffers and delay cells and a margin of 10 ps. The platform bars the delay cells (``HB1xp67`` to ``HB4xp67``) with its ``*xp*`` pattern, and hold repair takes them back. They halved the partition's hold buffers after the tree, from 6,403 to 3,182, and cost 1 ps of setup. The margin covers the 4 to 6 ps that flat timing at the top costs inside a block, and part of the step from estimated to extracted parasitics. With the scan chains stitched, a margin of 20 ps put a hold buffer on every scan input of the partition, 12,391 buffers against 6,077 at 10 ps, so we kept the smaller margin. The 6,403 buffers of the run before the delay cells drove 2,165 scan inputs, 449 memory write-data inputs and 174 flop data inputs, besides 838 inverters and 151 buffers. A chain that links flops under different leaf buffers sees most of the tree's skew, which is why the scan inputs dominate.
 
 Routing
 -------
@@ -50,12 +50,14 @@ Signal routing uses M2 to M6 in the partition and M2 to M7 at the top, and clock
 
 After global routing, slew, capacitance and fanout are repaired, and then setup and hold again, all on global-route parasitics. The kit's technology LEF has no antenna rules and the library has no diode. Antenna repair therefore has nothing to do, and ``check_antennas`` must find nothing.
 
-The detailed router runs on four threads. It stops early once it is clean, and a run that still has markers after 30 passes fails the stage, with its database kept as ``5_2_detail_route_failed.odb``.
+The fakeram pins stand at the M4 pitch along one edge, 521 of them on each state SRAM. The macro must be placed so that the pins lie on the M4 tracks. Otherwise every pin sits between two tracks, and the router stopped at the pin edge, with unreachable pins (DRT-0255) or with open nets after its first pass (DRT-0206). The macro placement therefore moves each memory's origin down onto the M4 grid, and puts each partition at the top on a 0.576 um grid, the common pitch of M2 to M7, so that its tracks continue the top's.
+
+The detailed router runs on eight threads, a fixed count, since its result depends on it. It stops early once it is clean, and a run that still has markers after 30 passes fails the stage, with its database kept as ``5_2_detail_route_failed.odb``.
 
 Fill and layout
 ---------------
 
-Rows are filled with the plain filler cells only. The decap cells carry M1 shapes, which can come too close to wires that are already routed. The database, DEF and netlist are written before extraction, because extraction drops the router's patches. The kit has one set of extraction rules, which serves every corner.
+Rows are filled with the plain filler cells of all three threshold flavours, so that every gap can match the implant of its neighbours. The decap cells are left out, because their M1 shapes can come too close to wires that are already routed. The database, DEF and netlist are written before extraction, because extraction drops the router's patches. The kit has one set of extraction rules, which serves every corner.
 
 KLayout streams the GDS from the DEF, with the platform's technology file and layer map, and keeps the cells as instances of the kit's GDS. KLayout finds the LEF files of the technology file relative to the DEF's folder, and a LEF that it cannot find costs the layout its vias with only a warning. The technology file is therefore written into the build folder for each run. Pins go on datatype 251, as the platform's technology file sets. The fakeram macros have no layout and stay empty cells.
 

@@ -81,9 +81,32 @@ The outline is set from the measured area, not from a guess. After synthesis buf
    * - Die
      - 145.854 x 117.180 um
 
-The two state memories sit flush in the north-west and north-east corners of the core. Their pins are all on one edge, so the west memory is mirrored (MY) and both pin edges face the sequencer between them. The top link pins (code window, dumps, clocks, resets, ``band_id`` and scan) are on the north edge between the two memories, over the sequencer. The ADC pins are at the centre of the south edge beside the mixer, and the ring enters on the west edge and leaves on the east edge at mid-height, so that the ring passes straight through the row of partitions at the top. Rows stop 2.16 um short of each memory, which leaves its pin edge free for access. Signal routing is M2 to M6.
+The two state memories sit flush in the north-west and north-east corners of the core. Their pins are all on one edge, so the west memory is mirrored (MY) and both pin edges face the sequencer between them. The top link pins (code window, dumps, clocks, resets, ``band_id`` and scan) are on the north edge between the two memories, over the sequencer. The ADC pins are at the centre of the south edge beside the mixer, and the ring enters on the west edge and leaves on the east edge at mid-height, so that the ring passes straight through the row of partitions at the top. Each memory's origin is moved down onto the M4 track grid, so that every pin bar lies on a track. Rows stop 10.8 um short of each memory, which leaves its pin edge free for access and for the hold buffers of its inputs. Signal routing is M2 to M6.
 
-The grid has M1 and M2 rails, M5 straps at a 2.16 um pitch and M6 straps at a 4.32 um pitch. The M6 straps are the partition's supply pins, which the top reaches from above. The memories' M4 supply bars are joined to M5 straps laid over them. This dense grid is chosen for the 0.5% drop that the partition is allowed.
+The grid has M1 and M2 rails, and M5 and M6 straps at a 4.32 um pitch. The M6 straps are the partition's supply pins, which the top reaches from above. The memories' M4 supply bars are joined to M5 straps laid over them.
+
+The M5 pitch sets both the drop and the number of via stacks from M2 to M5 that the router must pass. OpenROAD's drop analysis after the tree, at SS with an activity of 0.2 and feeds on every M6 strap, gave these worst drops of VDD. The worst cells sit at the west ends of the rows beside the memory halo, where a rail reaches its first strap from one side only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M5 pitch
+     - Worst VDD drop
+     - Worst VSS rise
+   * - 2.16 um
+     - 0.18%
+     - not read
+   * - 4.32 um
+     - 0.38%
+     - 0.33%
+   * - 5.4 um
+     - 0.44%
+     - 0.41%
+   * - 10.8 um
+     - 1.01%
+     - not read
+
+We chose 4.32 um, which keeps a quarter of the 0.5% allowed in reserve for the difference between this estimate and sign-off's workload, and halves the via stacks of the 2.16 um grid.
 
 Top floorplan
 -------------

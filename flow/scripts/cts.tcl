@@ -253,6 +253,7 @@ if {[llength $balanced]} {
 set_cell_usage $timing_repair_vts
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80
 set_cell_usage $repair_vts
+allow_delay_cells
 repair_timing -hold -hold_margin 10 -max_utilization 80
 detailed_placement
 optimize_mirroring

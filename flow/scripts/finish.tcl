@@ -21,7 +21,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 # DATABASE, DEF AND NETLIST
-# Both are written before extraction, which drops the router's patches.
+# These are written before extraction, which drops the router's patches.
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 

@@ -35,6 +35,7 @@ estimate_parasitics -global_routing
 set_cell_usage $timing_repair_vts
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80
 set_cell_usage $repair_vts
+allow_delay_cells
 repair_timing -hold -hold_margin 10 -max_utilization 80
 global_route -start_incremental
 detailed_placement

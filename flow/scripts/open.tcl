@@ -79,6 +79,13 @@ proc set_cell_usage {vts} {
   }
 }
 
+# The platform's *xp* pattern also bars the delay cells. Hold repair takes
+# them, which halved the partition's hold buffers after the tree (6,403 to
+# 3,182), most of them on scan inputs.
+proc allow_delay_cells {} {
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+}
+
 # Physical stages skip the libraries and constraints to save their load time.
 # The others leave scan_en free, so that repair sees the shift paths and the
 # enable's own tree beside the functional paths.

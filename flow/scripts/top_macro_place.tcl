@@ -8,6 +8,8 @@ set gap [expr {round($partition_gap * $dbu)}]
 set x [expr {[$core xMin] + round($edge_margin * $dbu)}]
 set y [expr {[$core yMin] + round($edge_margin * $dbu)}]
 foreach inst $partitions {
+  set x [partition_grid $x]
+  set y [partition_grid $y]
   place_macro $inst $x $y R0
   set x [expr {$x + $partition_width + $gap}]
 }

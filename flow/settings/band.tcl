@@ -17,7 +17,7 @@ set signal_layers {M2 M6}
 set clock_layers {M4 M6}
 
 # MACROS
-set macro_halo 2.16
+set macro_halo 10.8
 
 # PINS
 set pin_layer_horizontal M4
@@ -25,7 +25,7 @@ set pin_layer_vertical M5
 
 # POWER
 set supply_pin_layer M6
-set strap_pitch_m5 2.16 ;# dense, for the 0.5% drop share
+set strap_pitch_m5 4.32
 set strap_pitch_m6 4.32
 
 # PLACEMENT
