@@ -47,6 +47,10 @@ $(ROOT)/build/$(1)/1_synth.v: $(ROOT)/build/$(1)/rtl.md5 $(SCRIPTS)/synth.tcl $(
 	  || { tail -20 build/$(1)/logs/1_synth.log; exit 1; }
 
 $(call stage,$(1),2_1_floorplan,floorplan,1_synth.v)
+
+$(ROOT)/build/$(1)/1_synth_ports.v: $(ROOT)/build/$(1)/1_synth.v.md5 $(SCRIPTS)/bus_ports.tcl $$(common_$(1))
+	cd $(ROOT) && LEVEL=$(1) BUILD_DIR=build/$(1) $(OPENROAD) $(SCRIPTS)/bus_ports.tcl > build/$(1)/logs/1_synth_ports.log 2>&1 \
+	  || { tail -20 build/$(1)/logs/1_synth_ports.log; exit 1; }
 $(call stage,$(1),2_2_macros,macro_place,2_1_floorplan.odb)
 $(call stage,$(1),2_3_pins,pin_place,2_2_macros.odb)
 $(call stage,$(1),2_4_taps,tapcell,2_3_pins.odb)
@@ -99,6 +103,7 @@ band-abstract: $(BAND_VIEWS)
 
 # The top is floorplanned around the partition's abstract.
 $(ROOT)/build/trestle/2_1_floorplan.odb: $(addsuffix .md5,$(BAND_VIEWS))
+$(ROOT)/build/trestle/1_synth_ports.v: $(addsuffix .md5,$(BAND_VIEWS))
 
 # CHECKS
 # The floorplan check must reject a database whose macros and layers break the

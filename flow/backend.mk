@@ -9,7 +9,9 @@ define backend
 $(call stage,$(1),4_cts,cts,3_place.odb)
 $(call stage,$(1),5_1_global_route,global_route,4_cts.odb)
 $(call stage,$(1),5_2_detail_route,detail_route,5_1_global_route.odb)
-$(call stage,$(1),6_final,finish,5_2_detail_route.odb)
+$(call stage,$(1),5_3_route_eco,route_eco,5_2_detail_route.odb)
+$(call stage,$(1),6_final,finish,5_3_route_eco.odb)
+$(ROOT)/build/$(1)/6_final.odb: $(SCRIPTS)/final_netlist.tcl
 
 # The finish stage writes these beside its database.
 $(ROOT)/build/$(1)/6_final.gds $(ROOT)/build/$(1)/6_final.def $(ROOT)/build/$(1)/6_final.v $(ROOT)/build/$(1)/6_final.spef: $(ROOT)/build/$(1)/6_final.odb
@@ -21,7 +23,7 @@ $(ROOT)/build/$(1)/reports/final_%.txt: $(ROOT)/build/$(1)/6_final.odb.md5 $(SCR
 
 $(1)-cts: $(ROOT)/build/$(1)/4_cts.odb
 $(1)-route: $(ROOT)/build/$(1)/5_2_detail_route.odb
-$(1)-final: $(ROOT)/build/$(1)/6_final.gds $(ROOT)/build/$(1)/reports/final_func.txt $(ROOT)/build/$(1)/reports/final_shift.txt
+$(1)-final: $(ROOT)/build/$(1)/1_synth_ports.v $(ROOT)/build/$(1)/6_final.gds $(ROOT)/build/$(1)/reports/final_func.txt $(ROOT)/build/$(1)/reports/final_shift.txt
 endef
 
 $(foreach name,$(LEVELS),$(eval $(call backend,$(name))))

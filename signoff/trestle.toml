@@ -2,7 +2,7 @@ include = "signoff/trestle.limits.toml"
 design = "designs/trestle.json"
 
 [files]
-synth = "build/trestle/1_synth.v"
+synth = "build/trestle/1_synth_ports.v"
 odb = "build/trestle/6_final.odb"
 gds = "build/trestle/6_final.gds"
 
@@ -87,3 +87,43 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout; the RTL declares the ports and drives scan_out low"
+
+# CLOCK DOMAIN CROSSINGS
+# Reset inputs enter their own synchronizers. Synthesis merged the top bit
+# of the FIFO's read Gray count with that of its binary count, so that
+# register stands for read_gray[1].
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_nav_n", "rst_ring_n"]
+reason = "asynchronous reset inputs, asserted asynchronously and released through a two-flop reset synchronizer in each domain that they reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_record_fifo.read_gray[0]", "u_record_fifo.read_binary[1]", "u_record_fifo.u_write_pointer_sync.async_in"]
+reason = "Gray-coded pointers of the two-entry record FIFO between clk_core and clk_nav, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_record_fifo.entries"]
+reason = "FIFO words written before the write pointer moves; read only while the synchronized write pointer shows them full"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.transfer_request", "u_ring.transfer_acknowledge", "u_ring.core_up", "u_ring.core_in_reset"]
+reason = "the ring node's single-bit handshake and status flags, each straight from a register into a two-flop synchronizer of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.transfer_address", "u_ring.transfer_write", "u_ring.transfer_data"]
+reason = "transfer register held from the request until the acknowledge; captured by the core port when its synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.read_return_data"]
+reason = "read data held from the acknowledge until the request falls; captured by the ring side when its synchronized acknowledge ends a read"
+
+# NETLIST STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between the top's chain segments and the partitions, inserted by the scan stitching"

@@ -1242,6 +1242,13 @@ STATE_READ_CHANNELS = (0, 13, 30, 31, 32)
 class ControlRun(BandRun):
     """Start and stop by epoch, a lowered integration length, status registers and the R7 sweep."""
 
+    # The code base is not reset and only memory-code channels are given one, so
+    # the channels read back at the end get theirs written here.
+    def early(self, script):
+        node = self.plan.band_id + 1
+        for channel in STATE_READ_CHANNELS:
+            script.write(node, acc_address(channel, CODE_BASE), 0)
+
     def steps(self, script):
         node = self.plan.band_id + 1
         mask = sum(1 << c.number for c in self.plan.channels)

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/open.tcl
-open_stage 5_2_detail_route 0
+open_stage 5_3_route_eco 0
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -20,26 +20,17 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
+# BUS PORTS
+rename_bus_ports
+
 # DATABASE, DEF AND NETLIST
 # These are written before extraction, which drops the router's patches.
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 
-set physical_only {}
-foreach lib [$db getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
-      lappend physical_only [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical_only $build_dir/6_final.v
-
-# PARASITICS
-# The kit has one set of extraction rules, which serves every corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
+# The session still holds the ports as they were read, so the netlist and
+# the parasitics are written in a fresh one.
+exec openroad -exit -no_init -threads 4 $flow_dir/scripts/final_netlist.tcl >& $build_dir/logs/6_final_netlist.log
 
 # GDS
 # KLayout reads the DEF with the LEFs that the technology file names, and

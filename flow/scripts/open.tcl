@@ -86,6 +86,24 @@ proc allow_delay_cells {} {
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 }
 
+# Synthesis splits the ports into bits named like bus bits, which the
+# database keeps as scalar ports with escaped brackets. Renamed to plain bus
+# bits, ports and their nets are written as the RTL's buses again, but only
+# by a session that reads the renamed database afresh.
+proc rename_bus_ports {} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    set plain [string map {"\\\[" "\[" "\\\]" "\]"} $name]
+    if {$plain eq $name} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {![$bterm rename $plain] || ($net ne "NULL" && [$net getName] eq $name && ![$net rename $plain])} {
+      error "port $name cannot take the name $plain"
+    }
+  }
+}
+
 # Physical stages skip the libraries and constraints to save their load time.
 # The others leave scan_en free, so that repair sees the shift paths and the
 # enable's own tree beside the functional paths.
