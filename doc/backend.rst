@@ -18,6 +18,9 @@ The back end takes each level from its placed database (``3_place.odb``) to a ro
    * - Detailed route
      - ``detail_route.tcl``
      - ``5_2_detail_route.odb``
+   * - Hold by threshold swap
+     - ``route_eco.tcl``
+     - ``5_3_route_eco.odb``
    * - Fill and layout
      - ``finish.tcl``
      - ``6_final.odb``, ``.def``, ``.v``, ``.spef``, ``.gds``
@@ -54,10 +57,17 @@ The fakeram pins stand at the M4 pitch along one edge, 521 of them on each state
 
 The detailed router runs on eight threads, a fixed count, since its result depends on it. It stops early once it is clean, and a run that still has markers after 30 passes fails the stage, with its database kept as ``5_2_detail_route_failed.odb``.
 
+Hold after routing
+------------------
+
+Extracted wires cost some short paths a few picoseconds of hold that the global-route estimate did not show. On the first routed partition, 142 endpoints came under a 5 ps margin and the worst missed by 5.4 ps at FF, among them a scan input port and the sequencer's write-data muxes. Adding hold buffers meant a new detailed route of the whole block, which restarted from the guides and then stopped on a connectivity error. The stage therefore changes no wire. It reads the routed block's extracted parasitics at both corners and swaps the cells of each path under 2 ps of hold from LVT to RVT, starting at the endpoint. The flavours share their layout, so only the GDS changes. A swap that leaves a setup miss through the cell is undone. On that partition 32 swaps took hold to +0.6 ps at SS and +0.1 ps at FF, with setup unchanged at +38.0 ps. The list of swaps is written to ``reports/5_3_route_eco.txt``.
+
+Extraction rewrites the wires that it reads and drops the router's patches, so it runs in a session of its own that saves no database, both here and in the finish stage.
+
 Fill and layout
 ---------------
 
-Rows are filled with the plain filler cells of all three threshold flavours, so that every gap can match the implant of its neighbours. The decap cells are left out, because their M1 shapes can come too close to wires that are already routed. The database, DEF and netlist are written before extraction, because extraction drops the router's patches. The kit has one set of extraction rules, which serves every corner.
+Rows are filled with the plain filler cells of all three threshold flavours, so that every gap can match the implant of its neighbours. The decap cells are left out, because their M1 shapes can come too close to wires that are already routed. Synthesis splits the ports into single bits whose names look like bus bits, and the database keeps them as scalar ports with escaped brackets. The finish stage renames them to plain bus bits, so that the final netlist has the RTL's bus ports again. A session that renamed them still writes the old ports, so the netlist and the parasitics are written by a fresh session. For the same reason a converted copy of the synthesized netlist, ``1_synth_ports.v``, is written for sign-off, while the flow reads the netlist as synthesis wrote it. The kit has one set of extraction rules, which serves every corner.
 
 KLayout streams the GDS from the DEF, with the platform's technology file and layer map, and keeps the cells as instances of the kit's GDS. KLayout finds the LEF files of the technology file relative to the DEF's folder, and a LEF that it cannot find costs the layout its vias with only a warning. The technology file is therefore written into the build folder for each run. Pins go on datatype 251, as the platform's technology file sets. The fakeram macros have no layout and stay empty cells.
 

@@ -38,9 +38,12 @@ $(ROOT)/build/$(1)/$(2).odb: $(ROOT)/build/$(1)/$(4).md5 $(SCRIPTS)/$(3).tcl $$(
 	  || { tail -20 build/$(1)/logs/$(2).log; exit 1; }
 endef
 
+# The top's own stage scripts are sourced by the shared ones.
+own_scripts_trestle := $(wildcard $(SCRIPTS)/top_*.tcl)
+
 define level
 common_$(1) := $(SCRIPTS)/open.tcl $(SCRIPTS)/platform.tcl $(FLOW)/settings/$(1).tcl \
-  $(FLOW)/constraints/$(1)_func.sdc $(FLOW)/constraints/$(1)_shift.sdc
+  $(FLOW)/constraints/$(1)_func.sdc $(FLOW)/constraints/$(1)_shift.sdc $(own_scripts_$(1))
 
 $(ROOT)/build/$(1)/1_synth.v: $(ROOT)/build/$(1)/rtl.md5 $(SCRIPTS)/synth.tcl $(SCRIPTS)/platform.tcl $(FLOW)/settings/$(1).tcl
 	cd $(ROOT) && LEVEL=$(1) BUILD_DIR=build/$(1) $(YOSYS) -c $(SCRIPTS)/synth.tcl > build/$(1)/logs/1_synth.log 2>&1 \

@@ -310,7 +310,9 @@ def check_top(block, settings):
         for west, east in zip(found[0::2], found[1::2]):
             if pin_side(block, west) != "east" or pin_side(block, east) != "west":
                 wrong.append(f"{west.getName()}/{east.getName()}")
-        north = all(abs(box(block, inst.getBBox())[3] - box(block, block.getCoreArea())[3]) < 0.01 for inst in found)
+        # A memory is moved down by less than one M4 pitch to put its pins on
+        # the tracks, so that much counts as flush.
+        north = all(-0.001 < box(block, block.getCoreArea())[3] - box(block, inst.getBBox())[3] < 0.048 for inst in found)
         check(f"macros {master}", found and not wrong and north,
               f"{len(found)} in facing pairs along the north edge" if not wrong and north else f"misplaced: {wrong[:3]}")
 

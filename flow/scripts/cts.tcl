@@ -77,173 +77,57 @@ proc tree_nets {net} {
   return $found
 }
 
-# MEMORIES ON THE REGISTER TREE
-# Each memory gets a buffer of its own beside its clock pin, fed from the
-# net that feeds the driver of the nearest ungated register, so that it sees
-# as many stages as that register.
-set hung 0
-foreach {pin net} $memory_pins {
-  lassign [$pin getAvgXY] - x y
-  set best 1e30
-  foreach candidate [tree_nets $net] {
-    set driver [$candidate getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    foreach load [$candidate getITerms] {
-      set master [[$load getInst] getMaster]
-      if {![$load isInputSignal] || [$master isBlock] || [regexp {^(BUF|ICG)} [$master getName]]} {
+if {[llength $hard_blocks] == 0} {
+  # MEMORIES ON THE REGISTER TREE
+  # Each memory gets a buffer of its own beside its clock pin, fed from the
+  # net that feeds the driver of the nearest ungated register, so that it sees
+  # as many stages as that register.
+  set hung 0
+  foreach {pin net} $memory_pins {
+    lassign [$pin getAvgXY] - x y
+    set best 1e30
+    foreach candidate [tree_nets $net] {
+      set driver [$candidate getFirstOutput]
+      if {$driver eq "NULL"} {
         continue
       }
-      lassign [$load getAvgXY] - load_x load_y
-      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
-      if {$distance < $best} {
-        set best $distance
-        set feed $candidate
-        if {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
-          set feed [[[$driver getInst] findITerm A] getNet]
+      foreach load [$candidate getITerms] {
+        set master [[$load getInst] getMaster]
+        if {![$load isInputSignal] || [$master isBlock] || [regexp {^(BUF|ICG)} [$master getName]]} {
+          continue
+        }
+        lassign [$load getAvgXY] - load_x load_y
+        set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+        if {$distance < $best} {
+          set best $distance
+          set feed $candidate
+          if {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            set feed [[[$driver getInst] findITerm A] getNet]
+          }
         }
       }
     }
+    regsub -all {[^A-Za-z0-9_]} [[$pin getInst] getName] _ stem
+    set output [clock_net clknet_memory_$stem]
+    add_buffer [$db findMaster BUFx8_ASAP7_75t_L] clkbuf_memory_$stem $feed $output $x $y
+    $pin connect $output
+    puts "memory clock: [[$pin getInst] getName] fed from [$feed getName]"
+    incr hung
   }
-  regsub -all {[^A-Za-z0-9_]} [[$pin getInst] getName] _ stem
-  set output [clock_net clknet_memory_$stem]
-  add_buffer [$db findMaster BUFx8_ASAP7_75t_L] clkbuf_memory_$stem $feed $output $x $y
-  $pin connect $output
-  puts "memory clock: [[$pin getInst] getName] fed from [$feed getName]"
-  incr hung
-}
 
-# PARTITIONS
-# Each partition clock pin gets a buffer beside it, fed from the clock's
-# source net. The long wires to them are buffered by repair_clock_nets. The
-# tree's own roots on that net are kept for the balance below.
-set tree_roots {}
-set partition_feeds {}
-foreach {pin net} $partition_pins {
-  if {![dict exists $tree_roots $net]} {
-    dict set tree_roots $net [$net getITerms]
-  }
-  lassign [$pin getAvgXY] - x y
-  set stem [[$pin getInst] getName]_[[$pin getMTerm] getName]
-  set output [clock_net clknet_partition_$stem]
-  set buffer [add_buffer [$db findMaster BUFx12_ASAP7_75t_L] clkbuf_partition_$stem $net $output $x $y]
-  $pin connect $output
-  lappend partition_feeds $pin $buffer $net
-}
-if {[llength $partition_pins]} {
-  repair_clock_nets
-}
-global_connect
-detailed_placement
-estimate_parasitics -placement
-
-# TIMING AFTER THE TREE
-# The port budgets take their reference pins from the built tree, so the
-# constraints are read again.
-set ::clock_tree_built 1
-read_mode func
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
-
-# PARTITION BALANCE
-# A partition's registers see its pin's arrival plus the insertion delay
-# of its Liberty view. Where that differs from the mean of the top's own
-# registers, the earlier side gets a chain of buffers in front of it, so
-# that every partition meets the top's registers at the slow corner.
-proc register_mean {clock} {
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    set master [$::db findMaster [[[$pin instance] cell] name]]
-    if {$master ne "NULL" && [$master isBlock]} {
-      continue
-    }
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-  return [expr {$sum / $count}]
-}
-
-proc partition_insertion {pin} {
-  set master [[$pin getInst] getMaster]
-  set handle [open [hard_block_view [$master getName] lib ss]]
-  set text [read $handle]
-  close $handle
-  set start [string first "pin(\"[[$pin getMTerm] getName]\")" $text]
-  regexp -start $start {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> delay
-  return $delay
-}
-
-proc delay_chain {name input loads count x y} {
-  set master [$::db findMaster BUFx4_ASAP7_75t_L]
-  set net $input
-  for {set i 0} {$i < $count} {incr i} {
-    set next [clock_net ${name}_$i]
-    add_buffer $master ${name}_$i $net $next $x $y
-    set net $next
-  }
-  foreach load $loads {
-    $load disconnect
-    $load connect $net
-  }
-}
-
-proc partition_arrival {pin} {
-  set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
-  return [expr {[get_property [get_pins $name] arrival_max_rise] + [partition_insertion $pin]}]
-}
-
-# A BUFx4 stage adds about 30 ps at SS. The top's chain is measured once it
-# is in, and the partitions' chains use that figure. The top's chain is
-# rounded up, so that no partition is left later than the top's registers.
-set stage_delay 30.0
-set balanced {}
-foreach {source roots} $tree_roots {
-  set port [[lindex [$source getBTerms] 0] getName]
-  foreach clock [all_clocks] {
-    if {[get_property [lindex [get_property $clock sources] 0] name] eq $port} {
-      set clock_name [get_property $clock name]
-    }
-  }
-  set top_mean [register_mean $clock_name]
-  set target $top_mean
-  foreach {pin buffer net} $partition_feeds {
-    if {$net eq $source} {
-      set target [expr {max($target, [partition_arrival $pin])}]
-    }
-  }
-  set count [expr {int(ceil(($target - $top_mean) / $stage_delay))}]
-  if {$count > 0} {
-    lassign [[lindex $roots 0] getAvgXY] - x y
-    delay_chain clkbuf_top_delay_$clock_name $source $roots $count $x $y
-    estimate_parasitics -placement
-    set target [register_mean $clock_name]
-    set stage_delay [expr {($target - $top_mean) / $count}]
-  }
-  foreach {pin buffer net} $partition_feeds {
-    set count [expr {round(($target - [partition_arrival $pin]) / $stage_delay)}]
-    if {$net eq $source && $count > 0} {
-      set input [$buffer findITerm A]
-      lassign [$buffer getLocation] x y
-      delay_chain [$buffer getName]_delay [$input getNet] [list $input] $count $x $y
-    }
-  }
-  lappend balanced $clock_name $source $target
-}
-if {[llength $balanced]} {
+  global_connect
   detailed_placement
   estimate_parasitics -placement
-  set summary [open $report a]
-  foreach {clock_name source target} $balanced {
-    puts $summary [format "%s: target %.1f ps at SS, top registers %.1f ps" $clock_name $target [register_mean $clock_name]]
-    foreach {pin buffer net} $partition_feeds {
-      if {$net eq $source} {
-        puts $summary [format "  %s/%s with its insertion delay: %.1f ps" [[$pin getInst] getName] [[$pin getMTerm] getName] [partition_arrival $pin]]
-      }
-    }
-  }
-  close $summary
+
+  # TIMING AFTER THE TREE
+  # The port budgets take their reference pins from the built tree, so the
+  # constraints are read again.
+  set ::clock_tree_built 1
+  read_mode func
+  unset_case_analysis [get_ports scan_en]
+  estimate_parasitics -placement
+} else {
+  source $flow_dir/scripts/top_cts.tcl
 }
 
 # REPAIR

@@ -18,28 +18,52 @@ set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-$top_layer 0.2
 
 # ROUTE
-tee -quiet -file $build_dir/reports/5_1_congestion.txt {
-  global_route -congestion_report_file $build_dir/reports/5_1_congestion.rpt -verbose
-}
+# tee expands its command as a list, without substitution, so the list is
+# built here.
+tee -quiet -file $build_dir/reports/5_1_congestion.txt \
+  [list global_route -congestion_report_file $build_dir/reports/5_1_congestion.rpt -verbose]
 estimate_parasitics -global_routing
+
+# After each repair the cells are legalized and the changed nets rerouted.
+# At the top, the buses along the partitions' north edges start from one
+# or two rows of GCells, which only the router's congestion passes clear, and
+# the incremental reroute of the repaired nets can stop on overflow there.
+# The top then routes again in full. Its incremental session opens before
+# the repair, so that new buffers' nets are routed with the rest.
+proc reroute_after {script} {
+  global hard_blocks build_dir
+  if {![llength $hard_blocks]} {
+    uplevel 1 $script
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    return
+  }
+  global_route -start_incremental
+  uplevel 1 $script
+  detailed_placement
+  if {[catch {global_route -end_incremental} message]} {
+    puts "incremental reroute stopped: $message"
+    tee -quiet -append -file $build_dir/reports/5_1_congestion.txt \
+      [list global_route -congestion_report_file $build_dir/reports/5_1_congestion.rpt -verbose]
+  }
+}
 
 # ELECTRICAL REPAIR
 set_cell_usage $repair_vts
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
+reroute_after {
+  repair_design
+}
 estimate_parasitics -global_routing
 
 # TIMING REPAIR
-set_cell_usage $timing_repair_vts
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80
-set_cell_usage $repair_vts
-allow_delay_cells
-repair_timing -hold -hold_margin 10 -max_utilization 80
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
+reroute_after {
+  set_cell_usage $timing_repair_vts
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80
+  set_cell_usage $repair_vts
+  allow_delay_cells
+  repair_timing -hold -hold_margin 10 -max_utilization 80
+}
 check_placement -verbose
 estimate_parasitics -global_routing
 

@@ -116,7 +116,23 @@ proc open_stage {name {timing 1}} {
   if {$timing} {
     set_wire_parasitics
     read_mode func
-    unset_case_analysis [get_ports scan_en]
+    free_scan_enable
+  }
+}
+
+# At the top, each chain segment leaves through a lockup latch that opens on
+# the falling edge, behind a gate on scan_en. With scan_en free, setup repair
+# would time that half cycle at the functional period, which the path never
+# sees: scan_en holds the gate shut outside shift. Its setup is left to the
+# shift period, and its hold stays.
+proc free_scan_enable {} {
+  global hard_blocks
+  unset_case_analysis [get_ports scan_en]
+  if {[llength $hard_blocks]} {
+    set gates [get_pins -quiet scan_output_gate_*/A]
+    if {[llength $gates]} {
+      set_false_path -setup -through $gates
+    }
   }
 }
 

@@ -9,7 +9,14 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $buffer_cell
 
 # ELECTRICAL REPAIR
-repair_design
+# At the top, long nets such as the chain hops into the partitions meet no
+# slew limit at the partition pins, whose views carry none, so they are also
+# buffered by length.
+if {[info exists max_wire_length]} {
+  repair_design -max_wire_length $max_wire_length
+} else {
+  repair_design
+}
 report_design_area
 
 # SUPPLIES

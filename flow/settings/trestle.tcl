@@ -35,6 +35,7 @@ set bump_pitch 50.0
 
 # PLACEMENT
 set place_density 0.55
+set max_wire_length 150
 set repair_vts {LVT}
 set timing_repair_vts {LVT SLVT}
 set setup_margin 0

@@ -1,0 +1,307 @@
+# PARTITION CLOCK TREES
+# Each clock reaches its partition pins through a tree of its own, built
+# here from the clock port: one trunk down to the middle of the partition
+# row, then a branch to the middle of each half, then one to each pin, with
+# a BUFx12 at every node and about every 80 um between. The four paths are
+# the same length, so the partitions meet each other, which the chains and
+# the ring need from one partition to the next. Fed from the port net as a
+# whole, the pins saw 500 ps at SS after the long-wire repair.
+set dbu [$block getDbUnitsPerMicron]
+set tree_master [$db findMaster BUFx12_ASAP7_75t_L]
+set repeater_step [expr {round(80.0 * $dbu)}]
+
+# Buffers from one point to another, up or down first and then across, one
+# at the far end and the others spread evenly between. Returns the net that
+# the last one drives.
+proc buffer_run {name input from to} {
+  global tree_master repeater_step
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil(double($length) / $repeater_step)))}]
+  set net $input
+  for {set i 1} {$i <= $count} {incr i} {
+    set travel [expr {double($length) * $i / $count}]
+    set rise [expr {abs($y1 - $y0)}]
+    if {$travel <= $rise} {
+      set x $x0
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * $travel}]
+    } else {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($travel - $rise)}]
+      set y $y1
+    }
+    set next [clock_net ${name}_$i]
+    add_buffer $tree_master ${name}_$i $net $next $x $y
+    set net $next
+  }
+  return $net
+}
+
+# pins: a list of {iterm x y}, sorted west to east
+proc partition_tree {name input from pins trunk_y} {
+  if {[llength $pins] == 1} {
+    lassign [lindex $pins 0] pin x y
+    set output [buffer_run $name $input $from [list $x $trunk_y]]
+    $pin connect $output
+    return
+  }
+  set sum 0
+  foreach entry $pins {
+    set sum [expr {$sum + [lindex $entry 1]}]
+  }
+  set node [list [expr {$sum / [llength $pins]}] $trunk_y]
+  set output [buffer_run $name $input $from $node]
+  set half [expr {[llength $pins] / 2}]
+  partition_tree ${name}_w $output $node [lrange $pins 0 [expr {$half - 1}]] $trunk_y
+  partition_tree ${name}_e $output $node [lrange $pins $half end] $trunk_y
+}
+
+# The CTS roots on each source net are kept for the balance below.
+set tree_roots {}
+set partition_groups {}
+foreach {pin net} $partition_pins {
+  if {![dict exists $tree_roots $net]} {
+    dict set tree_roots $net [$net getITerms]
+  }
+  lassign [$pin getAvgXY] - x y
+  dict lappend partition_groups $net [list $pin $x $y]
+}
+dict for {net pins} $partition_groups {
+  set pins [lsort -integer -index 1 $pins]
+  set port [lindex [$net getBTerms] 0]
+  set port_box [$port getBBox]
+  set root [list [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {[$port_box yMin] - round(2.0 * $dbu)}]]
+  set trunk_y [expr {[lindex $pins 0 2] + round(4.0 * $dbu)}]
+  partition_tree clkbuf_partition_[$port getName] $net $root $pins $trunk_y
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# TIMING AFTER THE TREE
+# The port budgets take their reference pins from the built tree, so the
+# constraints are read again.
+set ::clock_tree_built 1
+read_mode func
+free_scan_enable
+estimate_parasitics -placement
+
+# PARTITION BALANCE
+# A partition's registers are clocked at its pin's arrival plus the insertion
+# delay of its Liberty view, which is compared with the mean arrival of the
+# top's own registers at SS. The earlier side gets a chain of BUFx4 stages:
+# the top's chain goes in front of the CTS roots, the partitions' chain in
+# front of their tree, so that the partitions stay matched to each other.
+proc partition_insertion {pin corner} {
+  set master [[$pin getInst] getMaster]
+  set handle [open [hard_block_view [$master getName] lib $corner]]
+  set text [read $handle]
+  close $handle
+  set start [string first "pin(\"[[$pin getMTerm] getName]\")" $text]
+  regexp -start $start {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> delay
+  return $delay
+}
+
+# Midway between the early and late arrival of the rising edge, as the
+# register mean is taken.
+proc pin_arrival {pin corner} {
+  sta::worst_slack_cmd max
+  set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+  set vertex [lindex [[get_pins $name] vertices] 0]
+  foreach {clock corners} [::clock_arrival::at_vertex $vertex rise 1] {
+    if {[dict exists $corners $corner]} {
+      return [sta::time_sta_ui [dict get $corners $corner]]
+    }
+  }
+  error "no clock arrival at $name"
+}
+
+proc partition_arrival {pin corner} {
+  return [expr {[pin_arrival $pin $corner] + [partition_insertion $pin $corner]}]
+}
+
+proc clock_of {net} {
+  set port [[lindex [$net getBTerms] 0] getName]
+  foreach clock [all_clocks] {
+    if {[get_property [lindex [get_property $clock sources] 0] name] eq $port} {
+      return [get_property $clock name]
+    }
+  }
+  error "no clock on port $port"
+}
+
+proc delay_chain {name input loads count x y} {
+  set master [$::db findMaster BUFx4_ASAP7_75t_L]
+  set net $input
+  for {set i 0} {$i < $count} {incr i} {
+    set next [clock_net ${name}_$i]
+    add_buffer $master ${name}_$i $net $next $x $y
+    set net $next
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+}
+
+proc partition_mean {net corner} {
+  set sum 0.0
+  set pins [dict get $::partition_groups $net]
+  foreach entry $pins {
+    set sum [expr {$sum + [partition_arrival [lindex $entry 0] $corner]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# A BUFx4 stage adds about 25 ps at SS, and each chain is measured once it
+# is in.
+set stage_delay 25.0
+set balanced {}
+dict for {source roots} $tree_roots {
+  set clock_name [clock_of $source]
+  set top_mean [mean_clock_arrival $clock_name ss]
+  set partitions [partition_mean $source ss]
+  set count [expr {int(round(abs($partitions - $top_mean) / $stage_delay))}]
+  if {$count > 0 && $partitions > $top_mean} {
+    lassign [[lindex $roots 0] getAvgXY] - x y
+    delay_chain clkbuf_top_delay_$clock_name $source $roots $count $x $y
+  } elseif {$count > 0} {
+    set trunk [lindex [$source getITerms] end]
+    foreach load [$source getITerms] {
+      if {[string match clkbuf_partition_* [[$load getInst] getName]]} {
+        set trunk $load
+      }
+    }
+    lassign [$trunk getAvgXY] - x y
+    delay_chain clkbuf_partition_delay_$clock_name $source [list $trunk] $count $x $y
+  }
+  lappend balanced $clock_name $source $count
+}
+if {[llength $balanced]} {
+  detailed_placement
+  estimate_parasitics -placement
+  set summary [open $report a]
+  foreach {clock_name source count} $balanced {
+    puts $summary "$clock_name: $count BUFx4 stages of balance"
+    foreach corner {ss ff} {
+      puts $summary [format "  %s top registers %.1f ps, partitions %.1f ps" $corner [mean_clock_arrival $clock_name $corner] [partition_mean $source $corner]]
+      foreach entry [dict get $partition_groups $source] {
+        set pin [lindex $entry 0]
+        puts $summary [format "    %s/%s pin %.1f ps, with its insertion delay %.1f ps" [[$pin getInst] getName] [[$pin getMTerm] getName] \
+          [pin_arrival $pin $corner] [partition_arrival $pin $corner]]
+      }
+    }
+  }
+  close $summary
+}
+
+# MEMORIES
+# Each memory is fed by a run of BUFx12 stages from the tree net whose
+# arrival, plus about 45 ps at SS for each 80 um stage of the run, comes
+# nearest to the mean of the top's registers. Hung in parallel with the leaf
+# nearest to its pin, a memory clock came 400 ps after the registers at SS:
+# the leaves near the memories are scarce, and four memories shared one
+# feed whose wire then ran over 200 um.
+proc pin_point {iterm} {
+  lassign [$iterm getAvgXY] - x y
+  return [list $x $y]
+}
+
+proc iterm_arrival {iterm corner} {
+  sta::worst_slack_cmd max
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set vertex [lindex [[get_pins $name] vertices] 0]
+  foreach {clock corners} [::clock_arrival::at_vertex $vertex rise 1] {
+    if {[dict exists $corners $corner]} {
+      return [sta::time_sta_ui [dict get $corners $corner]]
+    }
+  }
+  return ""
+}
+
+# A run is built for each memory, and its arrival measured. A run that
+# misses by more than 15 ps is built again from a tap chosen for the target
+# less that error, which takes up the shared loads and stage delays that the
+# estimate leaves out.
+proc hang_memory {pin net target} {
+  global memory_stage repeater_step
+  set point [pin_point $pin]
+  set best 1e30
+  foreach candidate [tree_nets $net] {
+    set driver [$candidate getFirstOutput]
+    if {$driver eq "NULL" || [regexp {^clkbuf_(partition|memory)_} [[$driver getInst] getName]]} {
+      continue
+    }
+    set arrival [iterm_arrival $driver ss]
+    if {$arrival eq ""} {
+      continue
+    }
+    set nearest 1e30
+    foreach iterm [$candidate getITerms] {
+      lassign [pin_point $iterm] x y
+      set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set tap [list $x $y]
+      }
+    }
+    set stages [expr {max(1, int(ceil(double($nearest) / $repeater_step)))}]
+    set error [expr {abs($arrival + $stages * $memory_stage - $target)}]
+    if {$error < $best} {
+      set best $error
+      set feed $candidate
+      set feed_tap $tap
+    }
+  }
+  set output [buffer_run [memory_stem $pin] $feed $feed_tap $point]
+  $pin connect $output
+  return [$feed getName]
+}
+
+proc memory_stem {pin} {
+  regsub -all {[^A-Za-z0-9_]} [[$pin getInst] getName] _ stem
+  return clkbuf_memory_$stem
+}
+
+proc unhang_memory {pin} {
+  set stem [memory_stem $pin]
+  $pin disconnect
+  for {set i 1} {[set inst [$::block findInst ${stem}_$i]] ne "NULL"} {incr i} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy [$::block findNet ${stem}_$i]
+  }
+}
+
+proc memory_arrival {pin corner} {
+  return [iterm_arrival [[$pin getNet] getFirstOutput] $corner]
+}
+
+set memory_stage 45.0
+set target [mean_clock_arrival clk_core ss]
+set memory_feeds {}
+foreach {pin net} $memory_pins {
+  dict set memory_feeds $pin [hang_memory $pin $net $target]
+}
+detailed_placement
+estimate_parasitics -placement
+foreach {pin net} $memory_pins {
+  set error [expr {[memory_arrival $pin ss] - $target}]
+  puts [format "memory clock: %s fed from %s, %.1f ps from the registers at SS" [[$pin getInst] getName] [dict get $memory_feeds $pin] $error]
+  if {abs($error) > 15.0} {
+    unhang_memory $pin
+    dict set memory_feeds $pin [hang_memory $pin $net [expr {$target - $error}]]
+  }
+}
+set hung [llength [dict keys $memory_feeds]]
+global_connect
+detailed_placement
+estimate_parasitics -placement
+set summary [open $report a]
+foreach {pin net} $memory_pins {
+  set line "[[$pin getInst] getName] fed from [dict get $memory_feeds $pin]:"
+  foreach corner {ss ff} {
+    append line [format " %s %.1f ps (registers %.1f)" $corner [memory_arrival $pin $corner] [mean_clock_arrival clk_core $corner]]
+  }
+  puts $summary $line
+}
+close $summary
