@@ -42,7 +42,7 @@ The SRAM clock pins are taken off the clock net before the tree is built, and so
 
 The clock gates (``ICG`` cells behind the wrapper) stay on the tree. The builder treats them as sinks with an insertion delay of their own and delays the ungated registers to match, which costs about 110 ps of insertion delay at SS in the partition. An enable path into a clock gate is captured at the gate's early clock, so it has less of the period than a register-to-register path.
 
-At the top, each partition clock pin gets a buffer next to it, fed from the clock's source net, and ``repair_clock_nets`` buffers the long wires to it. A partition's registers are clocked at its pin's arrival plus the insertion delay of its Liberty view (``max_clock_tree_path``). We compare that sum with the mean arrival of the top's own registers at SS and put a chain of ``BUFx4`` stages in front of the earlier side. The top's chain is rounded up and measured once it is in, and the partitions' chains use the measured stage delay. The result is written to ``reports/4_cts.txt``.
+At the top, each clock reaches the partition pins through a buffered tree of its own (``top_cts.tcl``): a trunk from the clock port down to the middle of the partition row, a branch to the middle of each half, and one to each pin, with a ``BUFx12`` at every node and about every 80 um between. The four paths have the same length, so the partitions meet each other within about 1 ps, which the chains and the ring need from one partition to the next. Fed from the port net as a whole, the pins had seen up to 530 ps at SS after the long-wire repair, and the four partitions spread over 45 ps. A partition's registers are clocked at its pin's arrival plus the insertion delay of its Liberty view (``max_clock_tree_path``), which is compared with the mean arrival of the top's own registers at SS. The earlier side gets a chain of ``BUFx4`` stages, measured once it is in. Each top memory is fed by a short run of ``BUFx12`` stages from the tree net whose arrival, plus the run's own delay, comes nearest to the registers' mean. A run that misses by more than 15 ps is built again. Hung beside the nearest leaf, as in the partition, a top memory was clocked up to 400 ps late, because the few leaves near the memories were shared by four of them. The insertion delay at the top is about 870 ps at SS, 440 ps to the partition pins over about 520 um and the view's own insertion delay. The result is written to ``reports/4_cts.txt``.
 
 After the tree, the constraints are read again with ``clock_tree_built`` set, so that every port budget refers to the mean clock arrival of the built tree. Setup is then repaired with LVT and SLVT, and hold with LVT buffers and delay cells and a margin of 10 ps. The platform bars the delay cells (``HB1xp67`` to ``HB4xp67``) with its ``*xp*`` pattern, and hold repair takes them back. They halved the partition's hold buffers after the tree, from 6,403 to 3,182, and cost 1 ps of setup. The margin covers the 4 to 6 ps that flat timing at the top costs inside a block, and part of the step from estimated to extracted parasitics. With the scan chains stitched, a margin of 20 ps put a hold buffer on every scan input of the partition, 12,391 buffers against 6,077 at 10 ps, so we kept the smaller margin. The 6,403 buffers of the run before the delay cells drove 2,165 scan inputs, 449 memory write-data inputs and 174 flop data inputs, besides 838 inverters and 151 buffers. A chain that links flops under different leaf buffers sees most of the tree's skew, which is why the scan inputs dominate.
 

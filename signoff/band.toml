@@ -1,6 +1,14 @@
 include = "signoff/band.limits.toml"
 design = "designs/band.json"
 
+# POWER
+# The workload sets the channels up with the ring at 2.5 ns and then runs
+# it at the 20 ns that the functional mode signs off, so power is taken from
+# that switch on.
+[power]
+workload = "test=workload"
+from_ns = "clocks_set_ns"
+
 [files]
 synth = "build/band/1_synth_ports.v"
 odb = "build/band/6_final.odb"

@@ -1,6 +1,14 @@
 include = "signoff/trestle.limits.toml"
 design = "designs/trestle.json"
 
+# POWER
+# The workload sets the partitions up with the ring at 1.25 ns and then runs
+# it at the 20 ns that the functional mode signs off, so power is taken from
+# that switch on.
+[power]
+workload = "test=workload"
+from_ns = "clocks_set_ns"
+
 [files]
 synth = "build/trestle/1_synth_ports.v"
 odb = "build/trestle/6_final.odb"

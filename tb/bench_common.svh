@@ -827,6 +827,7 @@ task automatic run_script();
       end
       OP_CLOCKS: begin
         if (b != 0) ring_half = real'(b) * 0.0005ns;
+        $display("FIGURE clocks_set_ns %0d", int'($realtime / 1ns));
         if (c != 0) level_nav_period(int'(c));
       end
       OP_FIGURE: begin

@@ -884,7 +884,7 @@ def band_workload():
     code_bases = {8: bases[0], 9: bases[1], 10: bases[2], 11: bases[3]}
     plan = BandPlan(0, BandSignal(satellites), workload_channels(satellites), epoch_length=256,
                     gain_shift=4, code_bases=code_bases)
-    BandRun("workload", plan, ring_ps=2500, run_chunks=40, memory=memory, figure=True, run_ring_ps=10000).build()
+    BandRun("workload", plan, ring_ps=20000, run_chunks=40, memory=memory, figure=True, run_ring_ps=20000).build()
 
 
 # CODES
@@ -1596,7 +1596,7 @@ def top_workload():
     plans[2].channels[2].length = 13
     slots = [(k, k * 562.5e3) for k in range(-7, 7)]
     words = sorted({w for w in range(top.CODE_WORDS) if memory.words[w]})
-    run = TopRun("workload", plans, ring_ps=1250, run_chunks=3, memory=memory, tables=fitted_tables(slots),
+    run = TopRun("workload", plans, ring_ps=1250, run_chunks=3, memory=memory, run_ring_ps=20000, tables=fitted_tables(slots),
                  figure=True, memory_words=words, tready=(1, 224), nav_ps=2000)
 
     def finish(script):
