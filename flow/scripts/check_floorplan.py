@@ -229,7 +229,9 @@ def check_band(block, settings):
     for inst in memories:
         bbox = box(block, inst.getBBox())
         west = bbox[0] < middle
-        corner = abs(bbox[3] - core[3]) < 0.01 and (abs(bbox[0] - core[0]) < 0.01 if west else abs(bbox[2] - core[2]) < 0.01)
+        # A memory moved down onto the M4 track grid, by less than one M4
+        # pitch, still counts as flush with the core's north edge.
+        corner = -0.001 < core[3] - bbox[3] < 0.048 and (abs(bbox[0] - core[0]) < 0.01 if west else abs(bbox[2] - core[2]) < 0.01)
         facing = pin_side(block, inst) == ("east" if west else "west")
         check(f"macro {inst.getName()}", corner and facing,
               f"{inst.getOrient()} at {bbox[0]:.2f},{bbox[1]:.2f}, "
