@@ -50,6 +50,39 @@ Each row is one run of the flow that decided something. Slack is at SS in functi
      - not recorded
      - working copy, not in main
      - ``band_route_attempt.rst``
+   * - band_route_1
+     - band
+     - GDS, with the hold swap
+     - +38.0 ps
+     - 0
+     - +0.1 ps at FF
+     - 0
+     - 0 router markers; drop 0.89% VDD and 1.01% VSS, over the limit
+     - core 16,528 um2
+     - working tree between 66b4115 and 06bdf11
+     - ``band_route.rst``
+   * - band_route_2
+     - band
+     - GDS, whole sign-off run
+     - +31.5 ps (worst corner)
+     - 0
+     - +2.4 ps (worst corner)
+     - 0
+     - clean; open only on 42 slew pins of one net
+     - core 16,528 um2, cells 6,535 um2
+     - 66b4115 to de79925
+     - ``band_route.rst``
+   * - trestle_route_attempt
+     - trestle
+     - detailed route, stopped in its first pass
+     - -73.2 ps (after global route)
+     - -208.8 ps
+     - +0.4 ps
+     - 0
+     - 2,629 at 30% of the first pass
+     - not recorded
+     - 5f90037, with four routing threads
+     - ``trestle_route_attempt.rst``
    * - trestle_trial
      - trestle
      - detailed placement

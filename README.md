@@ -2,32 +2,38 @@
 
 TRESTLE-BB is the baseband tracking array of a four-band GNSS receiver, in ASAP7 at 900 MHz. Four copies of the hardened partition `band` each take a 3-bit I/Q sigma-delta ADC pair at 900 Msps, mix it to baseband, decimate it by 12 to 75 Msps (comb by 2, minimum-phase IIR by 3, half-band by 2) and correlate it for 48 channels with four correlator lanes, using 2 x 64x256 state SRAMs. The top, `trestle`, holds the shared memory codes (8 x 256x128 SRAMs behind a four-way arbiter), corrects every dump for the decimator's group delay, and streams records from a 512-record dump buffer (2 x 256x256 SRAMs) over 64-bit AXI4-Stream. A 16-bit register ring on its own clock reaches every level.
 
-![band, placed](runs/band_place.png)
+![band, routed](runs/band_route.png)
 
-The design is not signed off. It has been built at full size through placement at both levels. Routing, sign-off in full and the metal-only respin are still to come.
+The design is not signed off. The partition `band` is routed, filled and streamed to GDS, and its whole sign-off run is open on one item: 38 to 42 pins of one net exceed the library's transition limit by up to 25 ps with extracted wires. Every other check of the partition passes, setup and hold included at every corner in both modes. The top `trestle` has been placed and taken through its clock tree and global route, but it is not routed, so the top, flat timing across the hierarchy and the metal-only respin are still to come.
+
+The RTL of both levels is frozen at commit 34433b7. Later RTL changes need a reason from a report, a review or a failing test. The runs since then changed only the bench's cases, the constraints and the flow.
 
 ## Targets and results
 
+Figures of the partition's sign-off come from its whole run (`signoff run signoff/band.toml`, figures in `runs/signoff.csv`), on the layout of run `band_route_2`.
+
 | Target | Required | Measured | Run | Commit | Status |
 |---|---|---|---|---|---|
-| Partition bench, all 48 channels busy | 16 clocks a job at most | 16.00 (`bench_chunk_cycles`) | band bench `workload` | 759db58 | met |
-| Code round trip, four partitions asking in one cycle | 7 clocks at most | 7 (`bench_max_code_latency`), 4 uncontended | top bench `contention`, `workload` | 759db58 | met |
-| Bench runs against the reference model | all pass | band 7 of 7, top 6 of 6 | `signoff --only bench` | 759db58 | met |
+| Partition bench, all 48 channels busy | 16 clocks a job at most | 16.00 (`bench_chunk_cycles`) | band bench `workload` | 0dbdcfc | met |
+| Code round trip, four partitions asking in one cycle | 7 clocks at most | 7, 4 uncontended | top bench `contention`, `workload` | 0dbdcfc | met |
+| Bench runs against the reference model | all pass | band 7 of 7, top 6 of 6, also at gate level for the partition (synthesized and final netlists, random and all-ones starts) | `signoff`, bench and gatesim | 0dbdcfc | met |
 | Mutants caught, all / control | 85% / 70% | band 90% / 95%, top 100% / 80% | `signoff --only mutants` | 2c6ef28 | met |
 | Coverage, lines / branches | 90% / 90% | band 98.8% / 96.5%, top 96.3% / 92.4% | `signoff --only coverage` | 2c6ef28 | met |
-| Constraints and taps before routing | no failure | pass at both levels | `signoff --early` | 759db58 | met |
-| Placed setup at SS, functional mode, scan flops and clock gates in, 5% OCV | WNS no worse than -55 ps | band +36.5 ps (+36.7 ps with spares), top +5.3 ps | `band_trial`, `band_spares`, `trestle_trial` | f014def, 759db58 | met |
-| Partition utilization and aspect | 52%, 1.25:1 | 52.0% at the floorplan, 1.25:1 | `band_trial` | f014def | met |
-| SLVT share | 35% at most | band 0%, top 0.4% | `band_trial`, `trestle_trial` | f014def | met |
-| Scan chains | 8 clk_core and 1 clk_ring chain a partition, 10 at the top, lockup latches | stitched; the shift simulation passes every chain at both levels | `flow/scripts/scan_shift.py` on the placed databases | f014def | met |
+| clk_core 900 MHz at SS after routing, hold at FF | slack not negative | partition setup +31.5 ps, hold +2.4 ps (worst of SS, TT, FF in both modes); top not routed | `band_route_2` | de79925 | met for the partition |
+| Transition, capacitance, fanout | within Liberty and SDC | partition: 42 pins of one net up to 345 ps against 320 ps | `band_route_2` | de79925 | open |
+| Static IR drop | 0.5% partition, 2.5% top | partition within 0.5% on the routed layout; top not run | `band_route_2` | de79925 | met for the partition |
+| DRC, LVS, antennas, routing | clean | partition clean: the command's DRC ran on 36 of 180 windows, its LVS traces metal and vias to the cells' pins (the kit has no LVS deck), and the kit has no antenna rules; top not run | `band_route_2` | de79925 | met for the partition |
+| Power | reported | partition 26.0 mW in the workload at TT | `band_route_2` | de79925 | reported |
+| Partition utilization and aspect | 52%, 1.25:1 | 52.0% at the floorplan, 1.25:1; 58.7% routed, with macros | `band_route_2` | de79925 | met |
+| SLVT share | 35% at most | partition 0.0% (4 of 42,755 cells) routed | `checks/targets.py` on `band_route_2` | de79925 | met |
+| Scan chains | 8 clk_core and 1 clk_ring chain a partition, 10 at the top, lockup latches | stitched; the shift simulation passes every chain at both levels on the placed databases | `flow/scripts/scan_shift.py` | f014def | met at placement |
 | No control output unknown after reset | none | none at either level | `checks/four_state.py` | 34433b7 | met |
-| Spare cells | 2% of cell area, spread evenly | partition 2.45%, top 2.47%, in a regular grid | `eco_trial` | 759db58 | met at placement |
-| Cells, partition | plan 26,000 | 36,729 at 4 lanes | `band_trial` | f014def | planned size corrected |
+| Spare cells | 2% of cell area, spread evenly, spare flops on clock leaves and in chains | partition 2.17% routed, in every tile; 48 of its 96 spare flops on no leaf and in no chain | `checks/targets.py` on `band_route_2` | de79925 | open |
+| Cells, partition | plan 26,000 | 36,727 at synthesis, 4 lanes | `band_trial` | f014def | planned size corrected |
 | Cells, top's own | plan 14,000 | 25,132 | `trestle_trial` | f014def | planned size corrected |
 | IIR by 3 stopband (reference Table 5.9) | 25 dB | 22.7 dB | `tests/test_decimator.py` | 9b39e47 | open |
-| clk_core 900 MHz at SS after routing, hold at FF | slack not negative | not routed yet | | | open |
-| Static IR drop | 0.5% partition, 2.5% top | not run | | | open |
-| DRC, LVS, antennas, GDS | clean | not run | | | open |
+| Top layout and sign-off | signed off | tree and global route only; not routed | `trestle_route_attempt` | 5f90037 | open |
+| Flat timing across the hierarchy | slack not negative | not run: no routed top | | | open |
 | Metal-only respin for the two late changes | signed off, XOR clean | patches and spare mix tried on the base netlist; no ECO on a routed database yet | `eco_trial` | 759db58 | open |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst) with the commit that each was made from. `signoff/pending` lists every open item with its figure.
@@ -56,4 +62,6 @@ The project needs the `signoff` command, which is its sign-off and is configured
 make test
 ```
 
-runs the model's tests, the four-state simulation of both levels with its self-test, `signoff run --only lock,design,bench,mutants` at both levels, the partition's flow through placement with its floorplan check (and the check's own self-test), and `signoff run --early` on the placed partition and on the top's synthesized netlist. `.ci/run` installs what is missing and calls it. On a clean checkout it took 29 minutes at commit 759db58, most of it in the mutant runs and the partition's placement. Other targets: `make place-band`, `make synth-trestle`, `make -C flow trestle-place` (which first writes the partition's abstract views), and `make cases`, which regenerates the bench vectors from the model.
+runs the model's tests, the four-state simulation of both levels with its self-test, `signoff run --only lock,design,bench,mutants` at both levels, the partition's flow through placement with its floorplan check (and the check's own self-test), and `signoff run --early` on the placed partition and on the top's synthesized netlist. `.ci/run` installs what is missing and calls it. On a clean checkout, with an empty `HOME`, it took 26 minutes at commit de79925, most of it in the mutant runs and the partition's placement. Other targets: `make place-band`, `make synth-trestle`, `make -C flow trestle-place` (which first writes the partition's abstract views), and `make cases`, which regenerates the bench vectors from the model.
+
+`make signoff` builds both levels from the RTL to GDS (about two hours for the partition and more for the top on 8 threads), writes the partition's views from its routed database, runs the sign-off command on each level and then the project's own checks. A level that fails stops it; `make -k signoff` shows every result. It has not yet run through to the end, since the top is not routed.
