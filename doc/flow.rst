@@ -106,7 +106,7 @@ The M5 pitch sets both the drop and the number of via stacks from M2 to M5 that 
      - 1.01%
      - not read
 
-We chose 4.32 um, which keeps a quarter of the 0.5% allowed in reserve for the difference between this estimate and sign-off's workload, and halves the via stacks of the 2.16 um grid. On the routed layouts, sign-off's drop matched the estimate: 0.89% on VDD and 1.01% on VSS at 10.8 um (``band_route_1``), and within the limit at 4.32 um (``band_route_2``).
+We chose 4.32 um, which keeps a quarter of the 0.5% allowed in reserve for the difference between this estimate and sign-off's workload, and halves the via stacks of the 2.16 um grid. On the routed layouts, sign-off's drop matched the estimate: 0.89% on VDD and 1.01% on VSS at 10.8 um (``band_route_1``), and 0.32% at 4.32 um (``band_route_2``).
 
 Top floorplan
 -------------

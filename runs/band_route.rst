@@ -74,6 +74,6 @@ The flow of commit 66b4115 through detailed routing (M5 straps at 4.32 um, delay
 
 The first run of the detailed-route stage was ended by its own 90-minute time-out in the third pass, beside three other runs, and the stage was started again from the global route. The second run repeated the first pass for pass, as a fixed thread count should.
 
-The whole sign-off run of the partition passed every check but ``electrical``: with extracted wires, 38 pins at SS and 42 at FF exceed the library's 320 ps transition limit, worst 345 ps at FF. All of them are loads of one net, which ``place2597`` (a ``BUFx10``) drives from ``buffer_read_group[2]`` to about 100 loads. A trial swap of that driver to SLVT in the hold-swap stage gained 3 ps, so the net has to be split, which takes a new route. Setup is +31.5 ps and hold +2.4 ps, the worst of SS, TT and FF in both modes, and power is 26.0 mW in the workload at TT. The static drop stayed within the 0.5% limit. The command's DRC ran on 36 of the die's 180 windows, its LVS traced the layout's metal and vias to the cells' pins (the kit has no LVS deck), and the kit has no antenna rules.
+The whole sign-off run of the partition (SIGNOFF OPEN, 28 checks passed) passed every check but ``electrical``: with extracted wires, 38 pins at SS and 42 at FF exceed the library's 320 ps transition limit, worst 345 ps at FF. All of them are loads of one net, which ``place2597`` (a ``BUFx10``) drives from ``buffer_read_group[2]`` to about 100 loads. A trial swap of that driver to SLVT in the hold-swap stage gained 3 ps, so the net has to be split, which takes a new route. Setup is +31.5 ps and hold +2.4 ps, the worst of SS, TT and FF in both modes, and power is 26.0 mW in the workload at TT. The static drop was 0.32% (2.3 mV) against the 0.5% limit. The command's DRC ran on 36 of the die's 180 windows, its LVS traced the layout's metal and vias to the cells' pins (the kit has no LVS deck), and the kit has no antenna rules.
 
 The project's own target check on this layout found an SLVT share of 0.0% (4 cells), spare cells of 2.17% of cell area in every tile, and 48 of the 96 spare flops on no clock leaf and in no chain, which misses the plan.

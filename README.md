@@ -4,7 +4,7 @@ TRESTLE-BB is the baseband tracking array of a four-band GNSS receiver, in ASAP7
 
 ![band, routed](runs/band_route.png)
 
-The design is not signed off. The partition `band` is routed, filled and streamed to GDS, and its whole sign-off run is open on one item: 38 to 42 pins of one net exceed the library's transition limit by up to 25 ps with extracted wires. Every other check of the partition passes, setup and hold included at every corner in both modes. The top `trestle` has been placed and taken through its clock tree and global route, but it is not routed, so the top, flat timing across the hierarchy and the metal-only respin are still to come.
+The design is not signed off. The partition `band` is routed, filled and streamed to GDS, and its whole sign-off run ends SIGNOFF OPEN on one item: 38 to 42 pins of one net exceed the library's transition limit by up to 25 ps with extracted wires. Every other check of the partition passes, setup and hold included at every corner in both modes. The top `trestle` has been placed and taken through its clock tree and global route, but it is not routed, so the top, flat timing across the hierarchy and the metal-only respin are still to come.
 
 The RTL of both levels is frozen at commit 34433b7. Later RTL changes need a reason from a report, a review or a failing test. The runs since then changed only the bench's cases, the constraints and the flow.
 
@@ -21,7 +21,7 @@ Figures of the partition's sign-off come from its whole run (`signoff run signof
 | Coverage, lines / branches | 90% / 90% | band 98.8% / 96.5%, top 96.3% / 92.4% | `signoff --only coverage` | 2c6ef28 | met |
 | clk_core 900 MHz at SS after routing, hold at FF | slack not negative | partition setup +31.5 ps, hold +2.4 ps (worst of SS, TT, FF in both modes); top not routed | `band_route_2` | de79925 | met for the partition |
 | Transition, capacitance, fanout | within Liberty and SDC | partition: 42 pins of one net up to 345 ps against 320 ps | `band_route_2` | de79925 | open |
-| Static IR drop | 0.5% partition, 2.5% top | partition within 0.5% on the routed layout; top not run | `band_route_2` | de79925 | met for the partition |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.32% (2.3 mV) on the routed layout; top not run | `band_route_2` | de79925 | met for the partition |
 | DRC, LVS, antennas, routing | clean | partition clean: the command's DRC ran on 36 of 180 windows, its LVS traces metal and vias to the cells' pins (the kit has no LVS deck), and the kit has no antenna rules; top not run | `band_route_2` | de79925 | met for the partition |
 | Power | reported | partition 26.0 mW in the workload at TT | `band_route_2` | de79925 | reported |
 | Partition utilization and aspect | 52%, 1.25:1 | 52.0% at the floorplan, 1.25:1; 58.7% routed, with macros | `band_route_2` | de79925 | met |
