@@ -39,3 +39,30 @@ Still open:
 - Setup at global route is -73.2 ps. The worst paths are the partition-to-partition scan hops in functional mode. The views' falling-edge arc to ``scan_out`` carries no condition on ``scan_en``, so the top times every ``u_bandN/scan_out`` to ``u_bandN+1/scan_in`` hop as a half cycle (-85 to -99 ps), although each partition gates its chain outputs with ``scan_en``. The next worst is the ring node's core read data, -67 ps after the tree.
 - 27 scan-enable pins of the code data registers had 358 ps of slew against a 320 ps limit after the global-route repairs.
 - The global-route stage wrote its database and then stopped with ``invalid command name "ax_fanout"`` in its report section, which a separate session did not repeat.
+
+Tree around the routed partition's views
+----------------------------------------
+
+The top was placed and its tree built again with the scripts of commit 7520740 (no change to the top's scripts since 5f90037) and the views written from ``band_route_2``, in a scratch folder. The partitions' view insertion delay is 364 ps at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Top registers
+     - Partitions (pin and view insertion)
+   * - clk_core
+     - SS
+     - 816.4 ps
+     - 805.9 to 807.1 ps
+   * - clk_core
+     - FF
+     - 475.6 ps
+     - 485.8 to 486.9 ps
+   * - clk_ring
+     - SS
+     - 643.1 ps
+     - 646.9 ps (mean)
+
+The balance took 10 ``BUFx4`` stages in front of the top's own clk_core tree. After the tree and its repair, the flow's own timing (scan_en free, estimated parasitics) read setup +1.9 ps and hold +8.0 ps, with 4,394 hold buffers, against 7,250 in the first attempt, which had no delay cells. Global route had not finished when this was written.
