@@ -65,4 +65,4 @@ The top was placed and its tree built again with the scripts of commit 7520740 (
      - 643.1 ps
      - 646.9 ps (mean)
 
-The balance took 10 ``BUFx4`` stages in front of the top's own clk_core tree. After the tree and its repair, the flow's own timing (scan_en free, estimated parasitics) read setup +1.9 ps and hold +8.0 ps, with 4,394 hold buffers, against 7,250 in the first attempt, which had no delay cells. Global route had not finished when this was written.
+The balance took 10 ``BUFx4`` stages in front of the top's own clk_core tree. After the tree and its repair, the flow's own timing (scan_en free, estimated parasitics) read setup +1.9 ps and hold +8.0 ps, with 4,394 hold buffers, against 7,250 in the first attempt, which had no delay cells. Global route with repair then ended without overflow (8.0% used, 531,253 um of estimated wire), with setup -1.8 ps (TNS -2.0 ps) and hold +10.0 ps in the flow's timing and 212 more hold buffers, in 514 s. The stage ended without the error of the first attempt. Detailed routing has not been run on it.

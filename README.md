@@ -32,7 +32,7 @@ Figures of the partition's sign-off come from its whole run (`signoff run signof
 | Cells, partition | plan 26,000 | 36,727 at synthesis, 4 lanes | `band_trial` | f014def | planned size corrected |
 | Cells, top's own | plan 14,000 | 25,132 | `trestle_trial` | f014def | planned size corrected |
 | IIR by 3 stopband (reference Table 5.9) | 25 dB | 22.7 dB | `tests/test_decimator.py` | 9b39e47 | open |
-| Top layout and sign-off | signed off | tree and global route only; not routed | `trestle_route_attempt` | 5f90037 | open |
+| Top layout and sign-off | signed off | tree and global route only, around the routed partition's views: setup -1.8 ps, hold +10.0 ps, no overflow; not routed | `trestle_route_attempt` | 7520740 | open |
 | Flat timing across the hierarchy | slack not negative | not run: no routed top | | | open |
 | Metal-only respin for the two late changes | signed off, XOR clean | patches and spare mix tried on the base netlist; no ECO on a routed database yet | `eco_trial` | 759db58 | open |
 
