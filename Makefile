@@ -5,7 +5,7 @@ FUNCTION_CHECKS ?= lock,design,bench,mutants
 .PHONY: test model-test cases function function-band function-trestle \
         place-band check-floorplan early early-band early-trestle \
         synth-trestle abstract-band clean signoff signoff-band signoff-trestle \
-        layout-band views-band layout-trestle
+        layout-band views-band layout-trestle bump-sites-check
 
 # CI
 test: model-test four-state four-state-selftest function place-band check-floorplan early
@@ -64,8 +64,16 @@ layout-trestle: views-band
 signoff-band: layout-band
 	$(SIGNOFF) run signoff/band.toml
 
-signoff-trestle: layout-trestle signoff-band
+signoff-trestle: layout-trestle signoff-band bump-sites-check
 	$(SIGNOFF) run signoff/trestle.toml
+
+# The top's power sources in signoff/trestle.toml are the bump sites that its
+# power grid stage writes; this fails when the two differ.
+bump-sites-check:
+	@test -f build/trestle/reports/bump_sites.toml || { echo "bump sites: build/trestle/reports/bump_sites.toml not found"; exit 1; }
+	@sed -n 's/^sources\.//p' signoff/trestle.toml | cmp -s - build/trestle/reports/bump_sites.toml \
+	  || { echo "bump sites: signoff/trestle.toml differs from build/trestle/reports/bump_sites.toml"; exit 1; }
+	@echo "bump sites: signoff/trestle.toml matches the power grid stage"
 
 signoff: signoff-band signoff-trestle
 	$(MAKE) checks

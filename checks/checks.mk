@@ -13,11 +13,11 @@ CHECKS_STA := sta -no_splash -exit
 TARGETS_SOURCE ?= 6_final
 
 .PHONY: checks checks-selftest four-state four-state-selftest flat-timing flat-timing-placed \
-        flat-timing-selftest targets targets-selftest
+        flat-timing-selftest targets targets-selftest scan-out-gate scan-out-gate-selftest
 
-checks: four-state flat-timing targets
+checks: four-state flat-timing targets scan-out-gate
 
-checks-selftest: four-state-selftest flat-timing-selftest targets-selftest
+checks-selftest: four-state-selftest flat-timing-selftest targets-selftest scan-out-gate-selftest
 
 # FOUR-STATE SIMULATION
 four-state:
@@ -91,8 +91,9 @@ targets:
 	  build/band/$(TARGETS_SOURCE).odb build/trestle/$(TARGETS_SOURCE).odb
 
 # Passes only if SLVT swapped into 40% of the cells and a fill shape in the
-# keep-out are each reported. The faults are planted in memory, in the
-# placed databases.
+# keep-out are each reported, in the placed databases, and a spare flop whose
+# scan input is cut from its chain, in the final partition. The faults are
+# planted in memory.
 targets-selftest:
 	@mkdir -p $(CHECKS_WORK)
 	cd $(CHECKS_ROOT) && if $(CHECKS_ODB_PYTHON) checks/targets.py --plant slvt,fill \
@@ -103,3 +104,26 @@ targets-selftest:
 	  && grep -q "^FAIL targets_trestle_keep_out_fill" $(CHECKS_WORK)/targets_selftest.log \
 	  || { cat $(CHECKS_WORK)/targets_selftest.log; exit 1; }
 	@echo "targets.py reported the planted SLVT share and keep-out fill"
+	cd $(CHECKS_ROOT) && if $(CHECKS_ODB_PYTHON) checks/targets.py --plant spare \
+	  build/band/$(TARGETS_SOURCE).odb > $(CHECKS_WORK)/targets_selftest_spare.log 2>&1; then \
+	  echo "targets.py passed a spare flop off its chain"; exit 1; fi
+	grep -q "^FAIL targets_band_spares_flops: 96 spare flops, 1 off" $(CHECKS_WORK)/targets_selftest_spare.log \
+	  || { cat $(CHECKS_WORK)/targets_selftest_spare.log; exit 1; }
+	@echo "targets.py reported a spare flop whose scan input was cut from its chain"
+
+# PARTITION CHAIN OUTPUTS
+# Proof for the top's functional case analysis on u_band*/scan_out: each is
+# an AND on scan_en in the partition, and each copy's scan_en is the top's.
+scan-out-gate:
+	cd $(CHECKS_ROOT) && $(CHECKS_ODB_PYTHON) checks/scan_out_gate.py \
+	  build/band/$(TARGETS_SOURCE).odb build/trestle/$(TARGETS_SOURCE).odb
+
+# Passes only if a gate whose scan_en input is cut is reported.
+scan-out-gate-selftest:
+	@mkdir -p $(CHECKS_WORK)
+	cd $(CHECKS_ROOT) && if $(CHECKS_ODB_PYTHON) checks/scan_out_gate.py --plant \
+	  build/band/$(TARGETS_SOURCE).odb > $(CHECKS_WORK)/scan_out_gate_selftest.log 2>&1; then \
+	  echo "scan_out_gate.py passed a cut gate"; exit 1; fi
+	grep -q "^FAIL scan_out_gate scan_out\[0\]: scan_output_gate_0 .* takes no input from scan_en" \
+	  $(CHECKS_WORK)/scan_out_gate_selftest.log || { cat $(CHECKS_WORK)/scan_out_gate_selftest.log; exit 1; }
+	@echo "scan_out_gate.py reported a chain output gate cut from scan_en"

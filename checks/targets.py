@@ -67,7 +67,7 @@ def vt_of(inst):
 # A copy in memory only, for the demonstration that the checks fail.
 def plant_slvt(block, share):
     library = {master.getName(): master for lib in block.getDataBase().getLibs() for master in lib.getMasters()}
-    cells = [inst for inst in logic_cells(block) if vt_of(inst) != "SL"]
+    cells = [inst for inst in logic_cells(block) if vt_of(inst) != "SL" and not inst.isDoNotTouch()]
     generator = random.Random(1)
     swapped = 0
     for inst in generator.sample(cells, int(share * len(cells))):
@@ -75,6 +75,15 @@ def plant_slvt(block, share):
         if twin is not None and inst.swapMaster(twin):
             swapped += 1
     print(f"planted: {swapped} cells swapped to SLVT")
+
+
+def plant_spare_flop(block):
+    flop = next(inst for inst in block.getInsts() if is_spare(inst) and inst.getMaster().isSequential())
+    tie = odb.dbNet_create(block, "planted_spare_scan")
+    iterm = flop.findITerm("SI")
+    iterm.disconnect()
+    iterm.connect(tie)
+    print(f"planted: {flop.getName()}/SI on a floating net")
 
 
 def plant_fill(block, keep_out):
@@ -159,23 +168,69 @@ def check_spares(block, level):
     check(f"{key}_inputs", not floating,
           f"{len(floating)} spare inputs unconnected" + (f": {floating[:4]}" if floating else ""))
 
-    # A spare scan flop takes a clock net that already clocks other flops, and
-    # its scan input comes from a register or a scan port.
+    # A spare scan flop hangs on a leaf of the clk_core tree, and its scan
+    # input comes from a register or a scan port. Both are traced back
+    # through buffers and inverters: the tree's own, and the hold buffers
+    # that repair puts on a chain.
     flops = [inst for inst in spares if inst.getMaster().isSequential()]
     astray = []
     for inst in flops:
         clock = inst.findITerm("CLK").getNet() if inst.findITerm("CLK") else None
-        leaf = clock is not None and any(
-            not is_spare(iterm.getInst()) and iterm.getInst().getMaster().isSequential()
-            for iterm in clock.getITerms() if iterm.getMTerm().getName() == "CLK")
+        leaf = clock is not None and tree_leaf(clock) and traced_source(clock) == ("port", "clk_core")
         scan = inst.findITerm("SI").getNet() if inst.findITerm("SI") else None
-        chained = scan is not None and (
-            any(iterm.isOutputSignal() and iterm.getInst().getMaster().isSequential() for iterm in scan.getITerms())
-            or any(bterm.getName().startswith("scan_in") for bterm in scan.getBTerms()))
+        source = traced_source(scan) if scan is not None else None
+        chained = source is not None and (source[0] == "register" or
+                                          (source[0] == "port" and source[1].startswith("scan_in")))
         if not (leaf and chained):
             astray.append(inst.getName())
     check(f"{key}_flops", bool(flops) and not astray,
-          f"{len(flops)} spare flops, {len(astray)} off a clock leaf or a chain" + (f": {astray[:4]}" if astray else ""))
+          f"{len(flops)} spare flops, {len(astray)} off a clk_core leaf or a chain" + (f": {astray[:4]}" if astray else ""))
+
+
+def single_input(inst):
+    """A buffer or an inverter: one signal input, one output, no state."""
+    master = inst.getMaster()
+    if master.isSequential() or master.isBlock():
+        return None
+    inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
+    outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()]
+    if len(inputs) != 1 or len(outputs) != 1:
+        return None
+    return inputs[0]
+
+
+def driver(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def traced_source(net):
+    """What drives a net once buffers and inverters are passed: ("port",
+    name), ("register", instance), ("cell", instance) or ("none", net)."""
+    for _ in range(64):
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return ("port", bterm.getName())
+        source = driver(net)
+        if source is None:
+            return ("none", net.getName())
+        inst = source.getInst()
+        if inst.getMaster().isSequential():
+            return ("register", inst.getName())
+        through = single_input(inst)
+        if through is None or through.getNet() is None:
+            return ("cell", inst.getName())
+        net = through.getNet()
+    return ("none", net.getName())
+
+
+def tree_leaf(net):
+    """A net of the clock tree: driven by a buffer or an inverter, not
+    straight by the port."""
+    source = driver(net)
+    return source is not None and single_input(source.getInst()) is not None
 
 
 def check_keep_out_fill(block, level, keep_out):
@@ -188,11 +243,11 @@ def check_keep_out_fill(block, level, keep_out):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("databases", nargs="+", help="placed or routed databases of band and trestle")
-    parser.add_argument("--plant", default="", help="comma-separated faults to plant in memory: slvt, fill")
+    parser.add_argument("--plant", default="", help="comma-separated faults to plant in memory: slvt, fill, spare")
     arguments = parser.parse_args()
     planted = set(filter(None, arguments.plant.split(",")))
-    if planted - {"slvt", "fill"}:
-        sys.exit(f"targets: unknown fault {planted - {'slvt', 'fill'}}")
+    if planted - {"slvt", "fill", "spare"}:
+        sys.exit(f"targets: unknown fault {planted - {'slvt', 'fill', 'spare'}}")
 
     totals = {}
     copies = 0
@@ -216,6 +271,8 @@ def main():
             plant_slvt(block, 0.4)
         if "fill" in planted and partitions:
             plant_fill(block, keep_out)
+        if "spare" in planted:
+            plant_spare_flop(block)
 
         totals[level] = check_vt(block, level)
         report_utilization(block, level, keep_out if partitions else None)

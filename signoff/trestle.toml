@@ -8,6 +8,12 @@ design = "designs/trestle.json"
 [power]
 workload = "test=workload"
 from_ns = "clocks_set_ns"
+# Feed points: one bump site every bump pitch along each M9 strap. Generated:
+# the power grid stage (flow/scripts/pdn.tcl) writes these lines to
+# build/trestle/reports/bump_sites.toml, and 'make bump-sites-check' compares
+# them with the lines here.
+sources.VDD = [["M9", 580.080, 25.000], ["M9", 580.080, 75.000], ["M9", 580.080, 125.000], ["M9", 530.080, 25.000], ["M9", 530.080, 75.000], ["M9", 530.080, 125.000], ["M9", 480.080, 25.000], ["M9", 480.080, 75.000], ["M9", 480.080, 125.000], ["M9", 480.080, 175.000], ["M9", 480.080, 225.000], ["M9", 430.080, 25.000], ["M9", 430.080, 75.000], ["M9", 430.080, 125.000], ["M9", 430.080, 175.000], ["M9", 430.080, 225.000], ["M9", 380.080, 25.000], ["M9", 380.080, 75.000], ["M9", 380.080, 125.000], ["M9", 380.080, 175.000], ["M9", 380.080, 225.000], ["M9", 330.080, 25.000], ["M9", 330.080, 75.000], ["M9", 330.080, 125.000], ["M9", 330.080, 175.000], ["M9", 330.080, 225.000], ["M9", 280.080, 25.000], ["M9", 280.080, 75.000], ["M9", 280.080, 125.000], ["M9", 280.080, 175.000], ["M9", 280.080, 225.000], ["M9", 230.080, 25.000], ["M9", 230.080, 75.000], ["M9", 230.080, 125.000], ["M9", 230.080, 175.000], ["M9", 230.080, 225.000], ["M9", 180.080, 25.000], ["M9", 180.080, 75.000], ["M9", 180.080, 125.000], ["M9", 180.080, 175.000], ["M9", 180.080, 225.000], ["M9", 130.080, 25.000], ["M9", 130.080, 75.000], ["M9", 130.080, 125.000], ["M9", 130.080, 175.000], ["M9", 130.080, 225.000], ["M9", 80.080, 25.000], ["M9", 80.080, 75.000], ["M9", 80.080, 125.000], ["M9", 80.080, 175.000], ["M9", 80.080, 225.000], ["M9", 30.080, 25.000], ["M9", 30.080, 75.000], ["M9", 30.080, 125.000], ["M9", 30.080, 175.000], ["M9", 30.080, 225.000]]
+sources.VSS = [["M9", 605.080, 50.000], ["M9", 605.080, 100.000], ["M9", 555.080, 50.000], ["M9", 555.080, 100.000], ["M9", 505.080, 50.000], ["M9", 505.080, 100.000], ["M9", 455.080, 50.000], ["M9", 455.080, 100.000], ["M9", 455.080, 150.000], ["M9", 455.080, 200.000], ["M9", 455.080, 250.000], ["M9", 405.080, 50.000], ["M9", 405.080, 100.000], ["M9", 405.080, 150.000], ["M9", 405.080, 200.000], ["M9", 405.080, 250.000], ["M9", 355.080, 50.000], ["M9", 355.080, 100.000], ["M9", 355.080, 150.000], ["M9", 355.080, 200.000], ["M9", 355.080, 250.000], ["M9", 305.080, 50.000], ["M9", 305.080, 100.000], ["M9", 305.080, 150.000], ["M9", 305.080, 200.000], ["M9", 305.080, 250.000], ["M9", 255.080, 50.000], ["M9", 255.080, 100.000], ["M9", 255.080, 150.000], ["M9", 255.080, 200.000], ["M9", 255.080, 250.000], ["M9", 205.080, 50.000], ["M9", 205.080, 100.000], ["M9", 205.080, 150.000], ["M9", 205.080, 200.000], ["M9", 205.080, 250.000], ["M9", 155.080, 50.000], ["M9", 155.080, 100.000], ["M9", 155.080, 150.000], ["M9", 155.080, 200.000], ["M9", 155.080, 250.000], ["M9", 105.080, 50.000], ["M9", 105.080, 100.000], ["M9", 105.080, 150.000], ["M9", 105.080, 200.000], ["M9", 105.080, 250.000], ["M9", 55.080, 50.000], ["M9", 55.080, 100.000], ["M9", 55.080, 150.000], ["M9", 55.080, 200.000], ["M9", 55.080, 250.000], ["M9", 5.080, 50.000], ["M9", 5.080, 100.000], ["M9", 5.080, 150.000], ["M9", 5.080, 200.000], ["M9", 5.080, 250.000]]
 
 [files]
 synth = "build/trestle/1_synth_ports.v"

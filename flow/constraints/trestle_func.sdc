@@ -71,6 +71,13 @@ set_output_delay {*}$ring -clock_fall -min 0 [get_ports {scan_out[8]}]
 set_output_delay {*}$nav -clock_fall -max 900 [get_ports {scan_out[9]}]
 set_output_delay {*}$nav -clock_fall -min 0 [get_ports {scan_out[9]}]
 
+# Partition chain outputs
+# Each partition gates its chain outputs with scan_en, which this mode holds
+# at 0, so every scan_out pin of a copy is 0. The partition's timing view
+# carries no condition on scan_en, so the constant is set on its pins. Proof:
+# checks/scan_out_gate.py on the final databases.
+set_case_analysis 0 [get_pins {u_band0/scan_out* u_band1/scan_out* u_band2/scan_out* u_band3/scan_out*}]
+
 # RESETS
 # The resets are asynchronous at the pins and end only on the synchronizers'
 # clear pins, so each is bounded to one core period and has no hold check.

@@ -10,7 +10,7 @@ file delete $report $markers
 # after 30 passes is stuck rather than slow, so it ends there and fails. A
 # database is kept from a failed run for the markers and the failing area.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_thread_count 8
+set_thread_count $route_threads
 if {[catch {detailed_route -output_drc $markers -droute_end_iter 30 -verbose 1} message]} {
   write_db $build_dir/5_2_detail_route_failed.odb
   error "detailed route stopped: $message"

@@ -50,9 +50,12 @@ proc reroute_after {script} {
 }
 
 # ELECTRICAL REPAIR
+# Extracted wires read up to 15% more slew than the global route's estimate
+# (band_route_2: a net of about 100 loads at 300 ps here, 345 ps against the
+# 320 ps limit after routing), so the repair leaves that much margin.
 set_cell_usage $repair_vts
 reroute_after {
-  repair_design
+  repair_design -slew_margin 20
 }
 estimate_parasitics -global_routing
 
@@ -64,8 +67,20 @@ reroute_after {
   allow_delay_cells
   repair_timing -hold -hold_margin 10 -max_utilization 80
 }
-check_placement -verbose
 estimate_parasitics -global_routing
+
+# Timing repair can rebuffer a long net past its slew limit (the top's
+# ring_out_data[11], 380 ps). A second electrical pass runs only then, so a
+# level that timing repair left clean keeps its result.
+if {[sta::max_slew_violation_count] > 0} {
+  puts "slew violations after timing repair: [sta::max_slew_violation_count]"
+  set_cell_usage $repair_vts
+  reroute_after {
+    repair_design -slew_margin 20
+  }
+  estimate_parasitics -global_routing
+}
+check_placement -verbose
 
 # ANTENNAS
 # The kit's technology LEF has no antenna rules and the library no diode, so

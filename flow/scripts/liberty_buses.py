@@ -10,6 +10,15 @@ path = sys.argv[1]
 with open(path) as handle:
     text = handle.read().replace("\\[", "[").replace("\\]", "]")
 
+# The OpenROAD of this flow writes bus groups of its own, with the bits
+# inside them. Gathering those bits again left empty bus groups behind, which
+# took the place of the full ones, so that no bus bit had a timing arc. Such a
+# view is left as written.
+if re.search(r'\n\s*bus\("\w+"\) \{', text):
+    with open(path, "w") as handle:
+        handle.write(text)
+    sys.exit(0)
+
 bits = collections.OrderedDict()
 spans = []
 for match in re.finditer(r'\n    pin\("(\w+)\[(\d+)\]"\) \{', text):

@@ -121,16 +121,24 @@ proc open_stage {name {timing 1}} {
 }
 
 # At the top, each chain segment leaves through a lockup latch that opens on
-# the falling edge, behind a gate on scan_en. With scan_en free, setup repair
-# would time that half cycle at the functional period, which the path never
-# sees: scan_en holds the gate shut outside shift. Its setup is left to the
-# shift period, and its hold stays.
+# the falling edge, behind a gate on scan_en, and so does each partition's
+# chain at its scan_out pins, which the functional constraints hold at 0.
+# With scan_en and those pins free, setup repair would time that
+# half cycle at the functional period, which the path never sees: scan_en
+# holds the gate shut outside shift. Its setup is left to the shift period,
+# and its hold stays.
 proc free_scan_enable {} {
   global hard_blocks
   unset_case_analysis [get_ports scan_en]
   if {[llength $hard_blocks]} {
     set gates [get_pins -quiet scan_output_gate_*/A]
+    foreach name $hard_blocks {
+      foreach cell [get_cells -quiet -filter "ref_name == $name" *] {
+        set gates [concat $gates [get_pins -quiet [get_full_name $cell]/scan_out*]]
+      }
+    }
     if {[llength $gates]} {
+      unset_case_analysis $gates
       set_false_path -setup -through $gates
     }
   }

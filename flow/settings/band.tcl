@@ -33,3 +33,11 @@ set place_density 0.62
 set repair_vts {LVT}
 set timing_repair_vts {LVT SLVT}
 set setup_margin 0
+
+# ROUTING
+# Threads of the detailed router, pinned so that a run repeats; the two
+# levels route side by side in 15 cores.
+set route_threads 8
+
+# Supply via stacks taken out after routing: net, x, y in um (route_eco.tcl)
+set supply_via_removals {VDD 92.292 35.91}

@@ -39,3 +39,11 @@ set max_wire_length 150
 set repair_vts {LVT}
 set timing_repair_vts {LVT SLVT}
 set setup_margin 0
+
+# ROUTING
+# Threads of the detailed router, pinned so that a run repeats; the two
+# levels route side by side in 15 cores.
+set route_threads 7
+
+# Supply via stacks taken out after routing: net, x, y in um (route_eco.tcl)
+set supply_via_removals {}
