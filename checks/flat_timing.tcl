@@ -95,14 +95,24 @@ proc split_bits {block} {
 # would leave a missing or misnamed port open with no more than a warning.
 set handle [open $partition_netlist]
 set ports {}
-foreach {whole name} [regexp -all -inline -line {^\s*(?:input|output|inout)\s+(?:\[[^\]]*\]\s*)?\\?(\S+?)\s*;} [read $handle]] {
+set bit_count 0
+foreach {whole range name} [regexp -all -inline -line {^\s*(?:input|output|inout)\s+(\[[^\]]*\]\s*)?\\?(\S+?)\s*;} [read $handle]] {
   lappend ports $name
+  if {[regexp {\[(\d+):(\d+)\]} $range -> high low]} {
+    incr bit_count [expr {abs($high - $low) + 1}]
+  } else {
+    incr bit_count
+  }
 }
 close $handle
 set ports [lsort -unique $ports]
 if {[llength $ports] == 0} {
   stop "$partition_netlist declares no port"
 }
+
+# A final netlist declares bus ports (input [2:0] adc_i), a placed view one
+# scalar a bit; only the second needs the top's buses split.
+set scalar_bits [expr {[llength [lsearch -all -glob $ports {*\[*}]] > 0}]
 
 set handle [open $top_netlist]
 set text [read $handle]
@@ -113,7 +123,10 @@ set copies {}
 while {[regexp -start $position -indices -line "^\\s*$partition\\s+(\\S+)\\s*\\(" $text match instance]} {
   set end [string first ");" $text [lindex $match 1]]
   set copy [string range $text {*}$instance]
-  set block [split_bits [string range $text [lindex $match 0] $end]]
+  set block [string range $text [lindex $match 0] $end]
+  if {$scalar_bits} {
+    set block [split_bits $block]
+  }
   set connected {}
   foreach {whole name} [regexp -all -inline {\.\\?(\S+?)\s*\(} $block] {
     lappend connected $name
@@ -144,8 +157,8 @@ if {![link_design $top]} {
   stop "$top does not link"
 }
 foreach copy $copies {
-  if {[llength [get_pins $copy/*]] != [llength $ports]} {
-    stop "$copy links [llength [get_pins $copy/*]] of [llength $ports] ports"
+  if {[llength [get_pins $copy/*]] != $bit_count} {
+    stop "$copy links [llength [get_pins $copy/*]] of $bit_count port bits"
   }
 }
 
@@ -154,7 +167,12 @@ foreach copy $copies {
 # which the bit-by-bit link does not know, so a copy names them as escaped
 # scalars as the partition's own SPEF does. A copy may also go by its number
 # in the name map.
-if {$parasitics eq "spef"} {
+if {$parasitics eq "spef" && !$scalar_bits} {
+  read_spef $top_spef
+  foreach copy $copies {
+    read_spef -path $copy $partition_spef
+  }
+} elseif {$parasitics eq "spef"} {
   set handle [open $top_spef]
   set text [read $handle]
   close $handle
