@@ -1,0 +1,215 @@
+include = "signoff/band.limits.toml"
+design = "designs/band_b.json"
+
+# Build folders of the routed base that the ECO starts from, and of revision B
+[vars]
+base = "build/band"
+revision = "build/band_b"
+
+# POWER
+# The workload sets the channels up with the ring at 2.5 ns and then runs
+# it at the 20 ns that the functional mode signs off, so power is taken from
+# that switch on.
+[power]
+workload = "test=workload"
+from_ns = "clocks_set_ns"
+
+[files]
+synth = "$revision/1_synth_ports.v"
+odb = "$revision/6_final.odb"
+gds = "$revision/6_final.gds"
+
+# METAL-ONLY ECO
+# Revision B rewires spare cells of the routed base. Cells, places, fill and
+# the clock tree stay as they are, and only wires change.
+[frozen]
+start = "$base/6_final.odb"
+keep = ["placement", "clock_tree", "base_layers", "ports", "pins", "pin_order", "outline"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/band_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/band_shift.sdc"]
+
+# PARTITION PORT BUDGETS
+# Top link ports are registered on both sides: each side gets 35% of the period.
+[[timing.port]]
+name = "adc_*"
+modes = ["func"]
+input_ns = [0.0, 0.55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "code_rsp_*"
+modes = ["func"]
+input_ns = [0.0, 0.722]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "band_id*"
+modes = ["func"]
+input_ns = [0.0, 0.722]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "rst_core_n"
+modes = ["func"]
+input_ns = [0.0, 0.722]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "code_req_*"
+modes = ["func"]
+output_ns = [0.0, 0.722]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "dump_*"
+modes = ["func"]
+output_ns = [0.0, 0.722]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.722]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.722]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "ring_*"
+modes = ["func"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "rst_ring_n"
+modes = ["func"]
+input_ns = [0.0, 10.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+# Shift: chains pass from one partition to the next within the 10 ns shift period.
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 6.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 3.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "adc_*"
+modes = ["shift"]
+input_ns = [0.0, 4.95]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "code_rsp_*"
+modes = ["shift"]
+input_ns = [0.0, 6.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "band_id*"
+modes = ["shift"]
+input_ns = [0.0, 6.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "rst_core_n"
+modes = ["shift"]
+input_ns = [0.0, 6.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "code_req_*"
+modes = ["shift"]
+output_ns = [0.0, 6.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "dump_*"
+modes = ["shift"]
+output_ns = [0.0, 6.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "rst_ring_n"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+# Clock and scan enable drivers.
+[[timing.port]]
+name = "clk_*"
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "scan_en"
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the layout; the RTL declares the ports and drives scan_out low"
+
+# CLOCK DOMAIN CROSSINGS
+# The ring node's four-phase link between clk_ring and clk_core.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.transfer_request", "u_ring.transfer_acknowledge", "u_ring.core_up", "u_ring.core_in_reset"]
+reason = "single-bit handshake and status flags, each straight from a register into a two-flop synchronizer of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.transfer_address", "u_ring.transfer_write", "u_ring.transfer_data"]
+reason = "transfer register held from the request until the acknowledge; captured by the core port when its synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.read_return_data"]
+reason = "read data held from the acknowledge until the request falls; captured by the ring side when its synchronized acknowledge ends a read"
+
+[[crossing]]
+scheme = "static"
+from = ["band_id"]
+reason = "partition number, tied to a constant at the top; it only selects the node's ring address"
+
+# NETLIST STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at the ends of the scan chains, inserted by the scan stitching"
+
+[[allow]]
+what = "unread_input"
+names = ["code_rsp_chips[15]", "code_rsp_chips[16]", "code_rsp_chips[17]", "code_rsp_chips[18]", "code_rsp_chips[19]", "code_rsp_chips[20]", "code_rsp_chips[21]", "code_rsp_chips[22]", "code_rsp_chips[23]", "code_rsp_chips[24]", "code_rsp_chips[25]", "code_rsp_chips[26]", "code_rsp_chips[27]", "code_rsp_chips[28]", "code_rsp_chips[29]", "code_rsp_chips[30]", "code_rsp_chips[31]", "code_rsp_chips[32]", "code_rsp_chips[33]", "code_rsp_chips[34]", "code_rsp_chips[35]", "code_rsp_chips[36]", "code_rsp_chips[37]", "code_rsp_chips[38]", "code_rsp_chips[39]", "code_rsp_chips[40]", "code_rsp_chips[41]", "code_rsp_chips[42]", "code_rsp_chips[43]", "code_rsp_chips[44]", "code_rsp_chips[45]", "code_rsp_chips[46]", "code_rsp_chips[47]", "code_rsp_chips[48]", "code_rsp_chips[49]", "code_rsp_chips[50]", "code_rsp_chips[51]", "code_rsp_chips[52]", "code_rsp_chips[53]", "code_rsp_chips[54]", "code_rsp_chips[55]", "code_rsp_chips[56]", "code_rsp_chips[57]", "code_rsp_chips[58]", "code_rsp_chips[59]", "code_rsp_chips[60]", "code_rsp_chips[61]", "code_rsp_chips[62]", "code_rsp_chips[63]", "code_rsp_chips[64]", "code_rsp_chips[65]", "code_rsp_chips[66]", "code_rsp_chips[67]", "code_rsp_chips[68]", "code_rsp_chips[69]", "code_rsp_chips[70]", "code_rsp_chips[71]", "code_rsp_chips[72]", "code_rsp_chips[73]", "code_rsp_chips[74]", "code_rsp_chips[75]", "code_rsp_chips[76]", "code_rsp_chips[77]", "code_rsp_chips[78]", "code_rsp_chips[79]", "code_rsp_chips[80]", "code_rsp_chips[81]", "code_rsp_chips[82]", "code_rsp_chips[83]", "code_rsp_chips[84]", "code_rsp_chips[85]", "code_rsp_chips[86]", "code_rsp_chips[87]", "code_rsp_chips[88]", "code_rsp_chips[89]", "code_rsp_chips[90]", "code_rsp_chips[91]", "code_rsp_chips[92]", "code_rsp_chips[93]", "code_rsp_chips[94]", "code_rsp_chips[95]", "code_rsp_chips[96]", "code_rsp_chips[97]", "code_rsp_chips[98]", "code_rsp_chips[99]", "code_rsp_chips[100]", "code_rsp_chips[101]", "code_rsp_chips[102]", "code_rsp_chips[103]", "code_rsp_chips[104]", "code_rsp_chips[105]", "code_rsp_chips[106]", "code_rsp_chips[107]", "code_rsp_chips[108]", "code_rsp_chips[109]", "code_rsp_chips[110]", "code_rsp_chips[111]", "code_rsp_chips[112]", "code_rsp_chips[113]", "code_rsp_chips[114]", "code_rsp_chips[115]", "code_rsp_chips[116]", "code_rsp_chips[117]", "code_rsp_chips[118]", "code_rsp_chips[119]", "code_rsp_chips[120]", "code_rsp_chips[121]", "code_rsp_chips[122]", "code_rsp_chips[123]", "code_rsp_chips[124]", "code_rsp_chips[125]", "code_rsp_chips[126]", "code_rsp_chips[127]"]
+reason = "a window response carries 128 chips, of which a job uses bits 0 to 14"
