@@ -51,7 +51,7 @@ Routing
 
 Signal routing uses M2 to M6 in the partition and M2 to M7 at the top, and clocks use M4 and above. The global router keeps spare capacity of 50% on M2, 30% on M3 and 20% above. M2 and M3 carry most of the demand and all the pin access, while M5 and M6 were almost empty after placement. Crowded lower layers make detailed routing slow.
 
-After global routing, slew, capacitance and fanout are repaired, and then setup and hold again, all on global-route parasitics. The kit's technology LEF has no antenna rules and the library has no diode. Antenna repair therefore has nothing to do, and ``check_antennas`` must find nothing.
+After global routing, slew, capacitance and fanout are repaired, and then setup and hold again, all on global-route parasitics. The electrical repair keeps a slew margin of 20%, because extracted wires read up to 15% more slew than the global route's estimate (on ``band_route_2`` a net of about 100 loads read 300 ps here and 345 ps after routing, against 320 ps). When timing repair leaves a slew violation, a second electrical pass follows (at the top, a 195 um net to ``ring_out_data[11]`` at 380 ps); a level that timing repair leaves clean keeps its result. The kit's technology LEF has no antenna rules and the library has no diode. Antenna repair therefore has nothing to do, and ``check_antennas`` must find nothing.
 
 The fakeram pins stand at the M4 pitch along one edge, 521 of them on each state SRAM. The macro must be placed so that the pins lie on the M4 tracks. Otherwise every pin sits between two tracks, and the router stopped at the pin edge, with unreachable pins (DRT-0255) or with open nets after its first pass (DRT-0206). The macro placement therefore moves each memory's origin down onto the M4 grid, and puts each partition at the top on a 0.576 um grid, the common pitch of M2 to M7, so that its tracks continue the top's.
 
@@ -61,6 +61,10 @@ Hold after routing
 ------------------
 
 Extracted wires cost some short paths a few picoseconds of hold that the global-route estimate did not show. On the first routed partition, 142 endpoints came under a 5 ps margin and the worst missed by 5.4 ps at FF, among them a scan input port and the sequencer's write-data muxes. Adding hold buffers meant a new detailed route of the whole block, which restarted from the guides and then stopped on a connectivity error. The stage therefore changes no wire. It reads the routed block's extracted parasitics at both corners and swaps the cells of each path under 2 ps of hold from LVT to RVT, starting at the endpoint. The flavours share their layout, so only the GDS changes. A swap that leaves a setup miss through the cell is undone. On that partition 32 swaps took hold to +0.6 ps at SS and +0.1 ps at FF, with setup unchanged at +38.0 ps. The list of swaps is written to ``reports/5_3_route_eco.txt``.
+
+The swap margin is now 6 ps, since flat timing can read a partition's inner hold paths a few picoseconds worse than the partition's own run. On ``band_route_3`` eight swaps were made. After the swaps, timing in the same session read a setup miss of 750 ps where a new session on the saved database read +27.9 ps, so the stage reports no slack after its swaps, and sign-off times the result.
+
+The same stage takes out supply via stacks that a routed signal crowds. On ``band_route_3`` the router left one M4 wire within the deck's end-of-line keep-out of a VDD stack from an M5 strap to an M2 rail, which its own final check did not report and sign-off's routing and DRC checks did. A new detailed route costs about 90 minutes, so the stack is taken out below M5 instead, and the rail stays fed by the stacks one strap pitch (4.32 um) away on either side. The stacks are listed by net and point in the level's settings, and a listed point with no stack stops the stage.
 
 Extraction rewrites the wires that it reads and drops the router's patches, so it runs in a session of its own that saves no database, both here and in the finish stage.
 

@@ -127,14 +127,14 @@ The top is sized around the partition's abstract. The four partitions stand west
 
 The keep-out has a placement blockage, an obstruction on every routing and cut layer, and rows cut back to its west edge, so no cell, tap, wire or via can enter it. The eight code memory banks stand along the north edge, centred over the boundary between ``u_band1`` and ``u_band2`` where the requests of all four partitions meet. They are placed in pairs whose pin edges face an 8.64 um channel, and the space below them is left to the arbiter and funnel shift, which the placer pulls there by their connections. The two dump buffer banks form one more facing pair to the west, under the AXI4-Stream pins. The ADC buses are on the south edge under their partitions. The ring, clocks, resets and scan are on the north edge. The ring and the scan chains enter at the west end, where ``u_band0`` takes them, and leave west of the keep-out, near ``u_band3``. ``clk_core`` enters beside the keep-out, where the PLL will sit. Signal routing is M2 to M7.
 
-The top grid has the same rails and M5 and M6 straps at twice the partition's pitch, since the top's cells are sparse, adds M7 straps every 25 um, and ends in a mesh of 1.6 um straps on M8 and M9 at a 50 um pitch for each net. Every M9 strap is a supply pin. The bump sites are a regular 50 um array on the M9 straps, written to ``reports/bump_sites.toml`` as the feed points for sign-off. The partitions' M6 pins are joined to the M7 straps that cross them, and those to the mesh, by stacked vias. V6 and V8 arrays take cut pitches of 0.078 um and 0.114 um, since the default arrays break the kit's spacing. The kit gives M8 and M9 no resistance, which stops OpenROAD's drop analysis, so the flow gives both the resistance of 0.01 that sign-off uses. The static drop limit of 3% is split between 2.5% for the top grid and 0.5% inside a partition, since the drops of the two levels add.
+The top grid has the same rails and M5 and M6 straps at twice the partition's pitch, since the top's cells are sparse, adds M7 straps every 25 um, and ends in a mesh of 1.6 um straps on M8 and M9 at a 50 um pitch for each net. Every M9 strap is a supply pin. The bump sites are a regular 50 um array on the M9 straps, written to ``reports/bump_sites.toml`` as the feed points for sign-off. The partitions' M6 pins are joined to the M7 straps that cross them, and those to the mesh, by stacked vias. V6 arrays take cut pitches of 0.34 um across the M7 strap and 0.08 um along it, and V8 arrays 0.114 um, since the default arrays break the kit's spacing (a V6 pitch of 0.078 um both ways still leaves cuts closer than the deck's array rule). The kit gives M8 and M9 no resistance, which stops OpenROAD's drop analysis, so the flow gives both the resistance of 0.01 that sign-off uses. The static drop limit of 3% is split between 2.5% for the top grid and 0.5% inside a partition, since the drops of the two levels add.
 
 Partition abstract
 ------------------
 
 The top reads ``band`` as a macro. ``abstract.tcl`` writes ``build/band/band.lef`` and one Liberty view per corner (``band_slow.lib``, ``band_typical.lib``, ``band_fast.lib``), each in a session of its own, because with several corners loaded every view takes the slow clock-to-output. The SDC for the views has no driving cell on the clock, which the model would otherwise count into every arc. The views keep the scan arcs, so that the top times each chain's hop from one partition to the next and every partition scan pin is constrained there. Their arcs carry no condition on ``scan_en``, so the top's functional mode sees the scan paths too, which is why both levels count the chain outputs' budget from the falling edge. ``ABSTRACT_SOURCE`` names the partition stage that the views come from (``3_place`` for now). A database from before the clock tree gets a trial tree in the view session only, so that the views carry an insertion delay and a clock pin load like those of the finished block. Before routing, every signal layer of the partition carries an obstruction over the whole block, so that the top cannot route through it.
 
-Two repairs are made to the tools' output. The LEF writer escapes the brackets of bus bits, and the Liberty writer writes each bit as a pin of its own. The brackets are restored in the LEF, and ``liberty_buses.py`` gathers the bits into bus groups, so that the views link to the netlist's ports.
+The LEF writer escapes the brackets of bus bits, so that each bit would be a pin of its own name, and the brackets are restored in the LEF. The Liberty writer of this OpenROAD writes bus groups of its own with the bits inside. An older repair, ``liberty_buses.py``, gathered the bits into bus groups a second time and left the writer's groups empty behind them. The empty groups took the place of the full ones, so that no bus bit of the partition had a timing arc at the top, and every path through the ADC, code, dump, ring and scan buses went untimed there, in the flow and at sign-off's early run. The script now leaves a view that already has bus groups as it was written. With the arcs back, the top's global route read 102 ps of hold miss on the dump data, which the top's hold repair then closed.
 
 Constraints
 -----------

@@ -50,7 +50,7 @@ Lockup latches
 
 Every chain segment ends in a ``DLLx1`` lockup latch, clocked from the clock net of the segment's last register. The latch is open while the clock is low, so it passes the last bit on the falling edge and holds it through the next rising edge. The next segment, which may be a partition whose clock tree is deeper than the top's, then captures the bit a full cycle after it left, with half a shift period of margin for skew.
 
-An ``AND2x2`` with ``scan_en`` follows each latch. Outside shift the segment's output stays low, as the RTL drives it, and under the functional mode's case analysis it carries no timing path in the partition's own netlist. A partition's timing view still has the arc from the clock to ``scan_out``, so the top's functional constraints must not budget ``scan_out`` as a functional output either.
+An ``AND2x2`` with ``scan_en`` follows each latch. Outside shift the segment's output stays low, as the RTL drives it, and under the functional mode's case analysis it carries no timing path in the partition's own netlist. A partition's timing view still has the arc from the clock to ``scan_out``, with no condition on ``scan_en``. The top's functional constraints therefore hold every ``u_bandN/scan_out`` pin at 0 by case analysis. ``checks/scan_out_gate.py`` proves it on the final databases: each partition ``scan_out`` port is driven through buffers by an AND gate that takes ``scan_en`` through buffers and an even number of inverters, and each copy's ``scan_en`` pin comes from the top's ``scan_en`` port in the same way. The flow sessions free those pins with ``scan_en``, so that hold repair still sees the hops from one partition to the next.
 
 In shift mode ``scan_out`` changes half a period after the rising edge. The output side's share of the shift period is therefore counted from the falling edge, which at 100 MHz means an output delay of at most 3.5 ns on ``scan_out``.
 

@@ -77,3 +77,26 @@ The first run of the detailed-route stage was ended by its own 90-minute time-ou
 The whole sign-off run of the partition (SIGNOFF OPEN, 28 checks passed) passed every check but ``electrical``: with extracted wires, 38 pins at SS and 42 at FF exceed the library's 320 ps transition limit, worst 345 ps at FF. All of them are loads of one net, which ``place2597`` (a ``BUFx10``) drives from ``buffer_read_group[2]`` to about 100 loads. A trial swap of that driver to SLVT in the hold-swap stage gained 3 ps, so the net has to be split, which takes a new route. Setup is +31.5 ps and hold +2.4 ps, the worst of SS, TT and FF in both modes, and power is 26.0 mW in the workload at TT. The static drop was 0.32% (2.3 mV) against the 0.5% limit. The command's DRC ran on 36 of the die's 180 windows, its LVS traced the layout's metal and vias to the cells' pins (the kit has no LVS deck), and the kit has no antenna rules.
 
 The project's own target check on this layout found an SLVT share of 0.0% (4 cells), spare cells of 2.17% of cell area in every tile, and 48 of the 96 spare flops on no clock leaf and in no chain, which misses the plan.
+
+band_route_3
+------------
+
+The clock tree of ``band_route_2``, then the flow of commit 50e50c1 from the global route on: its electrical repair keeps a 20% slew margin, and the route ECO stage swaps for a 6 ps hold margin. The supply via stage of the same commit followed. Built in a scratch folder with the committed scripts, at eight threads for the detailed route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - Global route, with repair
+     - one slew repair buffer (on the net of ``place2597``, 300 ps estimated); setup +4.4 ps, hold +10.0 ps; overflow 0; M2 45.9% used; 154 hold buffers
+   * - Detailed route, eight threads
+     - 6,653 violations after the first pass, then 1,079, 726, 34, 7, 6, 6 and 0; 83 minutes, 15.0 GB at peak
+   * - Hold by threshold swap
+     - 8 cells from LVT to RVT; a new session read setup +27.9 ps, hold +5.7 ps at SS and +2.4 ps at FF (a scan shift path from a register straight into the next one's SI, which no swap can slow)
+   * - Supply via
+     - one VDD via stack below M5 taken out at 92.29, 35.91 um (see below)
+
+The first whole sign-off run of this layout (before the supply via stage) passed electrical, which had failed on ``band_route_2``, and every other check but two: ``routing`` and ``drc`` found one M4 marker between a signal wire and the M4 landing of a VDD via stack from an M5 strap to an M2 rail, within the deck's end-of-line keep-out. The router's own final check had reported no violation. A second detailed route would have cost about 90 minutes, so the route ECO stage now takes the listed stack out below M5; the rail stays fed by the stacks one strap pitch (4.32 um) away on either side.
+
+The second whole run, on the layout with the stack taken out (``signoff run signoff/band.toml --record``, configuration of commit 50e50c1), ended SIGNOFF PASS with 28 checks passed; frozen, antenna, rebuilt, levels, faults and record had nothing to judge. Setup is +27.9 ps and hold +2.4 ps, the worst of SS, TT and FF in both modes, with 384 ps of mean clk_core insertion at SS and 87 ps of skew. Power is 26.0 mW in the workload at TT, and the static drop 0.33% (2.3 mV) against 0.5%. The command's DRC again ran on 36 of the die's 180 windows, its LVS traced metal and vias to the cells' pins, and the kit has no antenna rules. The project's own target check on this layout found an SLVT share of 0.0% (4 of 42,756 cells), spare cells of 2.17% of cell area in every tile, and all 96 spare flops on clk_core leaves and in chains, traced through the hold buffers that repair put on the chains.

@@ -72,6 +72,39 @@ Each row is one run of the flow that decided something. Slack is at SS in functi
      - core 16,528 um2, cells 6,535 um2
      - 66b4115 to de79925
      - ``band_route.rst``
+   * - band_route_3
+     - band
+     - GDS, whole sign-off run: SIGNOFF PASS
+     - +27.9 ps (worst corner)
+     - 0
+     - +2.4 ps (worst corner)
+     - 0
+     - clean
+     - core 16,528 um2, cells 6,536 um2
+     - 50e50c1, from the tree of band_route_2
+     - ``band_route.rst``
+   * - eco_b
+     - band, revision B
+     - GDS, whole sign-off run: FAIL on routing and record
+     - +27.9 ps (worst corner)
+     - 0
+     - +2.4 ps (worst corner)
+     - 0
+     - 3 end-of-line markers on M2; layer XOR differs on M1
+     - as band_route_3
+     - e9ad198
+     - ``eco_b.rst``
+   * - trestle_route_1
+     - trestle
+     - GDS, whole sign-off run
+     - +14.7 ps (extracted)
+     - 0
+     - -92.5 ps at SS (extracted)
+     - 0
+     - no router violation
+     - die 167,900 um2
+     - 50e50c1, from the grid
+     - ``trestle_route.rst``
    * - trestle_route_attempt
      - trestle
      - detailed route, stopped in its first pass

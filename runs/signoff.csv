@@ -1,16 +1,16 @@
 name,figure,value
 band,bench_chunk_cycles,16
 band,bench_clocks_set_ns,103370
-band,cell_area_um2,6535.19
+band,cell_area_um2,6535.63
 band,core_area_um2,16527.7
 band,die_area_um2,17091.2
 band,excepted_endpoints,396
 band,exceptions,10
-band,hold_slack_ns,0.002429
+band,hold_slack_ns,0.002428
 band,max_delays_ns,21.111
 band,period_ns,1.111
-band,power_mw,25.9969
-band,setup_slack_ns,0.031462
+band,power_mw,25.9939
+band,setup_slack_ns,0.027932
 band,synth_cells,36727
 band,timed_endpoints,32211
-band,wire_length_um,213472
+band,wire_length_um,213439
