@@ -11,7 +11,7 @@ ABSTRACT_SOURCE ?= 3_place
 
 LEVELS := band trestle
 
-.PHONY: FORCE all $(foreach name,$(LEVELS),$(name)-synth $(name)-floorplan $(name)-place $(name)-report $(name)-check $(name)-early $(name)-clean) band-abstract check-floorplan-selftest
+.PHONY: FORCE all wire-calibration $(foreach name,$(LEVELS),$(name)-synth $(name)-floorplan $(name)-place $(name)-report $(name)-check $(name)-early $(name)-clean) band-abstract check-floorplan-selftest
 .DELETE_ON_ERROR:
 
 all: band-report band-check trestle-report trestle-check
@@ -122,3 +122,14 @@ check-floorplan-selftest: $(ROOT)/build/band/3_place.odb
 	  && grep -q "^3 failed" build/band/logs/damage_check.log \
 	  || { cat build/band/logs/damage_check.log; exit 1; }
 	@echo "check_floorplan.py rejected the damaged database for its three planted faults"
+
+# WIRE CALIBRATION
+# The lone clock wire values of settings/trestle.tcl (lone_wire_rc) are
+# chosen from this report: the top's own clock nets routed alone on its tree
+# database and extracted, against the annotation for each candidate.
+wire-calibration: $(ROOT)/build/trestle/reports/wire_calibration.txt
+	@cat $<
+
+$(ROOT)/build/trestle/reports/wire_calibration.txt: $(ROOT)/build/trestle/4_cts.odb.md5 $(SCRIPTS)/wire_calibration.tcl $(common_trestle)
+	cd $(ROOT) && LEVEL=trestle BUILD_DIR=build/trestle SOURCE=4_cts REPORT=$@ $(OPENROAD) $(SCRIPTS)/wire_calibration.tcl > build/trestle/logs/wire_calibration.log 2>&1 \
+	  || { tail -20 build/trestle/logs/wire_calibration.log; exit 1; }

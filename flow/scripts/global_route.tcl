@@ -4,6 +4,12 @@ source [file dirname [info script]]/open.tcl
 set ::clock_tree_built 1
 open_stage 4_cts
 
+# The top's own wire estimates (top_wires.tcl).
+if {[llength $hard_blocks]} {
+  source $flow_dir/scripts/top_wires.tcl
+  estimate_lone_wires
+}
+
 set report $build_dir/reports/5_1_global_route.txt
 file delete $report
 
@@ -97,6 +103,9 @@ report_tns -max -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
 report_tns -min -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+if {[llength $hard_blocks]} {
+  report_partition_balance $report
+}
 foreach corner {ss ff} {
   report_clock_latency -scenes $corner -include_internal_latency -digits 1 >> $report
 }

@@ -8,8 +8,13 @@ exec env EXTRACT_STAGE=5_2_detail_route openroad -exit -no_init -threads 4 \
 
 set ::clock_tree_built 1
 open_stage 5_2_detail_route
+# A node that the reader cannot place (STA-1652) leaves its net without
+# wires, and the slack then reads better than the layout is.
 foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/5_2_detail_route.spef
+  tee -quiet -variable messages [list read_spef -corner $corner $build_dir/5_2_detail_route.spef]
+  if {[regexp {STA-1652} $messages]} {
+    error "the SPEF names nodes that the netlist lacks"
+  }
 }
 
 set db [ord::get_db]
@@ -135,4 +140,10 @@ foreach {net_name x y} $supply_via_removals {
 set handle [open $report w]
 puts $handle [join $summary "\n"]
 close $handle
+
+# The top's clock balance with extracted wires (top_wires.tcl).
+if {[llength $hard_blocks]} {
+  source $flow_dir/scripts/top_wires.tcl
+  report_partition_balance $report
+}
 save_stage 5_3_route_eco

@@ -1,3 +1,7 @@
+# The top's branch and balance chains are estimated as lone wires.
+source [file dirname [info script]]/top_wires.tcl
+estimate_lone_wires
+
 # PARTITION CLOCK TREES
 # Each clock reaches its partition pins through a tree of its own, built
 # here from the clock port: one trunk down to the middle of the partition
@@ -9,6 +13,14 @@
 set dbu [$block getDbUnitsPerMicron]
 set tree_master [$db findMaster BUFx12_ASAP7_75t_L]
 set repeater_step [expr {round(80.0 * $dbu)}]
+
+# A net must not share its name with a cell. In the SPEF the reader then
+# takes the net's inner nodes (NAME:12) for pins of the cell, drops them
+# with STA-1652, and times the net without its wire: in trestle_route_1 the
+# branch to the partitions read about 100 ps faster than its wires are.
+proc wire_name {name} {
+  return [regsub {^clkbuf_} $name clknet_]
+}
 
 # Buffers from one point to another, up or down first and then across, one
 # at the far end and the others spread evenly between. Returns the net that
@@ -30,7 +42,7 @@ proc buffer_run {name input from to} {
       set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($travel - $rise)}]
       set y $y1
     }
-    set next [clock_net ${name}_$i]
+    set next [clock_net [wire_name ${name}_$i]]
     add_buffer $tree_master ${name}_$i $net $next $x $y
     set net $next
   }
@@ -92,34 +104,6 @@ estimate_parasitics -placement
 # top's own registers at SS. The earlier side gets a chain of BUFx4 stages:
 # the top's chain goes in front of the CTS roots, the partitions' chain in
 # front of their tree, so that the partitions stay matched to each other.
-proc partition_insertion {pin corner} {
-  set master [[$pin getInst] getMaster]
-  set handle [open [hard_block_view [$master getName] lib $corner]]
-  set text [read $handle]
-  close $handle
-  set start [string first "pin(\"[[$pin getMTerm] getName]\")" $text]
-  regexp -start $start {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> delay
-  return $delay
-}
-
-# Midway between the early and late arrival of the rising edge, as the
-# register mean is taken.
-proc pin_arrival {pin corner} {
-  sta::worst_slack_cmd max
-  set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
-  set vertex [lindex [[get_pins $name] vertices] 0]
-  foreach {clock corners} [::clock_arrival::at_vertex $vertex rise 1] {
-    if {[dict exists $corners $corner]} {
-      return [sta::time_sta_ui [dict get $corners $corner]]
-    }
-  }
-  error "no clock arrival at $name"
-}
-
-proc partition_arrival {pin corner} {
-  return [expr {[pin_arrival $pin $corner] + [partition_insertion $pin $corner]}]
-}
-
 proc clock_of {net} {
   set port [[lindex [$net getBTerms] 0] getName]
   foreach clock [all_clocks] {
@@ -134,7 +118,7 @@ proc delay_chain {name input loads count x y} {
   set master [$::db findMaster BUFx4_ASAP7_75t_L]
   set net $input
   for {set i 0} {$i < $count} {incr i} {
-    set next [clock_net ${name}_$i]
+    set next [clock_net [wire_name ${name}_$i]]
     add_buffer $master ${name}_$i $net $next $x $y
     set net $next
   }
@@ -268,7 +252,7 @@ proc unhang_memory {pin} {
   $pin disconnect
   for {set i 1} {[set inst [$::block findInst ${stem}_$i]] ne "NULL"} {incr i} {
     odb::dbInst_destroy $inst
-    odb::dbNet_destroy [$::block findNet ${stem}_$i]
+    odb::dbNet_destroy [$::block findNet [wire_name ${stem}_$i]]
   }
 }
 

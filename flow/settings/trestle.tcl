@@ -40,10 +40,16 @@ set repair_vts {LVT}
 set timing_repair_vts {LVT SLVT}
 set setup_margin 0
 
+# CLOCK WIRES
+# Resistance in ohm/um and capacitance in F/um of the top's own clock nets,
+# from the wire calibration report (make -C flow wire-calibration), where
+# they came within 14 ps of extraction on average at the partition pins.
+set lone_wire_rc {20.0 0.12e-15}
+
 # ROUTING
-# Threads of the detailed router, pinned so that a run repeats; the two
-# levels route side by side in 15 cores.
-set route_threads 7
+# Threads of the detailed router, pinned so that a run repeats. The top
+# routes once the partition is done, beside smaller runs.
+set route_threads 12
 
 # Supply via stacks taken out after routing: net, x, y in um (route_eco.tcl)
 set supply_via_removals {}
