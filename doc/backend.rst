@@ -44,7 +44,7 @@ The clock gates (``ICG`` cells behind the wrapper) stay on the tree. The builder
 
 At the top, each clock reaches the partition pins through a buffered tree of its own (``top_cts.tcl``): a trunk from the clock port down to the middle of the partition row, a branch to the middle of each half, and one to each pin, with a ``BUFx12`` at every node and about every 80 um between. The four paths have the same length, so the partitions meet each other within about 1 ps, which the chains and the ring need from one partition to the next. Fed from the port net as a whole, the pins had seen up to 530 ps at SS after the long-wire repair, and the four partitions spread over 45 ps. A partition's registers are clocked at its pin's arrival plus the insertion delay of its Liberty view (``max_clock_tree_path``), which is compared with the mean arrival of the top's own registers at SS. The earlier side gets a chain of ``BUFx4`` stages, measured once it is in. Each top memory is fed by a short run of ``BUFx12`` stages from the tree net whose arrival, plus the run's own delay, comes nearest to the registers' mean. A run that misses by more than 15 ps is built again. Hung beside the nearest leaf, as in the partition, a top memory was clocked up to 400 ps late, because the few leaves near the memories were shared by four of them. The insertion delay at the top is about 870 ps at SS, 440 ps to the partition pins over about 520 um and the view's own insertion delay. The result is written to ``reports/4_cts.txt``.
 
-The branch to the partitions and the balance chains are the top's own nets, and two faults of ``trestle_route_1`` came from them. First, each net had the name of the buffer that drives it. The SPEF then names a net's inner nodes like pins of that cell (``clkbuf_partition_clk_core_1:28``), which the reader drops with STA-1652, so the extracted timing saw those nets without their wires. The branch read about 100 ps faster than its wires are, the partitions appeared about 190 ps before the top's registers, and every path from a partition into the top missed hold. The nets are now named ``clknet_*`` after their ``clkbuf_*`` drivers, and the route ECO stage stops when the SPEF names a node that the netlist lacks. Second, the estimates of these long nets miss extraction either way. Routed alone on the tree stage's database and extracted, the branch reached the partition pins at 293 to 307 ps on clk_core and 342 to 387 ps on clk_ring at SS, against 347 and 411 ps by the placement estimate and 365 and 434 ps by the global route's. After every estimate of the tree and global-route stages, those nets therefore get their own pi model and Elmore delays (``top_wires.tcl``) from 20 ohm/um and 0.12 fF/um, which came within 14 ps of extraction on average. The report of ``make -C flow wire-calibration`` gives these figures for each candidate. The spread between the partitions on clk_ring (44 ps) comes from detours in the routes, which no estimate shows. The global-route and route ECO stages write the balance as they see it to their reports.
+The branch to the partitions and the balance chains are the top's own nets, and two faults of ``trestle_route_1`` came from them. First, each net had the name of the buffer that drives it. The SPEF then names a net's inner nodes like pins of that cell (``clkbuf_partition_clk_core_1:28``), which the reader drops with STA-1652, so the extracted timing saw those nets without their wires. The branch read about 90 ps faster than its wires are. The tree stage had also balanced on a placement estimate of the branch that was too slow, and together the two faults clocked the partitions about 190 ps before the top's registers, so every path from a partition into the top missed hold. The nets are now named ``clknet_*`` after their ``clkbuf_*`` drivers, and the route ECO stage stops when the SPEF names a node that the netlist lacks. Second, the estimates of these long nets miss extraction either way. Routed alone on the tree stage's database and extracted, the branch reached the partition pins at 293 to 307 ps on clk_core and 342 to 387 ps on clk_ring at SS, against 347 and 411 ps by the placement estimate and 365 and 434 ps by the global route's. After every estimate of the tree and global-route stages, those nets therefore get their own pi model and Elmore delays (``top_wires.tcl``) from 20 ohm/um and 0.12 fF/um, which came within 14 ps of extraction on average. The report of ``make -C flow wire-calibration`` gives these figures for each candidate. The spread between the partitions on clk_ring (44 ps) comes from detours in the routes, which no estimate shows. The global-route and route ECO stages write the balance as they see it to their reports.
 
 After the tree, the constraints are read again with ``clock_tree_built`` set, so that every port budget refers to the mean clock arrival of the built tree. Setup is then repaired with LVT and SLVT, and hold with LVT buffers and delay cells and a margin of 10 ps. The platform bars the delay cells (``HB1xp67`` to ``HB4xp67``) with its ``*xp*`` pattern, and hold repair takes them back. They halved the partition's hold buffers after the tree, from 6,403 to 3,182, and cost 1 ps of setup. The margin covers the 4 to 6 ps that flat timing at the top costs inside a block, and part of the step from estimated to extracted parasitics. With the scan chains stitched, a margin of 20 ps put a hold buffer on every scan input of the partition, 12,391 buffers against 6,077 at 10 ps, so we kept the smaller margin. The 6,403 buffers of the run before the delay cells drove 2,165 scan inputs, 449 memory write-data inputs and 174 flop data inputs, besides 838 inverters and 151 buffers. A chain that links flops under different leaf buffers sees most of the tree's skew, which is why the scan inputs dominate.
 

@@ -17,7 +17,7 @@ set repeater_step [expr {round(80.0 * $dbu)}]
 # A net must not share its name with a cell. In the SPEF the reader then
 # takes the net's inner nodes (NAME:12) for pins of the cell, drops them
 # with STA-1652, and times the net without its wire: in trestle_route_1 the
-# branch to the partitions read about 100 ps faster than its wires are.
+# branch to the partitions read about 90 ps faster than its wires are.
 proc wire_name {name} {
   return [regsub {^clkbuf_} $name clknet_]
 }

@@ -1,21 +1,16 @@
 # LONE CLOCK WIRES
 # The top's own clock branch to the partitions and its balance chains run
-# long and mostly alone on M4 to M7, where the upper layers are nearly
-# empty. The platform's wire values (0.15 to 0.19 fF/um on every layer)
-# are fitted to crowded blocks, and the kit's extraction rules give a lone
-# wire far less: in trestle_route_1 the branch reached u_band2/clk_core at
-# 441 ps by the tree stage's estimate, 296 ps by the global route's and
-# 213.6 ps extracted, and the balance built on the first figure clocked the
-# partitions about 190 ps before the top's registers.
+# long over the top's nearly empty upper layers, and the platform's
+# estimates of them miss extraction: on the tree of a trial run the branch
+# reached the partition pins at 293 to 307 ps at SS with extracted wires,
+# 347 ps by the placement estimate and 365 ps by the global route's.
 #
 # After every estimate in the top's tree and global-route stages, the nets
 # driven by these buffers are given a pi model and Elmore delays from the
-# wire values of settings/trestle.tcl (lone_wire_rc), measured by
-# flow/scripts/wire_calibration.tcl: a chain of BUFx12 80 um apart, routed
-# alone on M4 and on M6 and extracted with the kit's rules. Each load is
-# taken at its Manhattan distance from the driver, as the branch is built
-# (up or down first, then across, with no shared trunk between loads).
-# Every other net keeps the estimate.
+# wire values of settings/trestle.tcl (lone_wire_rc), chosen from the report
+# of wire_calibration.tcl. Each load is taken at its Manhattan distance from
+# the driver, as the branch is built (up or down first, then across, with no
+# shared trunk between loads). Every other net keeps the estimate.
 proc lone_clock_nets {} {
   set nets {}
   foreach inst [[ord::get_db_block] getInsts] {
