@@ -64,6 +64,8 @@ Hold after routing
 
 Extracted wires cost some short paths a few picoseconds of hold that the global-route estimate did not show. On the first routed partition, 142 endpoints came under a 5 ps margin and the worst missed by 5.4 ps at FF, among them a scan input port and the sequencer's write-data muxes. Adding hold buffers meant a new detailed route of the whole block, which restarted from the guides and then stopped on a connectivity error. The stage therefore changes no wire. It reads the routed block's extracted parasitics at both corners and swaps the cells of each path under 2 ps of hold from LVT to RVT, starting at the endpoint. The flavours share their layout, so only the GDS changes. A swap that leaves a setup miss through the cell is undone. On that partition 32 swaps took hold to +0.6 ps at SS and +0.1 ps at FF, with setup unchanged at +38.0 ps. The list of swaps is written to ``reports/5_3_route_eco.txt``.
 
+At the top, the stage first checks the clock balance with extracted wires (``top_clock_swap.tcl``). In ``trestle_route_2`` the top's own tree came out about 100 ps faster than the estimates that the tree stage balanced on (662.5 ps at SS against 752.6 ps), so the partitions captured late. The stage swaps the top's balance chain from LVT to RVT, one stage at a time, and then the partition branch from LVT to SLVT, a level at a time, for as long as the partitions stay late at SS. The first delays the top's registers and memories alike, the second speeds up all four partitions alike, and no wire changes. A swap moves SS about three times as far as FF, so the partitions stay about 55 ps late at FF, which hold repair before routing must cover in the next run. The stage also stops when the SPEF names a node that the netlist lacks (STA-1652), since such a net is timed without its wire.
+
 The swap margin is now 6 ps, since flat timing can read a partition's inner hold paths a few picoseconds worse than the partition's own run. On ``band_route_3`` eight swaps were made. After the swaps, timing in the same session read a setup miss of 750 ps where a new session on the saved database read +27.9 ps, so the stage reports no slack after its swaps, and sign-off times the result.
 
 The same stage takes out supply via stacks that a routed signal crowds. On ``band_route_3`` the router left one M4 wire within the deck's end-of-line keep-out of a VDD stack from an M5 strap to an M2 rail, which its own final check did not report and sign-off's routing and DRC checks did. A new detailed route costs about 90 minutes, so the stack is taken out below M5 instead, and the rail stays fed by the stacks one strap pitch (4.32 um) away on either side. The stacks are listed by net and point in the level's settings, and a listed point with no stack stops the stage.

@@ -30,6 +30,13 @@ proc slack_summary {label} {
 }
 set summary [list [slack_summary routed]]
 
+# The top's clock balance comes before the data paths (top_clock_swap.tcl).
+if {[llength $hard_blocks]} {
+  source $flow_dir/scripts/top_wires.tcl
+  source $flow_dir/scripts/top_clock_swap.tcl
+  lappend summary [slack_summary balanced]
+}
+
 # HOLD BY THRESHOLD SWAP
 # The last hold misses appear only with extracted wires. Rerouting a routed
 # block for a few buffers meant a whole new detailed route, so the cells of

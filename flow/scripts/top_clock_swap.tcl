@@ -1,0 +1,92 @@
+# CLOCK BALANCE BY THRESHOLD SWAP
+# With extracted wires the top's own tree can come out faster than the
+# estimates that the tree stage balanced on (trestle_route_2: top registers
+# 662.5 ps at SS against 752.6 ps estimated, partitions 766 ps), so that
+# the partitions capture late and paths from the top into them miss hold.
+# The balance is mended without a wire change. The top's balance chain goes
+# from LVT to RVT, which delays the top's registers and memories alike, and
+# then the partition branch goes from LVT to SLVT, a level at a time, which
+# speeds up all four partitions alike. A step is kept only while the
+# partitions stay late at SS, since a partition clocked early loses its
+# paths into the top.
+proc clock_offset {clock_name port corner} {
+  set sum 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] in $::hard_blocks} {
+      set sum [expr {$sum + [partition_arrival [$inst findITerm $port] $corner]}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count - [mean_clock_arrival $clock_name $corner]}]
+}
+
+# Steps for one clock: each chain stage alone, then the branch level by
+# level, the halves and quarters together so that the partitions stay
+# matched.
+proc balance_steps {port} {
+  set block [ord::get_db_block]
+  set steps {}
+  for {set i 0} {[set inst [$block findInst clkbuf_top_delay_${port}_$i]] ne "NULL"} {incr i} {
+    lappend steps [list $inst R]
+  }
+  set levels {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^clkbuf_partition_${port}((?:_\[we\])*)_(\\d+)\$" [$inst getName] -> branch index]} {
+      dict lappend levels [list [string length $branch] $index] $inst
+    }
+  }
+  foreach level [lsort -index 1 -integer [lsort -index 0 -integer [dict keys $levels]]] {
+    set group {}
+    foreach inst [dict get $levels $level] {
+      lappend group $inst SL
+    }
+    lappend steps $group
+  }
+  return $steps
+}
+
+proc flavour_master {inst vt} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_L$} $name "_ASAP7_75t_$vt" other]} {
+    return NULL
+  }
+  return [$::db findMaster $other]
+}
+
+set clock_swaps {}
+foreach {clock_name port} {clk_core clk_core clk_ring clk_ring} {
+  set offset [clock_offset $clock_name $port ss]
+  lappend summary [format "%s: partitions %.1f ps after the top's registers at SS, %.1f ps at FF" \
+    $clock_name $offset [clock_offset $clock_name $port ff]]
+  foreach step [balance_steps $port] {
+    if {$offset <= 0} {
+      break
+    }
+    set undo {}
+    foreach {inst vt} $step {
+      set other [flavour_master $inst $vt]
+      if {$other eq "NULL"} {
+        continue
+      }
+      lappend undo $inst [$inst getMaster]
+      $inst swapMaster $other
+    }
+    set after [clock_offset $clock_name $port ss]
+    if {$after < 0} {
+      foreach {inst master} $undo {
+        $inst swapMaster $master
+      }
+      break
+    }
+    foreach {inst master} $undo {
+      lappend clock_swaps [$inst getName] [$master getName] [[$inst getMaster] getName]
+    }
+    set offset $after
+  }
+  lappend summary [format "%s: after the swaps %.1f ps at SS, %.1f ps at FF" \
+    $clock_name $offset [clock_offset $clock_name $port ff]]
+}
+foreach {name from to} $clock_swaps {
+  lappend summary "  $name: $from to $to"
+}
