@@ -65,8 +65,9 @@ flat-timing-placed: $(FLAT_VIEWS)/band_3_place.v $(FLAT_VIEWS)/trestle_3_place.v
 	$(MAKE) -f $(CHECKS)/checks.mk flat-timing FLAT_REPORTS=$(CHECKS_WORK)/flat_timing_placed \
 	  FLAT_SETTINGS="$(PLACED_SETTINGS)"
 
-# Passes only if the script stops on a missing SPEF and on a partition
-# netlist that has lost a port. The placed views serve as the good input.
+# Passes only if the script stops on a missing SPEF, on a partition
+# netlist that has lost a port, and on a partition SPEF that has lost a net
+# (once for each copy). The placed views serve as the good input.
 FLAT_SELFTEST := $(CHECKS_WORK)/flat_timing_selftest
 
 flat-timing-selftest: $(FLAT_VIEWS)/band_3_place.v $(FLAT_VIEWS)/trestle_3_place.v
@@ -83,7 +84,14 @@ flat-timing-selftest: $(FLAT_VIEWS)/band_3_place.v $(FLAT_VIEWS)/trestle_3_place
 	grep -q "^FAIL flat_timing: u_band0 connects pins that band lacks (dump_valid) and leaves ports open (dump_valid_cut)" \
 	  $(FLAT_SELFTEST)/func-slow.log \
 	  || { tail -5 $(FLAT_SELFTEST)/func-slow.log; exit 1; }
-	@echo "flat_timing.tcl stopped on a missing SPEF and on a partition port that the top cannot link"
+	awk '/^\*D_NET/ && !cut {skip = 1; cut = 1} !skip {print} skip && /^\*END/ {skip = 0}' \
+	  $(FLAT_VIEWS)/band_3_place.spef > $(FLAT_SELFTEST)/band_cut.spef
+	cd $(CHECKS_ROOT) && if $(MAKE) -f $(CHECKS)/checks.mk flat-timing-func-slow FLAT_REPORTS=$(FLAT_SELFTEST) \
+	  FLAT_SETTINGS="$(PLACED_SETTINGS) PARTITION_SPEF=$(FLAT_SELFTEST)/band_cut.spef" > /dev/null 2>&1; then \
+	  echo "flat_timing.tcl passed a partition SPEF without one of its nets"; exit 1; fi
+	grep -q "^FAIL flat_timing: 4 drivers with loads have no parasitics" $(FLAT_SELFTEST)/func-slow.log \
+	  || { tail -5 $(FLAT_SELFTEST)/func-slow.log; exit 1; }
+	@echo "flat_timing.tcl stopped on a missing SPEF, on a partition port that the top cannot link, and on a net without parasitics"
 
 # TARGETS
 targets:

@@ -229,17 +229,44 @@ puts $handle [format "worst setup slack %.1f ps, total %.1f ps" $setup [total_ne
 puts $handle [format "worst hold slack %.1f ps, total %.1f ps" $hold [total_negative_slack -min]]
 close $handle
 
-# A net left without parasitics would time optimistically.
+# A net left without parasitics would time optimistically. An output that
+# drives no load (the tree's dummy loads, the spare cells) has no wire to
+# annotate and is counted apart.
 if {$parasitics eq "spef"} {
-  with_output_to_variable annotation {report_parasitic_annotation}
-  set handle [open $report a]
-  puts -nonewline $handle $annotation
-  close $handle
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
     stop "no parasitic annotation report"
   }
-  if {$unannotated > 0} {
-    stop "$unannotated drivers have no parasitics (see $report)"
+  set unloaded 0
+  set missing {}
+  foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : ""}]
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+        && [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0} {
+      set net ""
+    }
+    if {[llength $pin] && ![llength $net]} {
+      incr unloaded
+    } else {
+      lappend missing $name
+    }
+  }
+  set handle [open $report a]
+  puts $handle "$listed drivers without parasitics: $unloaded drive no load, [llength $missing] do"
+  foreach name [lrange $missing 0 19] {
+    puts $handle "  $name"
+  }
+  close $handle
+  if {$unloaded + [llength $missing] != $listed} {
+    stop "the annotation report lists [expr {$unloaded + [llength $missing]}] drivers, not $listed"
+  }
+  if {[llength $missing]} {
+    stop "[llength $missing] drivers with loads have no parasitics (see $report)"
   }
 }
 
