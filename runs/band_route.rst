@@ -100,3 +100,32 @@ The clock tree of ``band_route_2``, then the flow of commit 50e50c1 from the glo
 The first whole sign-off run of this layout (before the supply via stage) passed electrical, which had failed on ``band_route_2``, and every other check but two: ``routing`` and ``drc`` found one M4 marker between a signal wire and the M4 landing of a VDD via stack from an M5 strap to an M2 rail, within the deck's end-of-line keep-out. The router's own final check had reported no violation. A second detailed route would have cost about 90 minutes, so the route ECO stage now takes the listed stack out below M5; the rail stays fed by the stacks one strap pitch (4.32 um) away on either side.
 
 The second whole run, on the layout with the stack taken out (``signoff run signoff/band.toml --record``, configuration of commit 50e50c1), ended SIGNOFF PASS with 28 checks passed; frozen, antenna, rebuilt, levels, faults and record had nothing to judge. Setup is +27.9 ps and hold +2.4 ps, the worst of SS, TT and FF in both modes, with 384 ps of mean clk_core insertion at SS and 87 ps of skew. Power is 26.0 mW in the workload at TT, and the static drop 0.33% (2.3 mV) against 0.5%. The command's DRC again ran on 36 of the die's 180 windows, its LVS traced metal and vias to the cells' pins, and the kit has no antenna rules. The project's own target check on this layout found an SLVT share of 0.0% (4 of 42,756 cells), spare cells of 2.17% of cell area in every tile, and all 96 spare flops on clk_core leaves and in chains, traced through the hold buffers that repair put on the chains.
+
+band_route_4
+------------
+
+The partition built by ``make -C flow band-final`` in an empty build folder, from synthesis to GDS, with the scripts of commit 103579d and early forms of the top-only additions to ``global_route.tcl`` and ``route_eco.tcl`` that commit dbd7c71 holds. They do nothing in a partition, and the stages that followed were not run again for them. The detailed route ran on eight threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+     - Time
+   * - Synthesis to detailed placement
+     - 42,756 cells after the route
+     - 8 min
+   * - Clock tree
+     -
+     - 143 s
+   * - Global route, with repair
+     - setup +4.4 ps, hold +10.0 ps, overflow 0, as in ``band_route_3``
+     - 151 s
+   * - Detailed route, eight threads
+     - 10,722 violations after the first pass, then 1,428, 889, 34, 7, 6, 6 and 0; 14.6 GB at peak
+     - 46 min
+   * - Route ECO
+     - the same 8 threshold swaps and supply via stack as ``band_route_3``; setup +27.9 ps, hold +5.7 ps at SS and +2.4 ps at FF
+     - 90 s
+
+The whole sign-off run (``signoff run signoff/band.toml --record``) ended SIGNOFF PASS with 28 checks passed in 13.5 minutes, and wrote the same figures to ``runs/signoff.csv`` as the run of ``band_route_3``. A clean build by ``make`` therefore repeats the signed-off partition.

@@ -1,9 +1,9 @@
 Revision B: metal-only ECO of the partition
 ===========================================
 
-Revision B carries both late changes into the routed partition by rewiring spare cells. ``make -f eco/eco.mk band_b`` patches a copy of the sources, regenerates the test cases, synthesizes revision B for equivalence, runs the functional patch and the ECO route on the base database, and writes the views with the flow's own finish stage. ``BASE`` names the base build folder (``build/band`` by default) and ``BAND_B`` the output folder (``build/band_b``). ``signoff/band_b.toml`` takes other folders as ``-D base=FOLDER -D revision=FOLDER``.
+Revision B carries both late changes into the routed partition by rewiring spare cells. ``make -f eco/eco.mk band_b`` patches a copy of the sources, regenerates the test cases, synthesizes revision B for equivalence, runs the functional patch and the ECO route on the base database, and writes the views with the flow's own finish stage. ``BASE`` names the base build folder (``build/band`` by default) and ``BAND_B`` the output folder (``build/band_b``). For another ``BAND_B``, synthesis reads a copy of ``designs/band_b.json`` with its paths moved there, and the copied bench reads its cases from there. ``signoff/band_b.toml`` takes other folders as ``-D base=FOLDER -D revision=FOLDER``.
 
-We ran it on two bases: ``band_route_3``, the signed-off base in ``build/band``, and the earlier ``band_route_2``.
+The first runs used two bases, ``band_route_3`` in ``build/band`` and the earlier ``band_route_2``. The run recorded below is on ``band_route_3``, built again, with revision B in a folder outside the checkout and four threads.
 
 Functional patch
 ----------------
@@ -39,34 +39,70 @@ The first attempt destroyed the wires of the 53 nets and ran the detailed router
    pass 2   48 min   721 violations (282 M1 and 437 M2 metal spacing)
    [ERROR DRT-1231] Pin u_chunk_buffer.entry\[1184\]$_DFF_P_/SE does not have access point
 
-That pin is on a scan-enable net that the patch did not touch. ``eco/route.py`` therefore keeps every other net out of the router's view: its wire is detached, its shapes stand in as obstructions, and its pins are disconnected. Nets on ports stay, since the router crashes on a port without a net (in ``processBTermsAboveTopLayer``). The router then wires the 53 nets and the 278 port nets, and the held wires are attached again unchanged. Marking the held nets special instead made the router report ``DRT-0053`` and grow past 27 GB in two minutes.
+``eco/route.py`` therefore keeps every other net out of the router's view. Its wire is detached, its pins are disconnected, and its shapes stand in as obstructions. Nets on ports stay in view with their wires and pins, since the router stops on a port whose net has no pins (``DRT-0222``) or no net at all. After the route the held wires are attached again unchanged.
+
+Landings on the base vias
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ASAP7 the cells' pins are drawn on M1 (layer 19, with the pin purpose 19/251), so a change from V1 up must leave M1 exactly as it is. Left to itself, the router placed new V1 vias whose M1 enclosure (18 x 22 nm) stood 11 nm past a pin end, and it dropped or moved vias of the base that did the same. The route now works from M2 up:
+
+- Every M1 pin of a touched net keeps the V1 vias that it had in the base, whatever net it was on. Each via keeps the run of base M2 that holds it.
+- Where a run now serves two nets it is cut, with 36 nm between the pieces for the end-to-end rule and the new ends placed clear of corners on the next tracks. Two vias closer than 64 nm cannot both stay on one track. In that case a via whose enclosure lies inside its pin gives way, provided its pin can take a new via.
+- A pin without a base via (the spare outputs) gets a ``VIA12`` whose M1 enclosure lies inside the pin, on a track where its pad and a piece of 38 to 68 nm keep the deck's M2 and V1 spacing to every other shape. On neighbouring tracks, corners keep 20 nm apart along the track too, as the router's corner rule wants.
+- A piece shorter than the M2 minimum length of 37 nm grows to 38 nm where its track is clear. This matters for the tie that revision A used, which now drives nothing and keeps only its via.
+- Pins drawn above M1 as well (the flops' ``D``) keep their own access on M2.
+
+For the route the M1 pins of the touched nets are disconnected, and each M2 piece becomes a temporary port of its net, so the incremental global route gives the nets guides to the pieces and the router wires only between them. Afterwards the ports are removed and each piece joins its net's wire with its vias, each on its pin. The pin access of the base no longer serves for the new ports, so the router computes it again (10 s, since most pins have no net during the route).
+
+Held wires
+~~~~~~~~~~
+
+The router does check the end-of-line keep-out against obstructions (its markers name them as sources), but one rectangle at a time, and a held wire stood in as its separate segments and via pads, so a pad over a segment's end hid the wire's real end. The held shapes are now merged along each track before they become obstructions. With that, sign-off's routing check found no keep-out marker.
+
+Only shapes within 2 um of a routed net's guides become obstructions, and the held nets' guides are taken away for the route and put back afterwards. With all 2.1 million shapes the router passed 11.5 GB in its first pass.
+
+These variants were tried on ``band_route_3`` and dropped:
+
+- Held nets within 0.5 um of the touched guides kept as special nets with fixed wiring: the router broke end-of-line, corner and cut rules against them (``routing`` failed with 51 M2 keep-out markers, 26 M2 corner spacings and more). That run, with all held shapes as obstructions as well, grew to 19.7 GB.
+- Port nets routed like the touched nets, from their ports to pieces on their base vias: their new routes crossed held wires near the die's edges, which ``lvs`` found as 58 shorts.
+- Held wires drawn 31 to 48 nm longer at their ends for the keep-out: the router could not clear the keep-out against the longer obstructions and still had 89 markers after 16 passes, when it passed 11.5 GB and was stopped.
+
+The first of those runs also showed that a net in one piece still needs a route when it keeps a pin drawn above M1. Without one, ``saturation_next_n`` never reached the spare flop's ``D`` and ``spare_5_0_flop_low`` lost the unused flops' ``D`` pins.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - ``band_route_3``
-     - ``band_route_2``
+     - Earlier run
+     - This run
    * - Nets held with their wires
      - 41,220
-     - 41,219
+     - 41,220 (169,055 obstructions in reach)
+   * - Pin vias of the touched nets
+     - chosen by the router
+     - 214 kept from the base (69 past their pins), 26 new inside their pins
+   * - V1 vias past a pin on port nets, moved
+     - not counted
+     - 121, none moved
    * - Router violations after each pass
      - 167, 29, 24, 0
-     - 185, 32, 19, 0
+     - 161, 97, 73, 48, 43 ... 3, 0 (26 passes)
    * - Stage time, four threads beside other runs
      - 16 min
-     - 21 min
+     - 22 min, 8.1 GB at the peak
    * - Final violations, antenna nets, unrouted nets
      - 0, 0, 0
      - 0, 0, 0
    * - Setup, hold at SS, hold at FF (flow's final report)
      - +27.9 ps, +5.7 ps, +2.4 ps, as the base
-     - +31.4 ps, +4.9 ps, +2.4 ps (base +31.5, +4.8, +2.4)
+     - +27.9 ps, +5.7 ps, +2.4 ps, as the base
+
+``design_is_routed`` passes a net whose route never ran, so the script now also stops when ``detailed_route`` itself reports an error, which the Python session would only print.
 
 Sign-off
 --------
 
-``signoff run signoff/band_b.toml`` on revision B of ``band_route_3`` ended SIGNOFF FAIL, with 28 checks passed and ``routing`` and ``record`` failed:
+We ran ``signoff run signoff/band_b.toml -D base=build/band -D revision=FOLDER --out FOLDER -j 4`` on revision B built outside the checkout. It ended SIGNOFF FAIL with 18 checks passed:
 
 .. list-table::
    :header-rows: 1
@@ -74,61 +110,85 @@ Sign-off
    * - Check
      - Result
    * - frozen
-     - PASS: 0 cells added, removed, resized or moved, 64 nets rerouted; placement, clock tree, base layers, ports, pins, pin order and outline unchanged
-   * - equiv, structure, crossings
-     - PASS against the resynthesized revision B netlist (7,674 registers, 101 outputs, 530 macro inputs)
-   * - design, bench, coverage
-     - PASS on the patched sources and the regenerated cases (11 of 11 runs)
-   * - slack, corners, clocks, electrical, parasitics
-     - PASS; setup +27.9 ps, hold +5.7 ps at SS and +2.4 ps at FF in the flow's own report, as on the base
-   * - gatesim, rtl, mutants
-     - PASS (14 of 14 runs; rtl now proves ``u_correlator.job_narrow`` and the lanes' ``spacing[1]``, which rested on random runs in revision A)
-   * - sdc, constrained, exceptions, size, placement, grid, macros, lvs, drc, power, ir
-     - PASS; 26.0 mW in the workload, DRC on 36 of the die's 180 windows
+     - PASS: 0 cells added, removed, resized or moved, 57 nets rerouted (the 53 touched nets and 4 port nets)
    * - routing
-     - FAIL: 3 ``Lef58EolKeepOut`` markers on M2 at 93.753, 12.02 to 12.04 um, between ``_01398_`` (a touched net, ``epoch_events[3]``) and the held net ``_03048_``
+     - every rule passes (no end-of-line, corner, area or cut marker); FAIL only because the pending row ``band_b:routing`` now has nothing under it and must be removed
+   * - lvs, parasitics
+     - PASS, no open or short
+   * - equiv, structure, crossings
+     - PASS against the resynthesized revision B netlist
+   * - slack, corners, clocks, electrical, constrained, exceptions, sdc
+     - PASS; setup +27.9 ps, hold +2.4 ps
+   * - placement, size, grid, drc, lock
+     - PASS; no DRC marker in the deck's 36 windows
+   * - design, bench, coverage, mutants, gatesim, rtl, power, ir, macros
+     - FAIL or ERROR: ``designs/band_b.json`` names the patched sources under ``build/band_b/src``, which does not exist when revision B is built elsewhere
+   * - goals
+     - ERROR, since the bench did not run
    * - record
-     - ERROR: ``runs/signoff.csv`` has no ``band_b`` row
+     - OPEN: ``runs/signoff.csv`` has no ``band_b`` row
 
-The router kept its spacing to the held shapes but not the end-of-line keep-out, which it checks between wires and not against an obstruction. Nets near the touched nets' guides have to be routed as wires rather than held. A trial that released the nets within 2 um of those guides stopped on their stale guides (``DRT-0218``, 19 nets), so they also need an incremental global route first.
-
-On ``band_route_2``, ``--only frozen,equiv,routing,lvs`` passed all four, with no routing marker and 61 nets rerouted (the 53 touched nets and 8 port nets).
+The run before this one, with the same landings and held wires, left four routing items, all on landings: three M2 corner spacings and one M2 minimum area. Two corners were between new vias' pieces and shapes on the next track, one between two cut pieces whose ends stood 13 nm apart along the track, and the router's corner rule wants 20 nm in both directions. The area was the via that ``net3`` keeps, the tie that revision A used, with only its 28 nm pad of M2. The spacing checks of the pieces now use 20 nm along the track, new vias may take a piece of up to 68 nm, and short pieces grow to 38 nm.
 
 Layer XOR
 ---------
 
-``make -f eco/eco.mk gds-xor`` compares the two GDS files layer by layer (``checks/gds_xor.py``). On ``band_route_3`` it fails:
+``make -f eco/eco.mk gds-xor`` compares the two GDS files layer by layer (``checks/gds_xor.py``). Every layer below V1 must match, M1 included, and the check now also lists where a failing layer differs. On revision B of ``band_route_3``:
 
 ::
 
-   instances only in base: 333, only in revised: 853
+   instances only in base: 302, only in revised: 812
    cells of one name that differ: none
 
-   layer            polygons     area_um2
-   M1 19/0                55       0.0104
-   M2 20/0               385       2.1066
-   V1 21/0               207       0.0671
-   V2 25/0               615       0.1993
-   M3 30/0               431       4.4681
-   V3 35/0               302       0.1305
-   M4 40/0               171       9.2536
-   V4 45/0                48       0.0276
-   M5 50/0                31       1.4170
-   V5 55/0                14       0.0108
-   M6 60/0                 7       1.1961
+   PASS gds_xor: differences only on V1 and above (M2, V1, V2, M3, V3, M4, V4, M5, V5, M6)
 
-   FAIL gds_xor: layers below V1 differ: M1 19/0
+.. list-table::
+   :header-rows: 1
 
-On ``band_route_2`` the same check found 63 M1 polygons (0.0117 um2) and the same layers above. Every instance that differs is a via, and no layer below M1 differs. The 55 M1 polygons are slivers of 18 x 11 nm at the ends of cell pins: the bottom enclosures of V1 vias that stand past the pin end, 20 of them from vias that the patch removed and 35 from vias that the route added. All but 6 lie on pins of the 53 touched nets (spare outputs that had no via, spare inputs that left a tie net, and register outputs whose nets were routed again), and those 6 lie beside such pins. A via moved from one end of a pin to the other shows as one of each. The M1 mask therefore changes, and revision B is not yet a change from V1 up.
+   * - Layer
+     - Earlier run, polygons (um2)
+     - This run, polygons (um2)
+   * - M1 19/0
+     - 55 (0.0104)
+     - none
+   * - V1 21/0
+     - 207 (0.0671)
+     - 29 (0.0094)
+   * - M2 20/0
+     - 385 (2.1066)
+     - 376 (1.7585)
+   * - V2 25/0
+     - 615 (0.1993)
+     - 729 (0.2362)
+   * - M3 30/0
+     - 431 (4.4681)
+     - 441 (4.7724)
+   * - V3 35/0
+     - 302 (0.1305)
+     - 271 (0.1171)
+   * - M4 40/0
+     - 171 (9.2536)
+     - 153 (8.0110)
+   * - V4 45/0
+     - 48 (0.0276)
+     - 58 (0.0334)
+   * - M5 50/0
+     - 31 (1.4170)
+     - 42 (1.6575)
+   * - V5 55/0
+     - 14 (0.0108)
+     - 27 (0.0207)
+   * - M6 60/0
+     - 7 (1.1961)
+     - 13 (3.1172)
 
-The fix is in the route: keep each rewired pin's V1 via of the base, with its M1 enclosure, and route the new net to its M2 landing, and keep any new via's enclosure inside the pin (``detailed_route -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1``). Neither was tried.
-
-``make -f eco/eco.mk gds-xor-selftest`` passes: the XOR fails for one M1 shape moved by 54 nm, and for one active shape moved in one cell placement.
+The 29 V1 polygons are the 26 new vias inside their pins (23 spare outputs and 3 spare inputs) and the 3 base vias that those inputs gave up. ``make -f eco/eco.mk gds-xor-selftest`` still passes: the XOR fails for one M1 shape moved by 54 nm and for one active shape moved in one cell placement.
 
 Not done
 --------
 
-- The M1 slivers of the XOR and the three end-of-line markers, both above. Revision B is therefore not signed off on either base.
-- ``runs/signoff.csv`` has no ``band_b`` row yet, so the ``record`` check has nothing to compare with until a run with ``--record``.
+- Sign-off's source checks need revision B's sources under ``build/band_b/src``, the path that ``designs/band_b.json`` names. With ``BAND_B`` elsewhere, ``eco/eco.mk`` synthesizes from a copy of the design file with the paths moved, but sign-off reads the design file itself, so ``design``, ``bench``, ``coverage``, ``mutants``, ``gatesim``, ``rtl``, ``power``, ``ir``, ``macros`` and ``goals`` did not run on this build.
+- ``signoff/pending`` still holds the row ``band_b:routing``, under which nothing fails now, so ``routing`` reports FAIL until the row is removed.
+- ``runs/signoff.csv`` has no ``band_b`` row, so ``record`` has nothing to compare with until a passing run with ``--record``.
 - The flow's scan shift simulation (``flow/scripts/scan_shift.py``) reports every chain unknown on any ``6_final`` database, the base's too, so the chains of revision B were not simulated. The spare flop's ``SI`` and ``SE`` are unchanged.
-- The top's revision B (``trestle_b``) was not built.
+- The top's revision B (``trestle_b``) was not built, and ``band_route_2`` was not rerun.

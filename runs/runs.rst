@@ -83,6 +83,17 @@ Each row is one run of the flow that decided something. Slack is at SS in functi
      - core 16,528 um2, cells 6,536 um2
      - 50e50c1, from the tree of band_route_2
      - ``band_route.rst``
+   * - band_route_4
+     - band
+     - GDS by make from an empty build folder, whole sign-off run: SIGNOFF PASS
+     - +27.9 ps (worst corner)
+     - 0
+     - +2.4 ps (worst corner)
+     - 0
+     - clean
+     - as band_route_3
+     - 103579d
+     - ``band_route.rst``
    * - eco_b
      - band, revision B
      - GDS, whole sign-off run: FAIL on routing and record
@@ -94,6 +105,28 @@ Each row is one run of the flow that decided something. Slack is at SS in functi
      - as band_route_3
      - e9ad198
      - ``eco_b.rst``
+   * - trestle_route_2
+     - trestle
+     - GDS by make, whole sign-off run
+     - +22.5 ps (extracted)
+     - 0
+     - -11.8 ps at FF (extracted)
+     - 0
+     - no router violation
+     - die 167,900 um2
+     - 207fe49, route ECO of 6092de6
+     - ``trestle_route.rst``
+   * - trestle_wire_trial
+     - trestle
+     - global route, and its own clock nets routed alone
+     - -1.2 ps (after global route)
+     - -2.3 ps
+     - +7.3 ps
+     - 0
+     - not routed
+     - around views of the partition's tree stage
+     - working tree before dbd7c71
+     - ``trestle_route.rst``
    * - trestle_route_1
      - trestle
      - GDS, whole sign-off run

@@ -97,10 +97,10 @@ name = "fakeram7_256x256"
 model = ["rtl/macros/fakeram7_256x256.sv"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_band*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched in the layout; the RTL declares the ports and drives scan_out low"
+reason = "scan chains are stitched in the layout; the RTL declares the ports, drives scan_out low and passes scan_in from one partition to the next, the stitching puts the top's own segment ahead of the partitions, and a partition reads scan_in only in shift"
 
 # CLOCK DOMAIN CROSSINGS
 # Reset inputs enter their own synchronizers. Synthesis merged the top bit
