@@ -167,6 +167,7 @@ def main():
 
     rows = []
     failures = []
+    places = []
     for key in all_layers:
         first_layer = first_layers.get(key)
         second_layer = second_layers.get(key)
@@ -188,6 +189,10 @@ def main():
         rows.append(f"{layer_name(info):16} {difference.count():8d} {area:12.4f}{'  labels' if text_change else ''}")
         if key[0] not in METAL_ONLY:
             failures.append(layer_name(info))
+            for polygon in list(difference.each())[:20]:
+                box = polygon.bbox()
+                places.append(f"{layer_name(info):16} {box.left * scale:10.3f} {box.bottom * scale:10.3f} "
+                              f"{box.right * scale:10.3f} {box.top * scale:10.3f}")
 
     lines = [f"base     {arguments.base}", f"revised  {arguments.revised}"]
     if arguments.plant:
@@ -197,6 +202,8 @@ def main():
               "", f"{'layer':16} {'polygons':>8} {'area_um2':>12}"]
     lines += rows or ["(no layer differs)"]
     lines.append("")
+    if places:
+        lines += ["Differences below V1 (the first 20 of each layer, um)", *places, ""]
     if failures:
         lines.append(f"FAIL gds_xor: layers below V1 differ: {', '.join(failures)}")
     else:

@@ -17,6 +17,7 @@ BASE ?= $(ECO_ROOT)/build/band
 # signoff/band_b.toml takes another folder as -D revision=FOLDER.
 BAND_B ?= $(ECO_ROOT)/build/band_b
 BAND_B_SOURCE := $(BAND_B)/src
+BAND_B_PATH := $(patsubst $(ECO_ROOT)/%,%,$(abspath $(BAND_B)))
 ECO_PATCHES := $(ECO)/narrow_spacing.patch $(ECO)/saturation_flag.patch
 
 # A stage runs as LEVEL band with revision B's build folder and the base's.
@@ -33,6 +34,7 @@ band_b: band_b-final gds-xor
 # copy. The bench reads its cases from tests/cases under the folder it runs in,
 # which for sign-off is the repository's root, so the copy of the bench is
 # pointed at the copy's cases.
+BAND_B_CASES := $(BAND_B_PATH)/src/tests/cases/
 ECO_SOURCES := $(shell cd $(ECO_ROOT) && find rtl model tests tb -type f \( -name '*.sv' -o -name '*.svh' -o -name '*.py' \) 2>/dev/null)
 
 $(BAND_B_SOURCE)/patched: $(addprefix $(ECO_ROOT)/,$(ECO_SOURCES)) $(ECO_PATCHES)
@@ -44,18 +46,20 @@ $(BAND_B_SOURCE)/patched: $(addprefix $(ECO_ROOT)/,$(ECO_SOURCES)) $(ECO_PATCHES
 	if grep -q '^+++ b/\(model/\|tests/gen_cases.py\)' $(ECO_PATCHES); then \
 	  cd $(BAND_B_SOURCE) && $(ECO_PYTHON) tests/gen_cases.py > $(BAND_B)/logs/gen_cases.log 2>&1 \
 	  || { tail -20 $(BAND_B)/logs/gen_cases.log; exit 1; }; fi
-	sed -i 's|"tests/cases/"|"build/band_b/src/tests/cases/"|' $(BAND_B_SOURCE)/tb/bench_common.svh
-	grep -q '"build/band_b/src/tests/cases/"' $(BAND_B_SOURCE)/tb/bench_common.svh
+	sed -i 's|"tests/cases/"|"$(BAND_B_CASES)"|' $(BAND_B_SOURCE)/tb/bench_common.svh
+	grep -q '"$(BAND_B_CASES)"' $(BAND_B_SOURCE)/tb/bench_common.svh
 	touch $@
 
 band_b-rtl: $(BAND_B_SOURCE)/patched
 
 # SYNTHESIS
 # The partition's own synthesis script, on the patched copy, gives the
-# netlist that equivalence compares the ECO with.
+# netlist that equivalence compares the ECO with. The design file names the
+# copy under build/band_b, so its paths follow BAND_B here.
 $(BAND_B)/1_synth.v: $(BAND_B_SOURCE)/patched $(ECO_SCRIPTS)/synth.tcl $(ECO_ROOT)/flow/settings/band.tcl $(ECO_ROOT)/designs/band_b.json
-	cd $(ECO_ROOT) && $(ECO_PYTHON) $(ECO_SCRIPTS)/design_files.py designs/band_b.json > $(BAND_B)/files.txt
-	cd $(ECO_ROOT) && $(ECO_PYTHON) $(ECO_SCRIPTS)/design_files.py designs/band_b.json macros > $(BAND_B)/macros.txt
+	cd $(ECO_ROOT) && sed 's|"build/band_b/|"$(BAND_B_PATH)/|' designs/band_b.json > $(BAND_B)/design.json
+	cd $(ECO_ROOT) && $(ECO_PYTHON) $(ECO_SCRIPTS)/design_files.py $(BAND_B)/design.json > $(BAND_B)/files.txt
+	cd $(ECO_ROOT) && $(ECO_PYTHON) $(ECO_SCRIPTS)/design_files.py $(BAND_B)/design.json macros > $(BAND_B)/macros.txt
 	cd $(ECO_ROOT) && $(ECO_ENV) yosys -c $(ECO_SCRIPTS)/synth.tcl > $(BAND_B)/logs/1_synth.log 2>&1 \
 	  || { tail -20 $(BAND_B)/logs/1_synth.log; exit 1; }
 
@@ -72,13 +76,14 @@ band_b-clean:
 # The functional patch rewires spare cells on the base database and gives
 # the touched nets new global routes. The detailed route wires them while
 # every other net keeps its wires, and the flow's own finish stage writes the
-# views of revision B.
+# views of revision B. The route reads the base again for the V1 vias that
+# the touched pins had there.
 $(BAND_B)/5_1_functional_patch.odb: $(BASE)/6_final.odb $(ECO)/functional_patch.tcl $(ECO_SCRIPTS)/open.tcl
 	mkdir -p $(BAND_B)/logs $(BAND_B)/reports
 	cd $(ECO_ROOT) && $(ECO_ENV) $(ECO_OPENROAD) $(ECO)/functional_patch.tcl > $(BAND_B)/logs/5_1_functional_patch.log 2>&1 \
 	  || { tail -20 $(BAND_B)/logs/5_1_functional_patch.log; exit 1; }
 
-$(BAND_B)/5_3_route_eco.odb: $(BAND_B)/5_1_functional_patch.odb $(ECO)/route.py
+$(BAND_B)/5_3_route_eco.odb: $(BAND_B)/5_1_functional_patch.odb $(BASE)/6_final.odb $(ECO)/route.py
 	cd $(ECO_ROOT) && $(ECO_ENV) openroad -python -exit -no_init -threads 4 $(ECO)/route.py > $(BAND_B)/logs/5_3_route_eco.log 2>&1 \
 	  || { tail -20 $(BAND_B)/logs/5_3_route_eco.log; exit 1; }
 
