@@ -184,11 +184,14 @@ Layer XOR
 
 The 29 V1 polygons are the 26 new vias inside their pins (23 spare outputs and 3 spare inputs) and the 3 base vias that those inputs gave up. ``make -f eco/eco.mk gds-xor-selftest`` still passes: the XOR fails for one M1 shape moved by 54 nm and for one active shape moved in one cell placement.
 
+Sign-off
+--------
+
+With ``build/band_b`` linked to that build and the stale pending rows taken out, the whole run (``signoff run signoff/band_b.toml --record``) ended SIGNOFF PASS with 29 checks passed; antenna, rebuilt, levels, faults and record had nothing to judge. ``frozen`` found 0 cells added, removed, resized or moved. Setup is +27.9 ps and hold +2.4 ps, the same as the base, and the 15 figures of revision B are in ``runs/signoff.csv``.
+
 Not done
 --------
 
-- Sign-off's source checks need revision B's sources under ``build/band_b/src``, the path that ``designs/band_b.json`` names. With ``BAND_B`` elsewhere, ``eco/eco.mk`` synthesizes from a copy of the design file with the paths moved, but sign-off reads the design file itself, so ``design``, ``bench``, ``coverage``, ``mutants``, ``gatesim``, ``rtl``, ``power``, ``ir``, ``macros`` and ``goals`` did not run on this build.
-- ``signoff/pending`` still holds the row ``band_b:routing``, under which nothing fails now, so ``routing`` reports FAIL until the row is removed.
-- ``runs/signoff.csv`` has no ``band_b`` row, so ``record`` has nothing to compare with until a passing run with ``--record``.
+- Sign-off's source checks need revision B's sources under ``build/band_b/src``, the path that ``designs/band_b.json`` names, so a build elsewhere must be linked there.
 - The flow's scan shift simulation (``flow/scripts/scan_shift.py``) reports every chain unknown on any ``6_final`` database, the base's too, so the chains of revision B were not simulated. The spare flop's ``SI`` and ``SE`` are unchanged.
-- The top's revision B (``trestle_b``) was not built, and ``band_route_2`` was not rerun.
+- The top's revision B (``trestle_b``) was not built.

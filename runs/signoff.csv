@@ -14,3 +14,18 @@ band,setup_slack_ns,0.027932
 band,synth_cells,36727
 band,timed_endpoints,32211
 band,wire_length_um,213439
+band_b,bench_chunk_cycles,16
+band_b,bench_clocks_set_ns,103370
+band_b,cell_area_um2,6535.63
+band_b,core_area_um2,16527.7
+band_b,die_area_um2,17091.2
+band_b,excepted_endpoints,396
+band_b,exceptions,10
+band_b,hold_slack_ns,0.002431
+band_b,max_delays_ns,21.111
+band_b,period_ns,1.111
+band_b,power_mw,25.9951
+band_b,setup_slack_ns,0.027933
+band_b,synth_cells,36822
+band_b,timed_endpoints,32213
+band_b,wire_length_um,214101

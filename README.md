@@ -6,7 +6,7 @@ TRESTLE-BB is the baseband tracking array of a four-band GNSS receiver, in ASAP7
 
 ![trestle, routed, with the four partitions along the south edge](runs/trestle_route.png)
 
-The partition `band` is signed off: its whole sign-off run ends SIGNOFF PASS with all 28 checks that apply passed, on the layout of run `band_route_3` and again on `band_route_4`, which `make` built from an empty build folder and which repeats it figure for figure. The top `trestle` is routed and streamed to GDS around the partition's final views by `make` (run `trestle_route_2`, no router violation), but it is not signed off. With extracted wires its setup slack is +22.5 ps, and hold is +15.2 ps at SS and -11.8 ps at FF, on the ADC inputs of the partitions. Its whole sign-off run also fails the gate-level bench and the RTL comparison of the top's netlist, which had not been run before. The top's first route had missed hold by 92.5 ps because the top's own clock nets shared their names with their buffers, so that the SPEF reader dropped their wires, and because the tree was balanced on estimates that extraction does not bear out. The names are fixed, the branch to the partitions is estimated from a trial extraction, and the route ECO stage now mends the balance at SS by threshold swaps. The balance at FF still needs hold buffers before routing. The metal-only respin of the partition (revision B) is built by `eco/eco.mk` and passes every check of its whole run but `routing` and `record`; its layer XOR differs on M1.
+The partition `band` is signed off: its whole sign-off run ends SIGNOFF PASS with all 28 checks that apply passed, on the layout of run `band_route_3` and again on `band_route_4`, which `make` built from an empty build folder and which repeats it figure for figure. The top `trestle` is routed and streamed to GDS around the partition's final views by `make` (run `trestle_route_2`, no router violation), but it is not signed off. With extracted wires its setup slack is +22.5 ps, and hold is +15.2 ps at SS and -11.8 ps at FF, on the ADC inputs of the partitions. Its whole sign-off run also fails the gate-level bench and the RTL comparison of the top's netlist, which had not been run before. The top's first route had missed hold by 92.5 ps because the top's own clock nets shared their names with their buffers, so that the SPEF reader dropped their wires, and because the tree was balanced on estimates that extraction does not bear out. The names are fixed, the branch to the partitions is estimated from a trial extraction, and the route ECO stage now mends the balance at SS by threshold swaps. The balance at FF still needs hold buffers before routing. The metal-only respin of the partition (revision B) is built by `eco/eco.mk` on the routed partition, and its whole sign-off run ends SIGNOFF PASS, with a layer XOR that differs only on V1 and above; the top of revision B is not built.
 
 The RTL of both levels is frozen at commit 34433b7. Later RTL changes need a reason from a report, a review or a failing test. The runs since then changed only the bench's cases, the constraints and the flow.
 
@@ -36,7 +36,7 @@ Figures of the partition's sign-off come from its whole run (`signoff run signof
 | IIR by 3 stopband (reference Table 5.9) | 25 dB | 22.7 dB | `tests/test_decimator.py` | 9b39e47 | open |
 | Top layout and sign-off | signed off | routed by `make`, no router violation; its whole sign-off run fails on hold at FF, the gate-level bench, the RTL comparison, port skew and clock slew at one pin each, and power (see `signoff/pending`) | `trestle_route_2` | 6092de6 | open |
 | Flat timing across the hierarchy | slack not negative | func: setup +22.5 ps, hold -9.5 ps at SS and -4.0 ps at FF; shift: hold +6.8 ps at SS and -2.3 ps at FF | `checks/flat_timing.tcl` on `trestle_route_2` and `band_route_4` | a0e7b13 | open |
-| Metal-only respin for the two late changes | signed off, XOR clean | partition revision B: 24 spare cells rewired, 0 cells added, removed, moved or resized; its whole run passes 28 checks (frozen, equiv, rtl, gatesim, slack among them) and fails routing on 3 end-of-line markers; the layer XOR differs on M1 in 55 via slivers; top of revision B not built | `eco_b` | e9ad198 | open |
+| Metal-only respin for the two late changes | signed off, XOR clean | partition revision B: 24 spare cells rewired, 0 cells added, removed, moved or resized; its whole run ends SIGNOFF PASS with 29 checks; the layer XOR differs only on V1 and above; the top of revision B is not built | `eco_b` on `band_route_4` | 2427e91 | met for the partition |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst) with the commit that each was made from. `signoff/pending` lists every open item with its figure.
 
