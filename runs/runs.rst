@@ -96,14 +96,14 @@ Each row is one run of the flow that decided something. Slack is at SS in functi
      - ``band_route.rst``
    * - eco_b
      - band, revision B
-     - GDS, whole sign-off run: FAIL on routing and record
+     - GDS, whole sign-off run: SIGNOFF PASS
      - +27.9 ps (worst corner)
      - 0
      - +2.4 ps (worst corner)
      - 0
-     - 3 end-of-line markers on M2; layer XOR differs on M1
-     - as band_route_3
-     - e9ad198
+     - clean; layer XOR differs only on V1 and above
+     - as band_route_4
+     - 2427e91, on band_route_4
      - ``eco_b.rst``
    * - trestle_route_2
      - trestle
