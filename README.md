@@ -6,7 +6,7 @@ TRESTLE-BB is the baseband tracking array of a four-band GNSS receiver, in ASAP7
 
 ![trestle, routed, with the four partitions along the south edge](runs/trestle_route.png)
 
-The partition `band` is signed off: its whole sign-off run ends SIGNOFF PASS with all 28 checks that apply passed, on the layout of run `band_route_3` and again on `band_route_4`, which `make` built from an empty build folder and which repeats it figure for figure. The top `trestle` is routed and streamed to GDS around the partition's final views by `make` (run `trestle_route_2`, no router violation), but it is not signed off. With extracted wires its setup slack is +22.5 ps, and hold is +15.2 ps at SS and -11.8 ps at FF, on the ADC inputs of the partitions. Its whole sign-off run also fails the gate-level bench and the RTL comparison of the top's netlist, which had not been run before. The top's first route had missed hold by 92.5 ps because the top's own clock nets shared their names with their buffers, so that the SPEF reader dropped their wires, and because the tree was balanced on estimates that extraction does not bear out. The names are fixed, the branch to the partitions is estimated from a trial extraction, and the route ECO stage now mends the balance at SS by threshold swaps. The balance at FF still needs hold buffers before routing. The metal-only respin of the partition (revision B) is built by `eco/eco.mk` on the routed partition, and its whole sign-off run ends SIGNOFF PASS, with a layer XOR that differs only on V1 and above; the top of revision B is not built.
+The partition `band` is signed off: its whole sign-off run ends SIGNOFF PASS with all 28 checks that apply passed, on the layout of run `band_route_3` and again on `band_route_4`, which `make` built from an empty build folder and which repeats it figure for figure. The top `trestle` is routed and streamed to GDS around the partition's final views by `make` (run `trestle_route_2`, no router violation), but it is not signed off. With extracted wires its setup slack is +22.5 ps, and hold is +15.2 ps at SS and -10.8 ps at FF, on the ADC inputs of the partitions. Its whole sign-off run also fails the gate-level bench and the RTL comparison of the top's netlist, which had not been run before. The top's first route had missed hold by 92.5 ps because the top's own clock nets shared their names with their buffers, so that the SPEF reader dropped their wires, and because the tree was balanced on estimates that extraction does not bear out. The names are fixed, the branch to the partitions is estimated from a trial extraction, and the route ECO stage now mends the balance at SS by threshold swaps. The balance at FF still needs hold buffers before routing. The metal-only respin of the partition (revision B) is built by `eco/eco.mk` on the routed partition, and its whole sign-off run ends SIGNOFF PASS, with a layer XOR that differs only on V1 and above; the top of revision B is not built.
 
 The RTL of both levels is frozen at commit 34433b7. Later RTL changes need a reason from a report, a review or a failing test. The runs since then changed only the bench's cases, the constraints and the flow.
 
