@@ -57,7 +57,7 @@ After global routing, slew, capacitance and fanout are repaired, and then setup 
 
 The fakeram pins stand at the M4 pitch along one edge, 521 of them on each state SRAM. The macro must be placed so that the pins lie on the M4 tracks. Otherwise every pin sits between two tracks, and the router stopped at the pin edge, with unreachable pins (DRT-0255) or with open nets after its first pass (DRT-0206). The macro placement therefore moves each memory's origin down onto the M4 grid, and puts each partition at the top on a 0.576 um grid, the common pitch of M2 to M7, so that its tracks continue the top's.
 
-The detailed router runs on eight threads, a fixed count, since its result depends on it. It stops early once it is clean, and a run that still has markers after 30 passes fails the stage, with its database kept as ``5_2_detail_route_failed.odb``.
+The detailed router runs on a fixed count of threads, eight for the partition and twelve for the top (``route_threads`` in the settings), since its result depends on it. It stops early once it is clean, and a run that still has markers after 30 passes fails the stage, with its database kept as ``5_2_detail_route_failed.odb``.
 
 Hold after routing
 ------------------
