@@ -46,7 +46,7 @@ Stages
      - ``report.tcl``
      - slack, cells, utilization, Vt mix, global-route overflow
 
-``make -C flow band-place`` builds the partition through detailed placement, and ``band-report``, ``band-check`` and ``band-early`` add the report, the floorplan check and the early sign-off run. The same targets exist for ``trestle``, whose floorplan waits for the partition's abstract (``band-abstract``). A stage reruns when the content of its input changes, not its date: each database has an MD5 stamp that is rewritten only when the database differs. A stage script that changes still reruns its stage, so a script must not be edited while a build runs it. Every OpenROAD session runs four threads.
+``make -C flow band-place`` builds the partition through detailed placement, and ``band-report``, ``band-check`` and ``band-early`` add the report, the floorplan check and the early sign-off run. The same targets exist for ``trestle``, whose floorplan waits for the partition's abstract (``band-abstract``). A stage reruns when the content of its input changes, not its date: each database has an MD5 stamp that is rewritten only when the database differs. OpenROAD reads a stage script as it runs it, and an edit during a run broke one stage with a command cut in half, so scripts are not edited during a build. Every OpenROAD session runs four threads.
 
 Settings live in ``flow/settings/band.tcl`` and ``flow/settings/trestle.tcl``, grouped by stage, and the kit's files and cell lists in ``flow/scripts/platform.tcl``.
 
