@@ -2,9 +2,9 @@ include = "signoff/trestle.limits.toml"
 design = "designs/trestle.json"
 
 # POWER
-# The workload sets the partitions up with the ring at 1.25 ns and then runs
-# it at the 20 ns that the functional mode signs off, so power is taken from
-# that switch on.
+# The workload runs the ring at the 20 ns that the functional mode signs off
+# from the start, so its set-up takes about 425 us, and power is taken from
+# the start of the tracking run.
 [power]
 workload = "test=workload"
 from_ns = "clocks_set_ns"

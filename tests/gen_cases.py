@@ -1589,14 +1589,14 @@ def top_workload():
             channel.aligned = False
             if band_id == 1:
                 channel.slot = ([-7, -5, -3, -1, 1, 3, 5, 6, -6, -2, 2, 4])[channel.satellite]
-        plans.append(BandPlan(band_id, BandSignal(satellites), channels, epoch_length=128,
+        plans.append(BandPlan(band_id, BandSignal(satellites), channels, epoch_length=256,
                               gain_shift=WORKLOAD_GAINS[band_id], code_bases=band0_bases if band_id == 0 else {}))
 
     # A code cut to 13 chips restarts inside every window of band 2's channel 2
     plans[2].channels[2].length = 13
     slots = [(k, k * 562.5e3) for k in range(-7, 7)]
     words = sorted({w for w in range(top.CODE_WORDS) if memory.words[w]})
-    run = TopRun("workload", plans, ring_ps=1250, run_chunks=3, memory=memory, run_ring_ps=20000, tables=fitted_tables(slots),
+    run = TopRun("workload", plans, ring_ps=20000, run_chunks=3, memory=memory, run_ring_ps=20000, tables=fitted_tables(slots),
                  figure=True, memory_words=words, tready=(1, 224), nav_ps=2000)
 
     def finish(script):
