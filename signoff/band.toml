@@ -2,9 +2,8 @@ include = "signoff/band.limits.toml"
 design = "designs/band.json"
 
 # POWER
-# The workload sets the channels up with the ring at 2.5 ns and then runs
-# it at the 20 ns that the functional mode signs off, so power is taken from
-# that switch on.
+# The workload runs the ring at the 20 ns that the functional mode signs off
+# from the start, and power is taken from the start of the tracking run.
 [power]
 workload = "test=workload"
 from_ns = "clocks_set_ns"
