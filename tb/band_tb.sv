@@ -5,6 +5,7 @@ module band_tb;
   timeprecision 1ps;
 
   localparam int BANDS = 1;
+  localparam int RING_STAGES = 2;
 
   `include "bench_common.svh"
 

@@ -248,9 +248,15 @@ always @(posedge clk_ring) begin
   endcase
 end
 
-// Answers are collected by tag.
+// Answers are collected by tag. The ring's data path has no reset, so the
+// words that it powers up with leave it in the first RING_STAGES cycles and
+// are dropped here.
+int ring_flush_edges = 0;
+
 always @(posedge clk_ring) begin
-  if (ring_out_valid === 1'b1) begin
+  if (ring_flush_edges < RING_STAGES) begin
+    ring_flush_edges++;
+  end else if (ring_out_valid === 1'b1) begin
     if (ring_rx_count < 3) begin
       ring_rx_words[ring_rx_count] = ring_out_data;
     end

@@ -11,6 +11,9 @@ module trestle_tb;
   // that drives the partitions' rst_core_n, and the partition's first edge.
   localparam int CORE_RELEASE_EDGES = 4;
 
+  // Two registers in each ring node: the top's and the four partitions'.
+  localparam int RING_STAGES = 10;
+
   `include "bench_common.svh"
 
   // DEVICE UNDER TEST
@@ -208,6 +211,10 @@ module trestle_tb;
       nav_reset_edges = -1;
     end
     if (mask[1]) begin
+      // The first release waits until the ring has been idle in reset for
+      // RING_STAGES cycles, which a hold counted in core clocks need not cover
+      // at a slow ring clock.
+      while (ring_flush_edges < RING_STAGES) @(posedge clk_ring);
       @(negedge clk_ring);
       rst_ring_n = 1'b1;
       ring_port_in_reset = 1'b0;
