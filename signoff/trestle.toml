@@ -97,15 +97,13 @@ name = "fakeram7_256x256"
 model = ["rtl/macros/fakeram7_256x256.sv"]
 
 [[inserted]]
-hold = { scan_en = 0, "u_band*/scan_in*" = 0 }
+hold = { scan_en = 0, "scan_in*" = 0, "u_band*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched in the layout; the RTL declares the ports, drives scan_out low and passes scan_in from one partition to the next, the stitching puts the top's own segment ahead of the partitions, and a partition reads scan_in only in shift"
+reason = "scan chains are stitched in the layout; the RTL declares the ports, drives scan_out low and passes scan_in from one partition to the next, the stitching puts the top's own segment ahead of the partitions behind a gate on scan_en, and a partition reads scan_in only in shift, so the functional comparison holds scan_in low"
 
 # CLOCK DOMAIN CROSSINGS
-# Reset inputs enter their own synchronizers. Synthesis merged the top bit
-# of the FIFO's read Gray count with that of its binary count, so that
-# register stands for read_gray[1].
+# Reset inputs enter their own synchronizers.
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_nav_n", "rst_ring_n"]
@@ -113,7 +111,7 @@ reason = "asynchronous reset inputs, asserted asynchronously and released throug
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_record_fifo.read_gray[0]", "u_record_fifo.read_binary[1]", "u_record_fifo.u_write_pointer_sync.async_in"]
+from = ["u_record_fifo.read_gray", "u_record_fifo.u_write_pointer_sync.async_in"]
 reason = "Gray-coded pointers of the two-entry record FIFO between clk_core and clk_nav, each into a two-flop synchronizer"
 
 [[crossing]]

@@ -50,18 +50,74 @@ foreach name $blackbox_modules {
   }
 }
 
+# REGISTER COPIES
+# The opt passes merge equal registers. Registers without a reset then lose
+# copies that the RTL keeps on purpose (the top's reset register for each
+# partition), and the RTL check cannot match them, since their start states
+# differ. Where keep_register_copies is set, the steps of Yosys's synth
+# script run here with -keepdc, which leaves such registers apart.
+set keep_copies [expr {[info exists keep_register_copies] && $keep_register_copies}]
+set keep [expr {$keep_copies ? "-keepdc" : ""}]
+
+proc coarse_steps {keep flatten} {
+  yosys proc
+  yosys check
+  if {$flatten} {
+    yosys flatten
+  }
+  yosys opt_expr {*}$keep
+  yosys opt_clean
+  yosys check
+  yosys opt -nodffe -nosdff {*}$keep
+  yosys fsm
+  yosys opt {*}$keep
+  # wreduce also merges register bits that share their input, such as
+  # the copies of a replicated register, so registers are left out.
+  if {$keep eq ""} {
+    yosys wreduce
+  } else {
+    yosys wreduce {t:$*dff*} %n
+  }
+  yosys peepopt
+  yosys opt_clean
+  yosys alumacc
+  yosys share
+  yosys opt {*}$keep
+  yosys memory -nomap
+  yosys opt_clean
+}
+
 # COARSE
-synth -top $design_top -run :fine
+if {$keep_copies} {
+  coarse_steps $keep 0
+} else {
+  synth -top $design_top -run :fine
+}
 
 # Boxes count as one gate each when the units' sizes are estimated.
 setattr -mod -set gate_cost_equivalent 1 =A:blackbox
 keep_hierarchy -min_cost $keep_hierarchy_cost
-synth -top $design_top -flatten -run coarse:fine
+if {$keep_copies} {
+  coarse_steps $keep 1
+} else {
+  synth -top $design_top -flatten -run coarse:fine
+}
 
 # FINE
 # Adders are not mapped to the kit's full adders, which are slow at SS. Their
 # carries use Kogge-Stone prefix trees, and ABC then maps for delay.
-synth -top $design_top -flatten -noabc -extra-map +/choices/kogge-stone.v -run fine:check
+if {$keep_copies} {
+  opt -fast -full {*}$keep
+  memory_map
+  opt -full {*}$keep
+  techmap -map +/techmap.v -map +/choices/kogge-stone.v
+  opt -fast {*}$keep
+  hierarchy -check
+  stat
+  check
+} else {
+  synth -top $design_top -flatten -noabc -extra-map +/choices/kogge-stone.v -run fine:check
+}
 opt_clean -purge
 
 # REGISTERS
@@ -77,7 +133,7 @@ foreach lib $synth_libs {
   lappend liberty_args -liberty $lib
 }
 dfflibmap {*}$liberty_args {*}$dont_use_args
-opt
+opt {*}$keep
 
 # LOGIC
 # ABC drives each output with the buffer and loads it with about four buffer inputs.

@@ -9,6 +9,7 @@ set clock_period 1111
 # SYNTHESIS
 set synth_vts {LVT}
 set keep_hierarchy_cost 3000
+set keep_register_copies 1
 
 # FLOORPLAN
 set partition_gap 10.0
@@ -39,6 +40,13 @@ set max_wire_length 150
 set repair_vts {LVT}
 set timing_repair_vts {LVT SLVT}
 set setup_margin 0
+
+# GLOBAL ROUTE
+# Hold repair at global route on the paths through the partitions' pins: the
+# SDC's 8 ps of uncertainty plus 40, and an early derate of 0.90 against the
+# SDC's 0.95 on the partitions' own arcs (global_route.tcl).
+set partition_hold_uncertainty 48
+set partition_early_derate 0.90
 
 # CLOCK WIRES
 # Resistance in ohm/um and capacitance in F/um of the top's own clock nets,
