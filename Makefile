@@ -5,7 +5,7 @@ FUNCTION_CHECKS ?= lock,design,bench,mutants
 .PHONY: test model-test cases function function-band function-trestle \
         place-band check-floorplan early early-band early-trestle \
         synth-trestle abstract-band clean signoff signoff-band signoff-trestle \
-        layout-band views-band layout-trestle bump-sites-check
+        layout-band views-band layout-trestle bump-sites-check signoff-band_b signoff-trestle_b
 
 # CI
 test: model-test four-state four-state-selftest function place-band check-floorplan early
@@ -75,10 +75,21 @@ bump-sites-check:
 	  || { echo "bump sites: signoff/trestle.toml differs from build/trestle/reports/bump_sites.toml"; exit 1; }
 	@echo "bump sites: signoff/trestle.toml matches the power grid stage"
 
-signoff: signoff-band signoff-trestle
+# Revision B: the partition's metal-only ECO on its routed database, and the
+# top of revision A around it.
+signoff-band_b: layout-band
+	$(MAKE) band_b
+	$(SIGNOFF) run signoff/band_b.toml
+
+signoff-trestle_b: layout-trestle signoff-band_b
+	$(MAKE) trestle_b
+	$(SIGNOFF) run signoff/trestle_b.toml
+
+signoff: signoff-band signoff-trestle signoff-band_b signoff-trestle_b
 	$(MAKE) checks
 
 include checks/checks.mk
+include eco/eco.mk
 
 clean:
 	rm -rf build/band build/trestle build/signoff

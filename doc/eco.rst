@@ -109,3 +109,8 @@ Each ECO is a script on the signed-off revision A database, and the patched RTL 
 3. Change only connections. Every cell keeps its master and its place, and the clock tree keeps its cells and sinks.
 4. Route the changed nets from M2 up with every other wire held, so that the cells, M1 and the base layers stay as they were.
 5. Prove the layout equivalent to the new netlist, check that the GDS XOR differs only on V1 and above, and run sign-off with the revision B configuration.
+
+Top of revision B
+-----------------
+
+The late changes stay inside the partition, and its abstract keeps every pin, so the routed top of revision A serves revision B unchanged. ``make trestle_b`` writes the partition's Liberty views and LEF again from the ECO database, one corner a session as for revision A, and streams the top's DEF out again with the partition's new GDS (``eco/top_gds.tcl``, the same steps as the top's finish stage). ``signoff/trestle_b.toml`` judges that GDS with the revision B views and sources (``designs/trestle_b.json``, the patched copy in ``build/band_b/src``), and its frozen check compares the top's database with itself, which records that nothing of the top moved. ``make signoff`` builds and judges both revisions at both levels.

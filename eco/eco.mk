@@ -1,7 +1,8 @@
 # REVISION B
 # Both late changes as a metal-only ECO on the routed revision A database of
-# the partition. Included by the top Makefile, and also runs on its own
-# (make -f eco/eco.mk TARGET) from the repository's root.
+# the partition, and the top of revision B around it. Included by the top
+# Makefile, and also runs on its own (make -f eco/eco.mk TARGET) from the
+# repository's root.
 ECO := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 ECO_ROOT := $(patsubst %/,%,$(dir $(ECO)))
 ECO_SCRIPTS := $(ECO_ROOT)/flow/scripts
@@ -23,7 +24,7 @@ ECO_PATCHES := $(ECO)/narrow_spacing.patch $(ECO)/saturation_flag.patch
 # A stage runs as LEVEL band with revision B's build folder and the base's.
 ECO_ENV := LEVEL=band BUILD_DIR=$(BAND_B) BASE_DIR=$(abspath $(BASE))
 
-.PHONY: band_b band_b-rtl band_b-synth band_b-eco band_b-final band_b-clean gds-xor gds-xor-selftest
+.PHONY: band_b band_b-rtl band_b-synth band_b-eco band_b-final band_b-clean band_b-views trestle_b gds-xor gds-xor-selftest
 .DELETE_ON_ERROR:
 
 band_b: band_b-final gds-xor
@@ -124,3 +125,29 @@ gds-xor-selftest: $(BASE)/6_final.gds
 	    || { cat $(BAND_B)/reports/gds_xor_selftest_$$layer.txt; exit 1; }; \
 	done
 	@echo "gds_xor.py failed a layout with a moved M1 shape and one with a moved active shape"
+
+# TOP OF REVISION B
+# The routed top of revision A stays as it is. The partition's views of
+# revision B are written from its ECO database, one corner a session, and the
+# top's DEF is streamed out again with the partition's new GDS.
+TRESTLE ?= $(ECO_ROOT)/build/trestle
+TRESTLE_B ?= $(ECO_ROOT)/build/trestle_b
+BAND_B_VIEWS := $(BAND_B)/band.lef $(foreach corner,slow typical fast,$(BAND_B)/band_$(corner).lib)
+
+$(BAND_B)/band.lef: $(BAND_B)/6_final.odb $(ECO_SCRIPTS)/abstract.tcl
+	cd $(ECO_ROOT) && $(ECO_ENV) VIEW=lef SOURCE=6_final $(ECO_OPENROAD) $(ECO_SCRIPTS)/abstract.tcl > $(BAND_B)/logs/abstract_lef.log 2>&1 \
+	  || { tail -20 $(BAND_B)/logs/abstract_lef.log; exit 1; }
+
+$(BAND_B)/band_%.lib: $(BAND_B)/6_final.odb $(BAND_B)/6_final.spef $(ECO_SCRIPTS)/abstract.tcl
+	cd $(ECO_ROOT) && $(ECO_ENV) VIEW=$* SOURCE=6_final $(ECO_OPENROAD) $(ECO_SCRIPTS)/abstract.tcl > $(BAND_B)/logs/abstract_$*.log 2>&1 \
+	  || { tail -20 $(BAND_B)/logs/abstract_$*.log; exit 1; }
+
+band_b-views: $(BAND_B_VIEWS)
+
+$(TRESTLE_B)/6_final.gds: $(TRESTLE)/6_final.def $(BAND_B)/6_final.gds $(BAND_B)/band.lef $(ECO)/top_gds.tcl
+	mkdir -p $(TRESTLE_B)/logs
+	cd $(ECO_ROOT) && LEVEL=trestle BUILD_DIR=$(TRESTLE_B) BASE_DIR=$(abspath $(TRESTLE)) PARTITION_DIR=$(abspath $(BAND_B)) \
+	  $(ECO_OPENROAD) $(ECO)/top_gds.tcl > $(TRESTLE_B)/logs/top_gds.log 2>&1 \
+	  || { tail -20 $(TRESTLE_B)/logs/top_gds.log; exit 1; }
+
+trestle_b: band_b-views $(TRESTLE_B)/6_final.gds
