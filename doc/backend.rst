@@ -46,6 +46,8 @@ At the top, each clock reaches the partition pins through a buffered tree of its
 
 The branch to the partitions and the balance chains are the top's own nets, and two faults of ``trestle_route_1`` came from them. First, each net had the name of the buffer that drives it. The SPEF then names a net's inner nodes like pins of that cell (``clkbuf_partition_clk_core_1:28``), which the reader drops with STA-1652, so the extracted timing saw those nets without their wires. The branch read about 90 ps faster than its wires are. The tree stage had also balanced on a placement estimate of the branch that was too slow, and together the two faults clocked the partitions about 190 ps before the top's registers, so every path from a partition into the top missed hold. The nets are now named ``clknet_*`` after their ``clkbuf_*`` drivers, and the route ECO stage stops when the SPEF names a node that the netlist lacks. Second, the estimates of these long nets miss extraction either way. Routed alone on the tree stage's database and extracted, the branch reached the partition pins at 293 to 307 ps on clk_core and 342 to 387 ps on clk_ring at SS, against 347 and 411 ps by the placement estimate and 365 and 434 ps by the global route's. After every estimate of the tree and global-route stages, those nets therefore get their own pi model and Elmore delays (``top_wires.tcl``) from 20 ohm/um and 0.12 fF/um, which came within 14 ps of extraction on average. The report of ``make -C flow wire-calibration`` gives these figures for each candidate. The spread between the partitions on clk_ring (44 ps) comes from detours in the routes, which no estimate shows. The global-route and route ECO stages write the balance as they see it to their reports.
 
+The builder can leave a register on a net that also drives tree buffers, one stage ahead of its neighbours and at the end of a long branch wire. In ``trestle_route_2`` the clock pin of ``u_dump_buffer.read_pointer[7]`` hung on such a net 90 um from its driver and saw 100 ps of slew at TT, against the limit of 60 ps. At the top every such register now gets a ``BUFx4`` of its own beside it, driven from the same net, before the partition trees are built. The builder's dummy loads (``clkload*``) drive nothing and do not count as tree buffers. The stage prints each register that it treats, two in ``trestle_route_3``.
+
 After the tree, the constraints are read again with ``clock_tree_built`` set, so that every port budget refers to the mean clock arrival of the built tree. Setup is then repaired with LVT and SLVT, and hold with LVT buffers and delay cells and a margin of 10 ps. The platform bars the delay cells (``HB1xp67`` to ``HB4xp67``) with its ``*xp*`` pattern, and hold repair takes them back. They halved the partition's hold buffers after the tree, from 6,403 to 3,182, and cost 1 ps of setup. The margin covers the 4 to 6 ps that flat timing at the top costs inside a block, and part of the step from estimated to extracted parasitics. With the scan chains stitched, a margin of 20 ps put a hold buffer on every scan input of the partition, 12,391 buffers against 6,077 at 10 ps, so we kept the smaller margin. The 6,403 buffers of the run before the delay cells drove 2,165 scan inputs, 449 memory write-data inputs and 174 flop data inputs, besides 838 inverters and 151 buffers. A chain that links flops under different leaf buffers sees most of the tree's skew, which is why the scan inputs dominate.
 
 Routing
@@ -53,7 +55,9 @@ Routing
 
 Signal routing uses M2 to M6 in the partition and M2 to M7 at the top, and clocks use M4 and above. The global router keeps spare capacity of 50% on M2, 30% on M3 and 20% above. M2 and M3 carry most of the demand and all the pin access, while M5 and M6 were almost empty after placement. Crowded lower layers make detailed routing slow.
 
-After global routing, slew, capacitance and fanout are repaired, and then setup and hold again, all on global-route parasitics. The electrical repair keeps a slew margin of 20%, because extracted wires read up to 15% more slew than the global route's estimate (on ``band_route_2`` a net of about 100 loads read 300 ps here and 345 ps after routing, against 320 ps). When timing repair leaves a slew violation, a second electrical pass follows (at the top, a 195 um net to ``ring_out_data[11]`` at 380 ps); a level that timing repair leaves clean keeps its result. The kit's technology LEF has no antenna rules and the library has no diode. Antenna repair therefore has nothing to do, and ``check_antennas`` must find nothing.
+After global routing, slew, capacitance and fanout are repaired, and then setup and hold again, all on global-route parasitics. The electrical repair keeps a slew margin of 20%, because extracted wires read up to 15% more slew than the global route's estimate (on ``band_route_2`` a net of about 100 loads read 300 ps here and 345 ps after routing, against 320 ps). When timing repair leaves a slew violation, a second electrical pass follows (at the top, a 195 um net to ``ring_out_data[11]`` at 380 ps); a level that timing repair leaves clean keeps its result. At the top, hold repair at global route allows for the step to extracted wires on the paths through the partitions' pins. In ``trestle_route_2`` the extracted top tree clocked the partitions up to 60 ps later, against the top's registers, at FF than this stage had estimated, so the 24 ADC inputs, which run from the ports straight into the partitions, missed hold by 11 ps at FF, and flat timing read paths into and out of a partition up to 10 ps worse than the views did. For this repair only, every path that a partition captures takes 48 ps of hold uncertainty (the SDC's 8 ps and 40 more, ``partition_hold_uncertainty``), and the partitions' own arcs take an early derate of 0.90 against the SDC's 0.95 (``partition_early_derate``), about 14 ps on a path that a partition launches. The repair then put in 302 hold buffers where ``trestle_route_2`` had 155.
+
+The kit's technology LEF has no antenna rules and the library has no diode. Antenna repair therefore has nothing to do, and ``check_antennas`` must find nothing.
 
 The fakeram pins stand at the M4 pitch along one edge, 521 of them on each state SRAM. The macro must be placed so that the pins lie on the M4 tracks. Otherwise every pin sits between two tracks, and the router stopped at the pin edge, with unreachable pins (DRT-0255) or with open nets after its first pass (DRT-0206). The macro placement therefore moves each memory's origin down onto the M4 grid, and puts each partition at the top on a 0.576 um grid, the common pitch of M2 to M7, so that its tracks continue the top's.
 
@@ -64,7 +68,9 @@ Hold after routing
 
 Extracted wires cost some short paths a few picoseconds of hold that the global-route estimate did not show. On the first routed partition, 142 endpoints came under a 5 ps margin and the worst missed by 5.4 ps at FF, among them a scan input port and the sequencer's write-data muxes. Adding hold buffers meant a new detailed route of the whole block, which restarted from the guides and then stopped on a connectivity error. The stage therefore changes no wire. It reads the routed block's extracted parasitics at both corners and swaps the cells of each path under 2 ps of hold from LVT to RVT, starting at the endpoint. The flavours share their layout, so only the GDS changes. A swap that leaves a setup miss through the cell is undone. On that partition 32 swaps took hold to +0.6 ps at SS and +0.1 ps at FF, with setup unchanged at +38.0 ps. The list of swaps is written to ``reports/5_3_route_eco.txt``.
 
-At the top, the stage first checks the clock balance with extracted wires (``top_clock_swap.tcl``). In ``trestle_route_2`` the top's own tree came out about 100 ps faster than the estimates that the tree stage balanced on (662.5 ps at SS against 752.6 ps), so the partitions captured late. The stage swaps the top's balance chain from LVT to RVT, one stage at a time, and then the partition branch from LVT to SLVT, a level at a time, for as long as the partitions stay late at SS. The first delays the top's registers and memories alike, the second speeds up all four partitions alike, and no wire changes. A swap moves SS about three times as far as FF, so the partitions stay about 55 ps late at FF, which hold repair before routing must cover in the next run. The stage also stops when the SPEF names a node that the netlist lacks (STA-1652), since such a net is timed without its wire.
+At the top, the stage first checks the clock balance with extracted wires (``top_clock_swap.tcl``). In ``trestle_route_2`` the top's own tree came out about 100 ps faster than the estimates that the tree stage balanced on (662.5 ps at SS against 752.6 ps), so the partitions captured late. The stage swaps the top's balance chain from LVT to RVT, one stage at a time, and then the partition branch from LVT to SLVT, a level at a time, for as long as the partitions stay late at SS. The first delays the top's registers and memories alike, the second speeds up all four partitions alike, and no wire changes. A swap moves SS about three times as far as FF, so the partitions stay about 55 ps late at FF, which hold repair before routing must cover in the next run. When the chain and the branch are used up and the partitions are still late, the top's own tree goes from LVT to RVT a level at a time, from the root to the leaves, but only on levels that every register and memory of that clock passes the same number of times, so that all of them move alike. In ``trestle_route_3`` this took clk_ring from 49.1 ps late at SS to 10.6 ps. At the clk_core tree only the root and the leaves qualify, since the clock gates hang on the leaves of a shallower tree than the ungated registers. The stage also stops when the SPEF names a node that the netlist lacks (STA-1652), since such a net is timed without its wire.
+
+At the top, a path that is still under the margin once its data cells are swapped takes an RVT launching register, whose clock-to-output is slower. In ``trestle_route_3`` the last miss was a ring register that drives the scan input of one clocked 64 ps later at FF, with no cell between. The partition has no such path, and keeps its result.
 
 The swap margin is now 6 ps, since flat timing can read a partition's inner hold paths a few picoseconds worse than the partition's own run. On ``band_route_3`` eight swaps were made. After the swaps, timing in the same session read a setup miss of 750 ps where a new session on the saved database read +27.9 ps, so the stage reports no slack after its swaps, and sign-off times the result.
 

@@ -55,6 +55,8 @@ Synthesis
 
 Yosys reads the RTL with ``read_slang`` and maps it to the LVT cells of the SS corner. Each unit above about 3,000 gates keeps its hierarchy while it is mapped, so that registers replicated per unit (the reset pipelines in particular) are not merged across units. The netlist that is written is flat. Adders are not mapped to the kit's full-adder cells, which are slow at SS. Their carries are built as Kogge-Stone prefix trees, and ABC then maps all logic for delay at the clock period. On the partition's synthesized netlist this took the worst path from -121 ps to +148 ps for 1.4% more area. Every flop gets a scan twin later, so ``DFFHQx4`` and ``DFFLQx4``, which have none, are not used. The fractional-drive cells are left out as well, as in the kit's own flow, since they crowd the lower metals. Registers take the names of their outputs, which keeps them recognizable for equivalence.
 
+Yosys merges registers whose inputs are equal, and ``wreduce`` merges the equal bits of a replicated register. For registers without a reset this changes the design until their first clock edge, and sign-off's RTL comparison, which starts both designs from matching but free states, cannot pair them. At the top it also undid copies that the RTL keeps on purpose, so that one reset register drove all four partitions and the top. With ``keep_register_copies`` set (the top only), the script runs the steps of Yosys's ``synth`` itself, with ``-keepdc`` on every ``opt`` pass and with the registers left out of ``wreduce``. The top then keeps 27 more registers for the same area, and its RTL comparison passes, where 553 registers of ``trestle_route_2`` had been unmatched.
+
 Memories and the partition at the top are boxes with their Liberty or RTL ports. The partition's local parameter ``LANES`` is removed from its instances, since the partition is placed as one parameter-free macro.
 
 Scan swap

@@ -41,7 +41,7 @@ Each ``QN`` drives the next ``SI``, because the kit's scan flops have no ``Q`` o
 Order
 -----
 
-The registers of one clock are cut into vertical stripes of equal count, one per chain, and the stripes are given to the chains in the order of their ``scan_in`` pins from west to east. Lengths within a clock therefore differ by at most one register. In its stripe a chain starts at the register nearest its ``scan_in`` pin and then always takes the nearest register left. Two-opt moves between near neighbours then remove the crossings and long returns that this greedy path leaves, with the ``scan_in`` pin and the end of the segment held in place. The end is the ``scan_out`` pin in a partition, and the first partition's ``scan_in`` pin at the top.
+The registers of one clock are cut into vertical stripes of equal count, one per chain, and the stripes are given to the chains in the order of their ``scan_in`` pins from west to east. Lengths within a clock therefore differ by at most one register. In its stripe a chain starts at the register nearest its ``scan_in`` pin and then always takes the nearest register left. Two-opt moves between near neighbours then remove the crossings and long returns that this greedy path leaves, with the ``scan_in`` pin and the end of the segment held in place. The end is the ``scan_out`` pin in a partition, and the first partition's ``scan_in`` pin at the top. Sign-off counts a chain's first register as a port register, whose clock must lie near the mean of the others, so a spare flop never starts a chain: it hangs on whichever leaf was nearest, and in ``trestle_route_2`` the spare flop at the head of chain 7 was clocked 81 ps after the mean at SS. The first regular register of the path is moved to the front instead.
 
 The stage writes ``build/<level>/reports/scan_chains.txt``. It lists each chain's clock, length, inversion, lockup latch, estimated wire length and longest hop, followed by the registers left out.
 

@@ -33,17 +33,23 @@ $(ROOT)/build/%/rtl.md5: FORCE
 # STAGES
 # stage LEVEL, OUTPUT, SCRIPT, INPUT: one OpenROAD session from INPUT to OUTPUT.
 define stage
-$(ROOT)/build/$(1)/$(2).odb: $(ROOT)/build/$(1)/$(4).md5 $(SCRIPTS)/$(3).tcl $$(common_$(1))
+$(ROOT)/build/$(1)/$(2).odb: $(ROOT)/build/$(1)/$(4).md5 $(SCRIPTS)/$(3).tcl $$(common_$(1)) $$(own_$(1)_$(2))
 	cd $(ROOT) && LEVEL=$(1) BUILD_DIR=build/$(1) $(OPENROAD) $(SCRIPTS)/$(3).tcl > build/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -20 build/$(1)/logs/$(2).log; exit 1; }
 endef
 
-# The top's own stage scripts are sourced by the shared ones.
-own_scripts_trestle := $(wildcard $(SCRIPTS)/top_*.tcl)
+# The top's own scripts are sourced by the shared stage scripts, and each is
+# a prerequisite of the stages that source it.
+own_trestle_2_2_macros := $(SCRIPTS)/top_macro_place.tcl
+own_trestle_2_3_pins := $(SCRIPTS)/top_pin_place.tcl
+own_trestle_2_5_pdn := $(SCRIPTS)/top_pdn.tcl
+own_trestle_4_cts := $(SCRIPTS)/top_cts.tcl $(SCRIPTS)/top_wires.tcl
+own_trestle_5_1_global_route := $(SCRIPTS)/top_wires.tcl
+own_trestle_5_3_route_eco := $(SCRIPTS)/top_wires.tcl $(SCRIPTS)/top_clock_swap.tcl
 
 define level
 common_$(1) := $(SCRIPTS)/open.tcl $(SCRIPTS)/platform.tcl $(FLOW)/settings/$(1).tcl \
-  $(FLOW)/constraints/$(1)_func.sdc $(FLOW)/constraints/$(1)_shift.sdc $(own_scripts_$(1))
+  $(FLOW)/constraints/$(1)_func.sdc $(FLOW)/constraints/$(1)_shift.sdc
 
 $(ROOT)/build/$(1)/1_synth.v: $(ROOT)/build/$(1)/rtl.md5 $(SCRIPTS)/synth.tcl $(SCRIPTS)/platform.tcl $(FLOW)/settings/$(1).tcl
 	cd $(ROOT) && LEVEL=$(1) BUILD_DIR=build/$(1) $(YOSYS) -c $(SCRIPTS)/synth.tcl > build/$(1)/logs/1_synth.log 2>&1 \
@@ -130,6 +136,6 @@ check-floorplan-selftest: $(ROOT)/build/band/3_place.odb
 wire-calibration: $(ROOT)/build/trestle/reports/wire_calibration.txt
 	@cat $<
 
-$(ROOT)/build/trestle/reports/wire_calibration.txt: $(ROOT)/build/trestle/4_cts.odb.md5 $(SCRIPTS)/wire_calibration.tcl $(common_trestle)
+$(ROOT)/build/trestle/reports/wire_calibration.txt: $(ROOT)/build/trestle/4_cts.odb.md5 $(SCRIPTS)/wire_calibration.tcl $(SCRIPTS)/top_wires.tcl $(common_trestle)
 	cd $(ROOT) && LEVEL=trestle BUILD_DIR=build/trestle SOURCE=4_cts REPORT=$@ $(OPENROAD) $(SCRIPTS)/wire_calibration.tcl > build/trestle/logs/wire_calibration.log 2>&1 \
 	  || { tail -20 build/trestle/logs/wire_calibration.log; exit 1; }

@@ -65,6 +65,22 @@ reroute_after {
 }
 estimate_parasitics -global_routing
 
+# PARTITION HOLD MARGIN
+# At FF the extracted top tree clocks the partitions up to 60 ps later,
+# against the top's registers, than this stage estimates (trestle_route_2:
+# the ADC inputs missed hold by 11 ps), and flat timing read paths into and
+# out of a partition up to 10 ps worse than its views. For this repair only,
+# paths that a partition captures take more hold uncertainty, and paths that
+# it launches a lower early derate.
+if {[info exists partition_hold_uncertainty]} {
+  foreach name $hard_blocks {
+    foreach cell [get_cells -quiet -filter "ref_name == $name" *] {
+      set_clock_uncertainty -hold $partition_hold_uncertainty [get_pins [get_full_name $cell]/clk_*]
+      set_timing_derate -early $partition_early_derate -cell_delay $cell
+    }
+  }
+}
+
 # TIMING REPAIR
 reroute_after {
   set_cell_usage $timing_repair_vts

@@ -71,11 +71,14 @@ for {set round 1} {$round <= 8} {incr round} {
         lappend cells $inst
       }
     }
-    lappend work [get_property $path_end endpoint] $cells
+    set start [get_property $path_end startpoint]
+    # The database keeps the brackets of register names escaped.
+    set launch [$block findInst [string map {"\[" "\\\[" "\]" "\\\]"} [get_full_name [$start instance]]]]
+    lappend work [get_property $path_end endpoint] $cells $launch
   }
 
   set changed 0
-  foreach {endpoint cells} $work {
+  foreach {endpoint cells launch} $work {
     foreach inst [lreverse $cells] {
       if {[get_property $endpoint slack_min] >= $hold_margin} {
         break
@@ -94,6 +97,28 @@ for {set round 1} {$round <= 8} {incr round} {
       lappend swaps [$inst getName] [$master getName] [$slower getName]
       incr changed
     }
+
+    # At the top, a path still under the margin with no data cell left to
+    # swap takes the slower clock-to-output of its launching register in RVT
+    # (trestle_route_3: a ring register straight into the SI of one clocked
+    # 64 ps later at FF). Every partition path ended above 0 without it
+    # (band_route_4), so the partition keeps its result.
+    if {![llength $hard_blocks] || $launch eq "NULL" || [get_property $endpoint slack_min] >= $hold_margin} {
+      continue
+    }
+    set name [[$launch getMaster] getName]
+    if {![regexp {^(DFF|SDF)} $name] || ![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} slower]} {
+      continue
+    }
+    set master [$launch getMaster]
+    $launch swapMaster [$db findMaster $slower]
+    set output [get_pins [$launch getName]/[[[$launch getFirstOutput] getMTerm] getName]]
+    if {[get_property $output slack_max] < 0} {
+      $launch swapMaster $master
+      continue
+    }
+    lappend swaps [$launch getName] [$master getName] $slower
+    incr changed
   }
   lappend summary "round $round: [llength $ends] endpoints under $hold_margin ps, $changed cells swapped"
   if {!$changed} {

@@ -390,8 +390,20 @@ foreach domain [dict keys $chain_plan] {
       error "scan: chain $chain on $domain has no registers"
     }
     set start [pin_center [dict get $ports "scan_in\[$chain\]"]]
-    set order [nearest_neighbour_order $stripe $start]
-    dict set chain_order $chain [two_opt $order $start [segment_end $chain]]
+    set order [two_opt [nearest_neighbour_order $stripe $start] $start [segment_end $chain]]
+
+    # The first register of a chain is a port register to sign-off, whose
+    # clock must stay near the mean of the others. A spare flop hangs on
+    # whichever leaf was nearest (81 ps late at SS in trestle_route_2), so
+    # the first regular register is brought to the front.
+    set first 0
+    while {$first < [llength $order] && [string match spare_* [[lindex $order $first 0] getName]]} {
+      incr first
+    }
+    if {$first > 0 && $first < [llength $order]} {
+      set order [linsert [lreplace $order $first $first] 0 [lindex $order $first]]
+    }
+    dict set chain_order $chain $order
     dict set chain_domain $chain $domain
   }
 }

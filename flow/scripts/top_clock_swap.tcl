@@ -6,8 +6,11 @@
 # The balance is mended without a wire change. The top's balance chain goes
 # from LVT to RVT, which delays the top's registers and memories alike, and
 # then the partition branch goes from LVT to SLVT, a level at a time, which
-# speeds up all four partitions alike. A step is kept only while the
-# partitions stay late at SS, since a partition clocked early loses its
+# speeds up all four partitions alike. Last, the top's own tree goes from LVT
+# to RVT a level at a time, from the root to the leaves, which delays every
+# register below it alike (trestle_route_3: clk_ring was still 49 ps late at
+# SS once the chain and the branch were swapped). A step is kept only while
+# the partitions stay late at SS, since a partition clocked early loses its
 # paths into the top.
 proc clock_offset {clock_name port corner} {
   set sum 0.0
@@ -40,6 +43,87 @@ proc balance_steps {port} {
     set group {}
     foreach inst [dict get $levels $level] {
       lappend group $inst SL
+    }
+    lappend steps $group
+  }
+
+  # The builder names its buffers clkbuf_LEVEL_..._ROOT and clkbuf_leaf_N_ROOT,
+  # with the root net named after the port, or PORT_regs behind a chain. A
+  # register given a buffer of its own by the tree stage (clkbuf_sink_N) has
+  # it in place of a leaf. A level is swapped only where every register and
+  # memory of the port passes the same number of its buffers, so that the
+  # swap delays them alike: at the top's clk_core the clock gates hang on the
+  # leaves of a shallower tree than the ungated registers.
+  set tree [dict create]
+  set passes {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match clkbuf* [$inst getName]] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL"} {
+      set pin [$inst findITerm clk]
+    }
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    set net [$pin getNet]
+    set count [dict create]
+    set seen {}
+    set reached 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+      if {[llength [$net getBTerms]]} {
+        set reached [expr {[[lindex [$net getBTerms] 0] getName] eq $port}]
+        break
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set buffer [$driver getInst]
+      set name [$buffer getName]
+      set level ""
+      if {[regexp "^clkbuf_(leaf_\\d+_${port}(?:_regs)?|sink_\\d+)\$" $name]} {
+        set level leaf
+      } else {
+        regexp "^clkbuf_(\\d+)(?:_\\d+)*_${port}(?:_regs)?\$" $name -> level
+      }
+      if {$level ne ""} {
+        dict incr count $level
+        lappend seen $level $buffer
+      }
+      set input [$buffer findITerm A]
+      if {$input eq "NULL"} {
+        set input [$buffer findITerm CLK]
+      }
+      if {$input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+    if {$reached} {
+      lappend passes $count
+      foreach {level buffer} $seen {
+        dict set tree $level $buffer 1
+      }
+    }
+  }
+  set tree_levels [lsort -integer [lsearch -all -inline -not [dict keys $tree] leaf]]
+  if {[dict exists $tree leaf]} {
+    lappend tree_levels leaf
+  }
+  foreach level $tree_levels {
+    set counts {}
+    foreach count $passes {
+      lappend counts [expr {[dict exists $count $level] ? [dict get $count $level] : 0}]
+    }
+    if {[llength [lsort -unique $counts]] != 1} {
+      continue
+    }
+    set group {}
+    foreach inst [dict keys [dict get $tree $level]] {
+      lappend group $inst R
     }
     lappend steps $group
   }

@@ -2,6 +2,49 @@
 source [file dirname [info script]]/top_wires.tcl
 estimate_lone_wires
 
+# REGISTERS ON BRANCH NETS
+# The builder can leave a register on a net that also feeds tree buffers, one
+# stage ahead of its neighbours and at the end of a long branch wire (in
+# trestle_route_2, u_dump_buffer.read_pointer[7] saw 100 ps of clock slew at
+# TT, against 60). Each such register gets a buffer of its own beside it.
+set sink_master [$db findMaster BUFx4_ASAP7_75t_L]
+set sink_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set feeds_tree 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      # The builder's dummy loads (clkload*) drive nothing.
+      set output [[$iterm getInst] findITerm Y]
+      if {[$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
+        set feeds_tree 1
+      }
+    } elseif {![$master isBlock] && [$master findMTerm CLK] ne "NULL" && ![string match ICG* [$master getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {!$feeds_tree} {
+    continue
+  }
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] - x y
+    set output [clock_net clknet_sink_$sink_buffers]
+    $iterm disconnect
+    $iterm connect $output
+    add_buffer $sink_master clkbuf_sink_$sink_buffers $net $output $x $y
+    puts "register on a branch net: [[$iterm getInst] getName] on [$net getName]"
+    incr sink_buffers
+  }
+}
+puts "registers given a buffer of their own: $sink_buffers"
+
 # PARTITION CLOCK TREES
 # Each clock reaches its partition pins through a tree of its own, built
 # here from the clock port: one trunk down to the middle of the partition
