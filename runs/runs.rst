@@ -105,6 +105,28 @@ Each row is one run of the flow that decided something. Slack is at SS in functi
      - as band_route_4
      - 2427e91, on band_route_4
      - ``eco_b.rst``
+   * - trestle_route_3
+     - trestle
+     - GDS by make, route ECO again by hand, whole sign-off run
+     - +27.8 ps (worst corner)
+     - 0
+     - +4.8 ps (worst corner)
+     - 0
+     - one corner-spacing marker on M4; IR drop 7.04% against 2.5%
+     - die 167,900 um2, cells 5,222 um2
+     - 88da384, route ECO of d28abfc
+     - ``trestle_route.rst``
+   * - trestle_b
+     - trestle, revision B
+     - GDS streamed again with the partition's ECO, whole sign-off run
+     - as trestle_route_3
+     - 0
+     - as trestle_route_3
+     - 0
+     - as trestle_route_3
+     - as trestle_route_3
+     - a632ce9, on trestle_route_3 and eco_b
+     - ``trestle_route.rst``
    * - trestle_route_2
      - trestle
      - GDS by make, whole sign-off run

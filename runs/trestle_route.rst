@@ -1,6 +1,120 @@
 Top route around the partition's final views
 ============================================
 
+trestle_route_3
+---------------
+
+The top built by ``make -C flow trestle-final`` from synthesis to GDS around the views of ``band_route_4``, with the scripts of commit 88da384 (synthesis keeping register copies, the partition hold margin at global route, a buffer for a register on a branch net, no spare flop at a chain's head). The route ECO and finish stages were then run again on the same routed database, in a copy of the build folder, with the route ECO of commit d28abfc, and copied back. Detailed routing ran on twelve threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+     - Time
+   * - Synthesis
+     - 6,618 registers, 27 more than before, for the same area (20,039 um2)
+     - 20 s
+   * - Floorplan to detailed placement
+     - 1,089 spare cells, 2.58% of the cell area; no chain starts on a spare flop
+     - 6 min
+   * - Clock tree
+     - two registers given a buffer of their own; setup -0.6 ps, hold +8.5 ps; 4,574 hold buffers
+     - 326 s
+   * - Global route, with repair
+     - overflow 0 (7.9% used); setup +0.3 ps, hold +10.0 ps with 48 ps of uncertainty on the partitions' captures; 302 hold buffers
+     - 320 s
+   * - Detailed route, twelve threads
+     - 9,397 violations after the first pass, then 1,191, 681, 44, 6, 6 and 0; 19.2 GB at peak
+     - 61 min
+   * - Extracted, before the route ECO
+     - setup +27.8 ps at SS; hold -7.7 ps at SS and -35.8 ps at FF
+     -
+   * - Route ECO, first version (commit 88da384)
+     - clock swap of the chain and the branch; 95 data-path cells to RVT; hold +1.9 ps at SS, -4.2 ps at FF on two clk_ring endpoints
+     - 225 s
+   * - Route ECO again (commit d28abfc)
+     - clk_ring tree to RVT a level at a time; 102 cells to RVT, 7 of them launching registers
+     - 225 s
+   * - Final, extracted (flow's report)
+     - setup +27.8 ps at SS; hold +4.8 ps at SS and +5.1 ps at FF
+     -
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partitions after the top's registers
+     - clk_core SS
+     - clk_core FF
+     - clk_ring SS
+     - clk_ring FF
+   * - Before the swap
+     - 85.0 ps
+     - 75.4 ps
+     - 124.1 ps
+     - 90.5 ps
+   * - After the swap
+     - 7.5 ps
+     - 51.6 ps
+     - 10.6 ps
+     - 49.6 ps
+
+The first version of the route ECO left two hold misses at FF on clk_ring. One was ``u_band1/rst_ring_n``, which the swap of the top's clk_ring tree mended. The other was a ring register whose ``QN`` drives the scan input of a register clocked 64 ps later at FF, with no cell between (``u_ring.transfer_address[6]`` into ``u_ring.u_frame.read_value[1]``). That register now goes to RVT. Its first attempt found no launching register, because the database keeps the brackets of register names escaped.
+
+Sign-off
+~~~~~~~~
+
+The whole run (``signoff run signoff/trestle.toml``, configuration of this session's last commit) ended SIGNOFF FAIL: 27 checks passed, routing failed and IR drop stayed open. It took 67 minutes on eight cores.
+
+::
+
+   PASS  slack        42 of 42 items passed
+   PASS  gatesim      12 of 12 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  clocks       22 of 22 items passed
+   PASS  power        5 of 5 items passed
+   FAIL  routing      5 of 6 items passed
+           fail rules/Corner_Spacing/M4: 1 in .../routing/violations.txt: net6493 and net8723 at 261.636 149.652 um
+   OPEN  ir           0 of 2 items passed
+           fail drop/VDD: 7.0371 % (at most 2.5), 49.3 mV at clkbuf_memory_u_code_memory_gen_bank__2___u_bank_u_ram_3 (288.738, 266.49)
+           fail drop/VSS: 4.6523 % (at most 2.5), 32.6 mV at clkbuf_memory_u_code_memory_gen_bank__5___u_bank_u_ram_2 (288.738, 266.76)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - ``trestle_route_2``
+     - ``trestle_route_3``
+   * - Setup, worst corner
+     - +22.5 ps
+     - +27.8 ps
+   * - Hold, worst corner
+     - -10.8 ps at FF
+     - +4.8 ps at SS
+   * - Registers of the netlist unmatched in the RTL comparison
+     - 553
+     - 0
+   * - Gate-level runs failing
+     - all
+     - none
+   * - Port skew, clk_core at SS
+     - 81.4 ps
+     - within 55.6 ps
+   * - Clock slew at TT, worst pin
+     - 100.1 ps
+     - within 60 ps
+   * - Power, workload at TT
+     - refused (ring at 1.25 ns)
+     - 178.3 mW
+   * - Static IR drop, VDD
+     - not run
+     - 7.04%
+
+The static drop is the first on the top. Its map over 50 by 25 um tiles shows a bowl of 40 to 49 mV on VDD over the top's own logic and the code memories, from 150 to 400 um in x and 175 um up to the north edge, while the partitions read 5 to 25 mV. The grid there needs more straps between the bumps and the rails, which means a new floorplan and route of the top. The routing marker is a corner spacing on M4 between two signal nets that the router's own last pass had reported clean; sign-off finds it in each of its three tilings. The next route will be checked for it.
+
+Flat timing (``make checks``) improved at SS (hold -9.5 to -2.7 ps) but reads -6.7 ps at FF, on the path from the top's reset register ``band_core_rst_n[2]`` into ``u_band2/decimator_reset_n``, which the partition's view reads with margin. The top of revision B (``signoff/trestle_b.toml``) ran beside it on the same layout with the partition of ``eco_b``. It passed and failed the same checks, and failed also its frozen check, which refuses a start that is the final layout itself ("frozen.start is the final layout itself"). The configuration was then changed to freeze nothing, and was not run again.
+
+
 trestle_route_2
 ---------------
 

@@ -4,7 +4,8 @@ design = "designs/trestle_b.json"
 # REVISION B
 # The top of revision B is the routed top of revision A, unchanged, around
 # four copies of the partition's metal-only ECO. Only its GDS is written again,
-# with the partition's new layout (make trestle_b).
+# with the partition's new layout (make trestle_b). Its database is revision
+# A's own file, so there is nothing to freeze it against.
 
 # POWER
 # The workload runs the ring at the 20 ns that the functional mode signs off
@@ -24,10 +25,6 @@ sources.VSS = [["M9", 605.080, 50.000], ["M9", 605.080, 100.000], ["M9", 555.080
 synth = "build/trestle/1_synth_ports.v"
 odb = "build/trestle/6_final.odb"
 gds = "build/trestle_b/6_final.gds"
-
-[frozen]
-start = "build/trestle/6_final.odb"
-keep = ["placement", "clock_tree", "base_layers", "ports", "pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"
