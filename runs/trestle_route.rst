@@ -110,7 +110,7 @@ The whole run (``signoff run signoff/trestle.toml``, configuration of this sessi
      - not run
      - 7.04%
 
-The static drop is the first on the top. Its map over 50 by 25 um tiles shows a bowl of 40 to 49 mV on VDD over the top's own logic and the code memories, from 150 to 400 um in x and 175 um up to the north edge, while the partitions read 5 to 25 mV. The grid there needs more straps between the bumps and the rails, which means a new floorplan and route of the top. The routing marker is a corner spacing on M4 between two signal nets that the router's own last pass had reported clean; sign-off finds it in each of its three tilings. The next route will be checked for it.
+The static drop is the first on the top. Its map over 50 by 25 um tiles shows a bowl of 40 to 49 mV on VDD over the top's own logic and the code memories, from 150 to 400 um in x and 175 um up to the north edge, while the partitions read 5 to 25 mV. The bowl is the block of code memories (x 139 to 404 um, y 183 to 267 um). The memories cut the core grid's straps, and over the block the grid keeps one VDD strap on M8 and ten on M6, so the cells between and beside the memories are fed over their rails from far off. The upper straps must be carried over the memories, which means a new floorplan and route of the top. The bumps are also given as one point each on a 1.6 um M9 strap, where a pad would spread the current. The routing marker is a corner spacing on M4 between two signal nets that the router's own last pass had reported clean; sign-off finds it in each of its three tilings. The next route will be checked for it.
 
 Flat timing (``make checks``) improved at SS (hold -9.5 to -2.7 ps) but reads -6.7 ps at FF, on the path from the top's reset register ``band_core_rst_n[2]`` into ``u_band2/decimator_reset_n``, which the partition's view reads with margin. The top of revision B (``signoff/trestle_b.toml``) ran beside it on the same layout with the partition of ``eco_b``. It passed and failed the same checks, and failed also its frozen check, which refuses a start that is the final layout itself ("frozen.start is the final layout itself"). The configuration was then changed to freeze nothing, and was not run again.
 

@@ -23,7 +23,7 @@ Figures of the partition's sign-off come from its whole run (`signoff run signof
 | Coverage, lines / branches | 90% / 90% | band 98.8% / 96.5%, top 96.3% / 92.4% | `signoff --only coverage` | 2c6ef28 | met |
 | clk_core 900 MHz at SS after routing, hold at FF | slack not negative | partition setup +27.9 ps, hold +2.4 ps; top setup +27.8 ps, hold +4.8 ps at SS and +5.1 ps at FF (worst of SS, TT, FF in both modes) | `band_route_4`, `trestle_route_3` | d28abfc | met |
 | Transition, capacitance, fanout | within Liberty and SDC | none over at either level | `band_route_4`, `trestle_route_3` | d28abfc | met |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.33% (2.3 mV); top 7.04% on VDD (49.3 mV) and 4.65% on VSS, worst over the code memories near the north edge, 5 to 25 mV over the partitions | `band_route_4`, `trestle_route_3` | d28abfc | met for the partition, open for the top |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.33% (2.3 mV); top 7.04% on VDD (49.3 mV) and 4.65% on VSS, in the block of code memories, which cut the grid's upper straps; 5 to 25 mV over the partitions | `band_route_4`, `trestle_route_3` | d28abfc | met for the partition, open for the top |
 | DRC, LVS, antennas, routing | clean | DRC and LVS clean at both levels (the command's DRC ran on 36 of 180 windows of the partition and 341 of 1,701 of the top, its LVS traces metal and vias to the cells' pins, since the kit has no LVS deck; the kit has no antenna rules); routing clean in the partition, one corner-spacing marker on M4 at the top | `band_route_4`, `trestle_route_3` | d28abfc | met for the partition, open for the top |
 | Power | reported | partition 26.0 mW, whole die 178.3 mW in the workload at TT, with every clock at its signed-off period | `band_route_4`, `trestle_route_3` | 2b9e2f3 | reported |
 | Partition utilization and aspect | 52%, 1.25:1 | 52.0% at the floorplan, 1.25:1; 58.7% routed, with macros | `band_route_3` | 50e50c1 | met |
