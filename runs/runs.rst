@@ -114,7 +114,7 @@ Each row is one run of the flow that decided something. Slack is at SS in functi
      - 0
      - one corner-spacing marker on M4; IR drop 7.04% against 2.5%
      - die 167,900 um2, cells 5,222 um2
-     - 88da384, route ECO of d28abfc
+     - d28abfc, route ECO and finish run again by hand
      - ``trestle_route.rst``
    * - trestle_b
      - trestle, revision B

@@ -4,7 +4,7 @@ Top route around the partition's final views
 trestle_route_3
 ---------------
 
-The top built by ``make -C flow trestle-final`` from synthesis to GDS around the views of ``band_route_4``, with the scripts of commit 88da384 (synthesis keeping register copies, the partition hold margin at global route, a buffer for a register on a branch net, no spare flop at a chain's head). The route ECO and finish stages were then run again on the same routed database, in a copy of the build folder, with the route ECO of commit d28abfc, and copied back. Detailed routing ran on twelve threads.
+The top built by ``make -C flow trestle-final`` from synthesis to GDS around the views of ``band_route_4``, with the scripts that commit d28abfc holds (synthesis keeping register copies, the partition hold margin at global route, a buffer for a register on a branch net, no spare flop at a chain's head). The route ECO stage first ran in an earlier version. It and the finish stage were then run again by hand on the same routed database, in a copy of the build folder, with the route ECO of commit d28abfc, and copied back. Detailed routing ran on twelve threads.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,7 @@ The top built by ``make -C flow trestle-final`` from synthesis to GDS around the
    * - Extracted, before the route ECO
      - setup +27.8 ps at SS; hold -7.7 ps at SS and -35.8 ps at FF
      -
-   * - Route ECO, first version (commit 88da384)
+   * - Route ECO, first version
      - clock swap of the chain and the branch; 95 data-path cells to RVT; hold +1.9 ps at SS, -4.2 ps at FF on two clk_ring endpoints
      - 225 s
    * - Route ECO again (commit d28abfc)
