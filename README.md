@@ -6,7 +6,7 @@ TRESTLE-BB is the baseband tracking array of a four-band GNSS receiver, in ASAP7
 
 ![trestle, routed, with the four partitions along the south edge](runs/trestle_route.png)
 
-The partition `band` is signed off: its whole sign-off run ends SIGNOFF PASS with all 28 checks that apply passed, on the layout of run `band_route_3` and again on `band_route_4`, which `make` built from an empty build folder and which repeats it figure for figure. The top `trestle` is built by `make` around the partition's final views (run `trestle_route_3`) and is not signed off. Its whole sign-off run passes 27 checks, among them timing at every corner in both modes (setup +27.8 ps, hold +4.8 ps at SS and +5.1 ps at FF), the gate-level bench, the RTL comparison, DRC, LVS, clocks and power, and fails two: the static IR drop, 7.0% on VDD against 2.5%, in a bowl over the top's memories and logic north of the partitions, and one corner-spacing marker on M4 that the router's own last pass did not report. The grid needs more straps there, which takes a new floorplan and route of the top. The metal-only respin of the partition (revision B) is built by `eco/eco.mk` on the routed partition, and its whole sign-off run ends SIGNOFF PASS, with a layer XOR that differs only on V1 and above. The top of revision B (`make trestle_b`) keeps the routed top and streams it out with the new partition; its sign-off run fails where the top's does.
+The partition `band` is signed off: its whole sign-off run ends SIGNOFF PASS with all 28 checks that apply passed, on the layout of run `band_route_3` and again on `band_route_4`, which `make` built from an empty build folder and which repeats it figure for figure. The top `trestle` is built by `make` around the partition's final views (run `trestle_route_3`) and is not signed off. Its whole sign-off run passes 27 checks, among them timing at every corner in both modes (setup +27.8 ps, hold +4.8 ps at SS and +5.1 ps at FF), the gate-level bench, the RTL comparison, DRC, LVS, clocks and power, and fails two: the static IR drop, 7.0% on VDD against 2.5%, in a bowl over the top's memories and logic north of the partitions, and one corner-spacing marker on M4 that the router's own last pass did not report. The code memories cut the grid's upper straps there, and carrying them over the memories takes a new floorplan and route of the top. The metal-only respin of the partition (revision B) is built by `eco/eco.mk` on the routed partition, and its whole sign-off run ends SIGNOFF PASS, with a layer XOR that differs only on V1 and above. The top of revision B (`make trestle_b`) keeps the routed top and streams it out with the new partition; its sign-off run fails where the top's does.
 
 The RTL of both levels is frozen at commit 34433b7. Later RTL changes need a reason from a report, a review or a failing test. The runs since then changed only the benches, their cases, the constraints and the flow.
 
