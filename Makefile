@@ -67,13 +67,16 @@ signoff-band: layout-band
 signoff-trestle: layout-trestle signoff-band bump-sites-check
 	$(SIGNOFF) run signoff/trestle.toml
 
-# The top's power sources in signoff/trestle.toml are the bump sites that its
-# power grid stage writes; this fails when the two differ.
+# The power sources of both revisions of the top (signoff/trestle.toml and
+# signoff/trestle_b.toml) are the bump sites that the top's power grid stage
+# writes; this fails when either differs.
 bump-sites-check:
 	@test -f build/trestle/reports/bump_sites.toml || { echo "bump sites: build/trestle/reports/bump_sites.toml not found"; exit 1; }
-	@sed -n 's/^sources\.//p' signoff/trestle.toml | cmp -s - build/trestle/reports/bump_sites.toml \
-	  || { echo "bump sites: signoff/trestle.toml differs from build/trestle/reports/bump_sites.toml"; exit 1; }
-	@echo "bump sites: signoff/trestle.toml matches the power grid stage"
+	@for config in signoff/trestle.toml signoff/trestle_b.toml; do \
+	  sed -n 's/^sources\.//p' $$config | cmp -s - build/trestle/reports/bump_sites.toml \
+	    || { echo "bump sites: $$config differs from build/trestle/reports/bump_sites.toml"; exit 1; }; \
+	  echo "bump sites: $$config matches the power grid stage"; \
+	done
 
 # Revision B: the partition's metal-only ECO on its routed database, and the
 # top of revision A around it.
@@ -81,7 +84,7 @@ signoff-band_b: layout-band
 	$(MAKE) band_b
 	$(SIGNOFF) run signoff/band_b.toml
 
-signoff-trestle_b: layout-trestle signoff-band_b
+signoff-trestle_b: layout-trestle signoff-band_b bump-sites-check
 	$(MAKE) trestle_b
 	$(SIGNOFF) run signoff/trestle_b.toml
 

@@ -34,28 +34,68 @@ pdngen
 
 if {$design_top ne "band"} {
   # BUMP SITES
-  # A regular array on the M9 straps, one site every bump pitch along each
-  # strap, written out as the feed points that sign-off takes for each net.
+  # A regular array over the M9 bundles, one site of each net every bump pitch
+  # along its bundle. Each site is a landing pad of bump_pad um square, which
+  # contacts every strap of the bundle under it; sign-off takes it as feed
+  # points one strap width apart along each of those straps, written out for
+  # each net.
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set sites [open $build_dir/reports/bump_sites.toml w]
   foreach net {VDD VSS} first {0.5 1.0} {
-    set points {}
+    set straps {}
     foreach swire [[$block findNet $net] getSWires] {
       foreach shape [$swire getWires] {
-        if {[$shape isVia] || [[$shape getTechLayer] getName] ne $supply_pin_layer} {
-          continue
-        }
-        set x [expr {([$shape xMin] + [$shape xMax]) / 2.0 / $dbu}]
-        for {set y [expr {$first * $bump_pitch}]} {$y * $dbu < [$shape yMax]} {set y [expr {$y + $bump_pitch}]} {
-          if {$y * $dbu > [$shape yMin]} {
-            lappend points [format {["%s", %.3f, %.3f]} $supply_pin_layer $x $y]
-          }
+        if {![$shape isVia] && [[$shape getTechLayer] getName] eq $supply_pin_layer} {
+          lappend straps [list [expr {([$shape xMin] + [$shape xMax]) / 2}] [$shape yMin] [$shape yMax] \
+            [expr {[$shape xMax] - [$shape xMin]}]]
         }
       }
     }
+    # By x, then by y (lsort is stable).
+    set straps [lsort -integer -index 0 [lsort -integer -index 1 $straps]]
+
+    # Straps closer than two bundle pitches form one bundle.
+    set bundles {}
+    set bundle {}
+    foreach strap $straps {
+      if {[llength $bundle] && [lindex $strap 0] - [lindex $bundle end 0] > 2 * $bundle_pitch * $dbu} {
+        lappend bundles $bundle
+        set bundle {}
+      }
+      lappend bundle $strap
+    }
+    if {[llength $bundle]} {
+      lappend bundles $bundle
+    }
+
+    set points {}
+    set count 0
+    set half [expr {$bump_pad / 2 * $dbu}]
+    foreach bundle $bundles {
+      set center [expr {([lindex $bundle 0 0] + [lindex $bundle end 0]) / 2.0}]
+      set top [tcl::mathfunc::max {*}[lmap strap $bundle {lindex $strap 2}]]
+      for {set y [expr {$first * $bump_pitch * $dbu}]} {$y < $top} {set y [expr {$y + $bump_pitch * $dbu}]} {
+        set hit 0
+        foreach strap $bundle {
+          lassign $strap x low high width
+          if {abs($x - $center) + $width / 2.0 > $half} {
+            continue
+          }
+          set steps [expr {int(2 * $half / $width)}]
+          for {set step 0} {$step < $steps} {incr step} {
+            set point [expr {$y + ($step - ($steps - 1) / 2.0) * $width}]
+            if {$point - $width / 2.0 >= $low && $point + $width / 2.0 <= $high} {
+              lappend points [format {["%s", %.3f, %.3f]} $supply_pin_layer [expr {double($x) / $dbu}] [expr {$point / $dbu}]]
+              set hit 1
+            }
+          }
+        }
+        incr count $hit
+      }
+    }
     puts $sites "$net = \[[join $points {, }]\]"
-    puts "bump sites: [llength $points] on $net"
+    puts "bump sites: $count on $net, [llength $points] feed points"
   }
   close $sites
 }

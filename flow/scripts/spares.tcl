@@ -233,6 +233,11 @@ proc row_share {column row} {
   return [expr {$covered / (double($right - $left) * ($top - $bottom))}]
 }
 
+# A level's settings may give a row share of their own (level_spare_row_share).
+if {[info exists level_spare_row_share]} {
+  set spare_row_share $level_spare_row_share
+}
+
 # The regions in use are found with the largest group, and found again while
 # the groups grow because some region had no room.
 set regions {}
@@ -298,6 +303,21 @@ set per_region [dict create]
 foreach region $regions place $places group [deal [llength $regions]] {
   lassign $region column row
   lassign $place x0 y orients
+
+  # A group with fewer cells than the largest may still pack into more rows
+  # (wider cells, or a flop and its tie), and then takes a place of its own.
+  set packed_rows [pack_rows [group_cells $group]]
+  if {[llength $packed_rows] > [llength $orients]} {
+    set widths {}
+    foreach packed $packed_rows {
+      lappend widths [lindex $packed 0]
+    }
+    set place [find_place $column $row $widths]
+    if {[llength $place] == 0} {
+      error "spares: region $column,$row has no room for its group of [llength $group] spares"
+    }
+    lassign $place x0 y orients
+  }
   set prefix spare_${column}_$row
   set tie_nets [dict create]
   foreach level {low high flop_low} {

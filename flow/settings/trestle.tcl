@@ -31,11 +31,31 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
 # POWER
+# Bump sites: one of each net every bump pitch along each M9 bundle, each a
+# landing pad of bump_pad um over the bundle's straps (top_pdn.tcl, pdn.tcl).
+# A bundle is bump_bundle straps of 1.6 um at bundle_pitch, on the 0.08 um
+# track grid (with five straps at 2.6 or 2.64 um, gaps of 1.0 or 1.04 um, the
+# grid generator dropped every other strap). M7 straps every m7_pitch um a
+# net, M8 straps every m8_pitch um a net.
 set supply_pin_layer M9
 set bump_pitch 50.0
+set bump_bundle 3
+set bundle_pitch 5.28
+set bump_pad 13.0
+set m7_pitch 16.8
+set m8_pitch 10.0
 
 # PLACEMENT
 set place_density 0.55
+
+# SPARES
+# Regions whose rows cover 11% of them take spares: the strip along the south
+# edge under the partitions (12 to 17%) and the regions over the code memories
+# (11%, rows only in the gaps between them). At the partition's 25%,
+# trestle_route_3 had spares in 43 regions; at 11%, 51, but the regions over
+# the memories still find no room for a group, so the spread target's tile
+# over them stays without spares.
+set level_spare_row_share 0.11
 set max_wire_length 150
 set repair_vts {LVT}
 set timing_repair_vts {LVT SLVT}
@@ -43,9 +63,12 @@ set setup_margin 0
 
 # GLOBAL ROUTE
 # Hold repair at global route on the paths through the partitions' pins: the
-# SDC's 8 ps of uncertainty plus 40, and an early derate of 0.90 against the
-# SDC's 0.95 on the partitions' own arcs (global_route.tcl).
-set partition_hold_uncertainty 48
+# SDC's 8 ps of uncertainty plus 52, and an early derate of 0.90 against the
+# SDC's 0.95 on the partitions' own arcs (global_route.tcl). With 40 ps more,
+# trestle_route_3 met hold at every corner in sign-off, but flat timing read
+# a partition capture 11.5 ps worse than the top's own run (-6.7 ps at FF,
+# band_core_rst_n[2] into u_band2's decimator_reset_n); 12 ps more covers it.
+set partition_hold_uncertainty 60
 set partition_early_derate 0.90
 
 # CLOCK WIRES
