@@ -125,6 +125,58 @@ for {set round 1} {$round <= 8} {incr round} {
     break
   }
 }
+
+# SLEW BY THRESHOLD SWAP
+# At the top, extracted wires can leave a weak driver over the slew limit
+# (trestle_route_4: a hold buffer, HB4xp67 in LVT, driving 48 um of wire to
+# four registers at 331 ps against 320 ps at SS, with 131 ps of hold slack
+# at the loads). Its driver takes the SLVT flavour, which shares its layout,
+# unless that leaves a load under the hold margin. Every partition pin ended
+# within the limit without it (band_route_4), so the partition keeps its
+# result.
+proc slew_violators {} {
+  tee -quiet -variable text {report_check_types -max_slew -violators -corner ss}
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[lindex $line end] eq "(VIOLATED)"} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return $pins
+}
+if {[llength $hard_blocks]} {
+  set over [slew_violators]
+  set drivers {}
+  foreach name $over {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
+    if {[llength $driver] == 1 && [lsearch -exact $drivers [get_full_name $driver]] < 0} {
+      lappend drivers [get_full_name $driver]
+    }
+  }
+  set slew_swaps 0
+  foreach driver $drivers {
+    set inst [$block findInst [string map {"\[" "\\\[" "\]" "\\\]"} [get_full_name [[get_pins $driver] instance]]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {![regsub {_ASAP7_75t_(L|R)$} [$master getName] {_ASAP7_75t_SL} faster]} {
+      continue
+    }
+    $inst swapMaster [$db findMaster $faster]
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction == input"]
+    set worst [tcl::mathfunc::min {*}[lmap load $loads {get_property $load slack_min}]]
+    if {$worst < $hold_margin} {
+      $inst swapMaster $master
+      lappend summary "  slew: $driver kept as [$master getName], hold [format %.1f $worst] ps with $faster"
+      continue
+    }
+    lappend swaps [$inst getName] [$master getName] $faster
+    incr slew_swaps
+  }
+  lappend summary "slew: [llength $over] pins over the limit at SS, [llength $drivers] drivers, $slew_swaps swapped to SLVT, [llength [slew_violators]] pins over after"
+}
+
 # No slack summary follows the swaps: in this session the swapped cells'
 # timing read 750 ps of setup miss where a new session on the saved database
 # read +27.9 ps (band, 8 swaps). Sign-off times the result.
