@@ -18,7 +18,7 @@ The back end takes each level from its placed database (``3_place.odb``) to a ro
    * - Detailed route
      - ``detail_route.tcl``
      - ``5_2_detail_route.odb``
-   * - Hold by threshold swap
+   * - Hold and slew by threshold swap
      - ``route_eco.tcl``
      - ``5_3_route_eco.odb``
    * - Fill and layout
@@ -55,7 +55,7 @@ Routing
 
 Signal routing uses M2 to M6 in the partition and M2 to M7 at the top, and clocks use M4 and above. The global router keeps spare capacity of 50% on M2, 30% on M3 and 20% above. M2 and M3 carry most of the demand and all the pin access, while M5 and M6 were almost empty after placement. Crowded lower layers make detailed routing slow.
 
-After global routing, slew, capacitance and fanout are repaired, and then setup and hold again, all on global-route parasitics. The electrical repair keeps a slew margin of 20%, because extracted wires read up to 15% more slew than the global route's estimate (on ``band_route_2`` a net of about 100 loads read 300 ps here and 345 ps after routing, against 320 ps). When timing repair leaves a slew violation, a second electrical pass follows (at the top, a 195 um net to ``ring_out_data[11]`` at 380 ps); a level that timing repair leaves clean keeps its result. At the top, hold repair at global route allows for the step to extracted wires on the paths through the partitions' pins. In ``trestle_route_2`` the extracted top tree clocked the partitions up to 60 ps later, against the top's registers, at FF than this stage had estimated, so the 24 ADC inputs, which run from the ports straight into the partitions, missed hold by 11 ps at FF, and flat timing read paths into and out of a partition up to 10 ps worse than the views did. For this repair only, every path that a partition captures takes 48 ps of hold uncertainty (the SDC's 8 ps and 40 more, ``partition_hold_uncertainty``), and the partitions' own arcs take an early derate of 0.90 against the SDC's 0.95 (``partition_early_derate``), about 14 ps on a path that a partition launches. The repair then put in 302 hold buffers where ``trestle_route_2`` had 155.
+After global routing, slew, capacitance and fanout are repaired, and then setup and hold again, all on global-route parasitics. The electrical repair keeps a slew margin of 20%, because extracted wires read up to 15% more slew than the global route's estimate (on ``band_route_2`` a net of about 100 loads read 300 ps here and 345 ps after routing, against 320 ps). When timing repair leaves a slew violation, a second electrical pass follows (at the top, a 195 um net to ``ring_out_data[11]`` at 380 ps); a level that timing repair leaves clean keeps its result. At the top, hold repair at global route allows for the step to extracted wires on the paths through the partitions' pins. In ``trestle_route_2`` the extracted top tree clocked the partitions up to 60 ps later, against the top's registers, at FF than this stage had estimated, so the 24 ADC inputs, which run from the ports straight into the partitions, missed hold by 11 ps at FF, and flat timing read paths into and out of a partition up to 10 ps worse than the views did. For this repair only, every path that a partition captures takes 60 ps of hold uncertainty (the SDC's 8 ps and 52 more, ``partition_hold_uncertainty``), and the partitions' own arcs take an early derate of 0.90 against the SDC's 0.95 (``partition_early_derate``), about 14 ps on a path that a partition launches. At 48 ps, ``trestle_route_3`` met hold in sign-off, but flat timing read a partition capture 11.5 ps worse (-6.7 ps at FF, ``band_core_rst_n[2]`` into ``u_band2/decimator_reset_n``); at 60 ps, ``trestle_route_4`` passes flat timing at both corners (func hold +3.8 ps at FF). The repair put in 302 hold buffers in ``trestle_route_3`` and 227 in ``trestle_route_4``.
 
 The kit's technology LEF has no antenna rules and the library has no diode. Antenna repair therefore has nothing to do, and ``check_antennas`` must find nothing.
 
@@ -71,6 +71,8 @@ Extracted wires cost some short paths a few picoseconds of hold that the global-
 At the top, the stage first checks the clock balance with extracted wires (``top_clock_swap.tcl``). In ``trestle_route_2`` the top's own tree came out about 100 ps faster than the estimates that the tree stage balanced on (662.5 ps at SS against 752.6 ps), so the partitions captured late. The stage swaps the top's balance chain from LVT to RVT, one stage at a time, and then the partition branch from LVT to SLVT, a level at a time, for as long as the partitions stay late at SS. The first delays the top's registers and memories alike, the second speeds up all four partitions alike, and no wire changes. A swap moves SS about three times as far as FF, so the partitions stay about 55 ps late at FF, which hold repair before routing must cover in the next run. When the chain and the branch are used up and the partitions are still late, the top's own tree goes from LVT to RVT a level at a time, from the root to the leaves, but only on levels that every register and memory of that clock passes the same number of times, so that all of them move alike. In ``trestle_route_3`` this took clk_ring from 49.1 ps late at SS to 10.6 ps. At the clk_core tree only the root and the leaves qualify, since the clock gates hang on the leaves of a shallower tree than the ungated registers. The stage also stops when the SPEF names a node that the netlist lacks (STA-1652), since such a net is timed without its wire.
 
 At the top, a path that is still under the margin once its data cells are swapped takes an RVT launching register, whose clock-to-output is slower. In ``trestle_route_3`` the last miss was a ring register that drives the scan input of one clocked 64 ps later at FF, with no cell between. The partition has no such path, and keeps its result.
+
+Last, at the top, the driver of each pin over the slew limit at SS takes its SLVT flavour, which shares its layout, unless a load of its net then falls under the hold margin. In the first whole sign-off run of ``trestle_route_4`` a hold buffer (``HB4xp67`` in LVT) drove 48 um of wire to four registers at 331 ps against the 320 ps limit, with 131 ps of hold slack at its loads; after the swap the worst slew over the block is 308 ps (``wire6154/A``), and the run passes. The partition had no pin over the limit (``band_route_4``), and keeps its result.
 
 The swap margin is now 6 ps, since flat timing can read a partition's inner hold paths a few picoseconds worse than the partition's own run. On ``band_route_3`` eight swaps were made. After the swaps, timing in the same session read a setup miss of 750 ps where a new session on the saved database read +27.9 ps, so the stage reports no slack after its swaps, and sign-off times the result.
 

@@ -129,7 +129,7 @@ The top is sized around the partition's abstract. The four partitions stand west
 
 The keep-out has a placement blockage, an obstruction on every routing and cut layer, and rows cut back to its west edge, so no cell, tap, wire or via can enter it. The eight code memory banks stand along the north edge, centred over the boundary between ``u_band1`` and ``u_band2`` where the requests of all four partitions meet. They are placed in pairs whose pin edges face an 8.64 um channel, and the space below them is left to the arbiter and funnel shift, which the placer pulls there by their connections. The two dump buffer banks form one more facing pair to the west, under the AXI4-Stream pins. The ADC buses are on the south edge under their partitions. The ring, clocks, resets and scan are on the north edge. The ring and the scan chains enter at the west end, where ``u_band0`` takes them, and leave west of the keep-out, near ``u_band3``. ``clk_core`` enters beside the keep-out, where the PLL will sit. Signal routing is M2 to M7.
 
-The top grid has the same rails and M5 and M6 straps at twice the partition's pitch, since the top's cells are sparse, adds M7 straps every 25 um, and ends in a mesh of 1.6 um straps on M8 and M9 at a 50 um pitch for each net. Every M9 strap is a supply pin. The bump sites are a regular 50 um array on the M9 straps, written to ``reports/bump_sites.toml`` as the feed points for sign-off. The partitions' M6 pins are joined to the M7 straps that cross them, and those to the mesh, by stacked vias. V6 arrays take cut pitches of 0.34 um across the M7 strap and 0.08 um along it, and V8 arrays 0.114 um, since the default arrays break the kit's spacing (a V6 pitch of 0.078 um both ways still leaves cuts closer than the deck's array rule). The kit gives M8 and M9 no resistance, which stops OpenROAD's drop analysis, so the flow gives both the resistance of 0.01 that sign-off uses. The static drop limit of 3% is split between 2.5% for the top grid and 0.5% inside a partition, since the drops of the two levels add.
+The top grid has the same rails and M5 and M6 straps at twice the partition's pitch, since the top's cells are sparse, adds M7 straps every 16.8 um for each net, a dense M8 mesh of 1.6 um straps every 10 um for each net, and on M9 a bundle of three 1.6 um straps (5.28 um apart) for each net every 50 um. M8 and M9 stay at 1.6 um, under the kit's widest (2 um); the kit's sheet resistance of 0.4 ohm a square on M7 to M9 makes those layers the grid's bottleneck, so more copper comes as more straps. With five straps a bundle, 1.0 or 1.04 um apart, the grid generator dropped every other one, so a bundle has three. Every M9 strap is a supply pin. The bump sites are a regular array, one of each net every 50 um along each bundle; each is a 13 um landing pad over the bundle, written to ``reports/bump_sites.toml`` as feed points one strap width apart along every strap under it (1,344 a net), which sign-off takes as its sources. In ``trestle_route_3`` (M7 every 25 um, M8 every 50 um, one M9 strap and one feed point a bump) the drop read 7.04% on VDD over the code memories; in ``trestle_route_4`` it read 2.15%. The partitions' M6 pins are joined to the M7 straps that cross them, and those to the mesh, by stacked vias. V6 arrays take cut pitches of 0.34 um across the M7 strap and 0.08 um along it, and V8 arrays 0.114 um, since the default arrays break the kit's spacing (a V6 pitch of 0.078 um both ways still leaves cuts closer than the deck's array rule). The kit gives M8 and M9 no resistance, which stops OpenROAD's drop analysis, so the flow gives both the resistance of 0.01 that sign-off uses. The static drop limit of 3% is split between 2.5% for the top grid and 0.5% inside a partition, since the drops of the two levels add.
 
 Partition abstract
 ------------------

@@ -105,6 +105,28 @@ Each row is one run of the flow that decided something. Slack is at SS in functi
      - as band_route_4
      - 2427e91, on band_route_4
      - ``eco_b.rst``
+   * - trestle_route_4
+     - trestle
+     - GDS by make, route ECO and finish again by hand, whole sign-off run: SIGNOFF PASS
+     - +32.8 ps (worst corner)
+     - 0
+     - +6.0 ps (worst corner)
+     - 0
+     - clean; IR drop 2.15% against 2.5%
+     - die 167,900 um2, cells 5,288 um2
+     - bdf0b2c, route ECO and finish of 4de04da
+     - ``trestle_route.rst``
+   * - trestle_b (second)
+     - trestle, revision B
+     - GDS streamed again with the partition's ECO, whole sign-off run: SIGNOFF PASS
+     - as trestle_route_4
+     - 0
+     - as trestle_route_4
+     - 0
+     - as trestle_route_4
+     - as trestle_route_4
+     - 4de04da, on trestle_route_4 and eco_b
+     - ``trestle_route.rst``
    * - trestle_route_3
      - trestle
      - GDS by make, route ECO again by hand, whole sign-off run

@@ -29,3 +29,35 @@ band_b,setup_slack_ns,0.027933
 band_b,synth_cells,36822
 band_b,timed_endpoints,32213
 band_b,wire_length_um,214101
+trestle,bench_chunk_cycles,16
+trestle,bench_clocks_set_ns,425470
+trestle,bench_code_latency,4
+trestle,cell_area_um2,5288.12
+trestle,core_area_um2,165970
+trestle,die_area_um2,167896
+trestle,excepted_endpoints,672
+trestle,exceptions,23
+trestle,hold_slack_ns,0.00602
+trestle,max_delays_ns,21.111
+trestle,period_ns,1.111
+trestle,power_mw,178.561
+trestle,setup_slack_ns,0.032828
+trestle,synth_cells,23076
+trestle,timed_endpoints,30564
+trestle,wire_length_um,480779
+trestle_b,bench_chunk_cycles,16
+trestle_b,bench_clocks_set_ns,425470
+trestle_b,bench_code_latency,4
+trestle_b,cell_area_um2,5288.12
+trestle_b,core_area_um2,165970
+trestle_b,die_area_um2,167896
+trestle_b,excepted_endpoints,672
+trestle_b,exceptions,23
+trestle_b,hold_slack_ns,0.00602
+trestle_b,max_delays_ns,21.111
+trestle_b,period_ns,1.111
+trestle_b,power_mw,178.566
+trestle_b,setup_slack_ns,0.032828
+trestle_b,synth_cells,23076
+trestle_b,timed_endpoints,30564
+trestle_b,wire_length_um,480779

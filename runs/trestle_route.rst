@@ -1,6 +1,71 @@
 Top route around the partition's final views
 ============================================
 
+trestle_route_4
+---------------
+
+The top built by ``make layout-trestle`` from synthesis to GDS around the views of ``band_route_4``, with the scripts of commit bdf0b2c: the new upper grid (M7 every 16.8 um a net, M8 every 10 um a net, three M9 straps under each bump column, each bump a 13 um pad), 60 ps of hold uncertainty on the partitions' captures at global route, and spares in regions with 11% of rows. Its first whole sign-off run failed only on slew (five pins at 331 ps against 320 ps at SS, behind one hold buffer). The route ECO of commit 4de04da then swapped that buffer to SLVT; it and the finish stage were run on the same routed database in a copy of the build folder and copied back. Detailed routing ran on twelve threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+     - Time
+   * - Synthesis
+     - 23,090 cells (as before)
+     - 20 s
+   * - Floorplan to detailed placement
+     - 1,344 feed points a net at 56 bump sites; 1,113 spare cells, 2.61% of the cell area, in 51 of 112 regions
+     - 5 min
+   * - Clock tree
+     - setup -0.5 ps, hold +7.0 ps; 5,185 hold buffers
+     - 238 s
+   * - Global route, with repair
+     - overflow 0 (8.1% used); setup +4.1 ps, hold +10.0 ps with 60 ps of uncertainty on the partitions' captures; 227 hold buffers
+     - 181 s
+   * - Detailed route, twelve threads
+     - 9,820 violations after the first pass, then 1,148, 682, 19 and 0; 20.7 GB at peak
+     - 42 min
+   * - Route ECO
+     - hold -24.6 ps at SS and -42.4 ps at FF routed, -5.9 and -0.6 ps after the top's clock swaps; 17 cells to RVT; then one slew driver to SLVT (5 pins over, none after)
+     - 152 s
+   * - Final, extracted (flow's report)
+     - setup +32.8 ps at SS; hold +12.9 ps at SS and +6.0 ps at FF (func), +15.5 and +6.3 ps (shift)
+     - 77 s
+
+Sign-off
+~~~~~~~~
+
+The first whole run (``signoff run signoff/trestle.toml``, on the database before the slew swap) ended SIGNOFF FAIL with 28 checks passed; routing, DRC and LVS passed, and the static drop passed for the first time:
+
+::
+
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 5 pins over; worst u_dump_ingress.gen_band[0].gathered[170]$_DFF_P_/D 0.3307 ns (at most 0.32)
+   PASS  routing      6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+           drop/VDD: 2.148 % (at most 2.5), 15 mV at clkbuf_memory_u_dump_buffer_gen_bank__0___u_bank_u_ram_1 (335.124, 267.03)
+           drop/VSS: 1.7463 % (at most 2.5), 12.2 mV at clkbuf_memory_u_code_memory_gen_bank__4___u_bank_u_ram_3 (335.124, 266.76)
+
+The second whole run (``signoff run signoff/trestle.toml --record``, on the database after the slew swap, configuration of commit 4de04da with the rows of the top taken out of ``signoff/pending``) ended SIGNOFF PASS: 29 checks passed, and the figures are in ``runs/signoff.csv``. It took 53 minutes on eight cores, beside the run of revision B on six.
+
+::
+
+   PASS  electrical   13 of 13 items passed
+           slew/func/SS: 0 pins over; worst wire6154/A 0.3076 ns (at most 0.32)
+   PASS  slack        42 of 42 items passed
+   PASS  power        5 of 5 items passed (178.56 mW at TT)
+   PASS  ir           2 of 2 items passed
+           drop/VDD: 2.148 % (at most 2.5), 15 mV; drop/VSS: 1.7463 %, 12.2 mV
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed (341 of the die's 1,701 windows)
+   SIGNOFF PASS trestle: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The drop is about twice what OpenROAD's own analysis of the placed top read for this grid (8.3 mV), which left out the clock and repair buffers. Flat timing across the hierarchy (``make checks``) passes at both corners in both modes: func setup +27.9 ps, hold +7.8 ps at SS and +3.8 ps at FF; shift hold +0.3 ps at SS and +4.0 ps at FF. Spares stand in 15 of the 16 tiles of the target's grid (the tile over the code memories has none).
+
+The top of revision B (``make trestle_b``, ``signoff run signoff/trestle_b.toml --record``) is the same routed database streamed out with the GDS of ``eco_b``. Its whole run, beside the top's on six cores, ended SIGNOFF PASS with 29 checks passed and the same figures (power 178.57 mW); its configuration freezes nothing (see ``signoff/pending``). A first run of it, on the database before the slew swap, was stopped once the top's run had shown the slew miss; it had passed the static drop by then.
+
 trestle_route_3
 ---------------
 
