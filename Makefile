@@ -1,6 +1,6 @@
 PYTHON ?= python3
 SIGNOFF ?= signoff
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: test model-test cases function function-band function-trestle \
         place-band check-floorplan early early-band early-trestle \

@@ -20,7 +20,7 @@ Figures of the partition's sign-off come from its whole run (`signoff run signof
 | Code round trip, four partitions asking in one cycle | 7 clocks at most | 7, 4 uncontended | top bench `contention`, `workload` | 0dbdcfc | met |
 | Bench runs against the reference model | all pass | band 7 of 7, top 6 of 6 on the RTL; at gate level both levels pass on their synthesized and final netlists from three random starts and from all ones | `signoff`, bench and gatesim, `band_route_4`, `trestle_route_4` | 4de04da | met |
 | Mutants caught, all / control | 85% / 70% | band 90% / 95%, top 100% / 80% | `signoff --only mutants` | 2c6ef28 | met |
-| Coverage, lines / branches | 90% / 90% | band 98.8% / 96.5%, top 96.3% / 92.4% | `signoff --only coverage` | 2c6ef28 | met |
+| Coverage, lines / branches | 90% / 90% | band 98.8% / 96.5%, top 96.3% / 92.5%; both also in the test command | `signoff`, coverage, `band_route_4`, `trestle_route_4` | 4de04da | met |
 | clk_core 900 MHz at SS after routing, hold at FF | slack not negative | partition setup +27.9 ps, hold +2.4 ps; top setup +32.8 ps, hold +6.0 ps (worst of SS, TT, FF in both modes; +12.9 ps at SS) | `band_route_4`, `trestle_route_4` | 4de04da | met |
 | Transition, capacitance, fanout | within Liberty and SDC | none over at either level; the top's worst slew 308 ps against 320 ps at SS, after the route ECO took one hold buffer to SLVT (331 ps before) | `band_route_4`, `trestle_route_4` | 4de04da | met |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.33% (2.3 mV); top 2.15% on VDD (15.0 mV) and 1.75% on VSS (12.2 mV), worst on the north edge between the memories, with M8 every 10 um a net, three M9 straps a bump column and 13 um bump pads (7.04% on VDD in `trestle_route_3`) | `band_route_4`, `trestle_route_4` | 4de04da | met |
@@ -64,6 +64,6 @@ The project needs the `signoff` command, which is its sign-off and is configured
 make test
 ```
 
-runs the model's tests, the four-state simulation of both levels with its self-test, `signoff run --only lock,design,bench,mutants` at both levels, the partition's flow through placement with its floorplan check (and the check's own self-test), and `signoff run --early` on the placed partition and on the top's synthesized netlist. `.ci/run` installs what is missing and calls it. On a clean checkout, with an empty environment, it took 17 minutes at commit 60c5b54, most of it in the mutant runs and the partition's placement; there the partition's grid and spare stages wrote the same databases, byte for byte, as the build of `band_route_4`. Other targets: `make place-band`, `make synth-trestle`, `make -C flow trestle-place` (which first writes the partition's abstract views), and `make cases`, which regenerates the bench vectors from the model.
+runs the model's tests, the four-state simulation of both levels with its self-test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement with its floorplan check (and the check's own self-test), and `signoff run --early` on the placed partition and on the top's synthesized netlist. `.ci/run` installs what is missing and calls it. On a clean checkout, with an empty environment, it took 17 minutes at commit 60c5b54, most of it in the mutant runs and the partition's placement; there the partition's grid and spare stages wrote the same databases, byte for byte, as the build of `band_route_4`. Other targets: `make place-band`, `make synth-trestle`, `make -C flow trestle-place` (which first writes the partition's abstract views), and `make cases`, which regenerates the bench vectors from the model.
 
 `make signoff` builds both levels from the RTL to GDS, writes the partition's views from its routed database, runs the sign-off command on each level, builds revision B of the partition and the top around it (`make band_b trestle_b`, from `eco/eco.mk`) and judges both, and then runs the project's own checks. A level that fails stops it; `make -k signoff` shows every result. Its layout steps ran in full on this project's machine of 15 cores: the partition took 1 hour to GDS (`band_route_4`, 46 minutes of it in the detailed route on eight threads) and the top about 1 h 15 min (`trestle_route_4`, 42 minutes of detailed route on twelve threads). For `trestle_route_4` the top's route ECO and finish stages were then run again by hand, in a copy of the build folder and on the same routed database, with the route ECO of commit 4de04da, and copied back; `make` reproduces them from the committed scripts but was not run end to end on them. The whole sign-off runs and the project's checks ran on their own, each started by hand. `make -C flow wire-calibration` writes the report from which the top's lone-wire values are chosen.
