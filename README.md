@@ -64,6 +64,6 @@ The project needs the `signoff` command, which is its sign-off and is configured
 make test
 ```
 
-runs the model's tests, the four-state simulation of both levels with its self-test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement with its floorplan check (and the check's own self-test), and `signoff run --early` on the placed partition and on the top's synthesized netlist. `.ci/run` installs what is missing and calls it. On a clean checkout, with an empty environment, it took 17 minutes at commit 60c5b54, most of it in the mutant runs and the partition's placement; there the partition's grid and spare stages wrote the same databases, byte for byte, as the build of `band_route_4`. Other targets: `make place-band`, `make synth-trestle`, `make -C flow trestle-place` (which first writes the partition's abstract views), and `make cases`, which regenerates the bench vectors from the model.
+runs the model's tests, the four-state simulation of both levels with its self-test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement with its floorplan check (and the check's own self-test), and `signoff run --early` on the placed partition and on the top's synthesized netlist. `.ci/run` installs what is missing and calls it. On a clean checkout, with an empty environment, it took 18 minutes at commit 482d757, most of it in the mutant runs and the partition's placement; at commit 60c5b54 the partition's grid and spare stages wrote the same databases there, byte for byte, as the build of `band_route_4`. Other targets: `make place-band`, `make synth-trestle`, `make -C flow trestle-place` (which first writes the partition's abstract views), and `make cases`, which regenerates the bench vectors from the model.
 
 `make signoff` builds both levels from the RTL to GDS, writes the partition's views from its routed database, runs the sign-off command on each level, builds revision B of the partition and the top around it (`make band_b trestle_b`, from `eco/eco.mk`) and judges both, and then runs the project's own checks. A level that fails stops it; `make -k signoff` shows every result. Its layout steps ran in full on this project's machine of 15 cores: the partition took 1 hour to GDS (`band_route_4`, 46 minutes of it in the detailed route on eight threads) and the top about 1 h 15 min (`trestle_route_4`, 42 minutes of detailed route on twelve threads). For `trestle_route_4` the top's route ECO and finish stages were then run again by hand, in a copy of the build folder and on the same routed database, with the route ECO of commit 4de04da, and copied back; `make` reproduces them from the committed scripts but was not run end to end on them. The whole sign-off runs and the project's checks ran on their own, each started by hand. `make -C flow wire-calibration` writes the report from which the top's lone-wire values are chosen.
