@@ -33,3 +33,7 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "bench_chunk_cycles"
 max = 16
+
+[[goal]]
+figure = "die_area_um2"
+max = 17100

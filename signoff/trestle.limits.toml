@@ -75,3 +75,7 @@ max = 16
 [[goal]]
 figure = "bench_max_code_latency"
 max = 7
+
+[[goal]]
+figure = "die_area_um2"
+max = 168000

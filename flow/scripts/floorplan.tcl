@@ -55,17 +55,17 @@ set site_width [expr {double([$site_object getWidth]) / $dbu}]
 set row_height [expr {double([$site_object getHeight]) / $dbu}]
 
 if {$design_top eq "band"} {
-  # The core is sized from the cells after the swap and the macros, at the
-  # target utilization and aspect ratio.
+  # The outline is the contract with the top, so it is fixed in the settings
+  # and the utilization that it gives is reported.
   set cell_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
-  set core_area [expr {$cell_area / $target_utilization}]
-  set core_width [expr {sqrt($core_area * $aspect_ratio)}]
-  set core_height [expr {$core_width / $aspect_ratio}]
-  puts [format "outline: cells and macros %.1f um2" $cell_area]
+  set core_width $partition_core_width
+  set core_height $partition_core_height
+  puts [format "outline: cells and macros %.1f um2, utilization %.3f" $cell_area \
+    [expr {$cell_area / ($core_width * $core_height)}]]
 } else {
   # The four partitions stand in a row along the south edge. The north strip
   # above them must hold the keep-out over the last partition with a channel
