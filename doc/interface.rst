@@ -125,9 +125,9 @@ Partition ports
      - Window response, one cycle
    * - ``code_rsp_chips``
      - in
-     - 128
+     - 15
      - ``clk_core``
-     - Chips at addresses ``addr`` to ``addr + 127``, bit i for ``addr + i``. The partition reads bits 0 to 14
+     - Chips at addresses ``addr`` to ``addr + 14``, bit i for ``addr + i``
    * - ``dump_valid``
      - out
      - 1
@@ -164,7 +164,7 @@ Each 3-bit code ``c`` stands for the odd level ``2c - 7`` (-7 to +7). A new I an
 Code window link
 ~~~~~~~~~~~~~~~~
 
-A partition raises ``code_req_valid`` for one cycle with the chip address. It has at most one request outstanding. The top answers with ``code_rsp_valid`` for one cycle and the 128 chips that start at that address. The round trip, counted from the cycle in which ``code_req_valid`` is high at the partition's output to the cycle after ``code_rsp_valid`` is captured in the partition's input register, is 4 cycles when no other partition asks and at most 7 cycles in any case. The top serves requests that meet in one cycle in round-robin order, so the order among them is free. Requests always win over firmware access to the code memory.
+A partition raises ``code_req_valid`` for one cycle with the chip address. It has at most one request outstanding. The top answers with ``code_rsp_valid`` for one cycle and the 15 chips that start at that address, which are all that a job reads. The round trip, counted from the cycle in which ``code_req_valid`` is high at the partition's output to the cycle after ``code_rsp_valid`` is captured in the partition's input register, is 4 cycles when no other partition asks and at most 7 cycles in any case. The top serves requests that meet in one cycle in round-robin order, so the order among them is free. Requests always win over firmware access to the code memory.
 
 Dump link
 ~~~~~~~~~

@@ -200,7 +200,7 @@ The polynomials, output stages and state bit order are those of the code generat
 Memory codes
 ~~~~~~~~~~~~
 
-The top's code memory holds 2048 words of 128 chips (262,144 chips). Each memory code is stored followed by a copy of its first 128 chips. 24 Galileo E1 codes take 24 x 4220 = 101,280 chips, and 12 BeiDou B1C codes take 12 x 10,358 = 124,296 chips (10,230 chips and the copy each), which is 225,576 chips in all.
+The top's code memory holds 2048 words of 128 chips (262,144 chips). Each memory code is stored followed by a copy of its first 128 chips. A 15-chip window needs only 14 of them, and the 128 are kept so that the stored layout does not depend on the window. 24 Galileo E1 codes take 24 x 4220 = 101,280 chips, and 12 BeiDou B1C codes take 12 x 10,358 = 124,296 chips (10,230 chips and the copy each), which is 225,576 chips in all.
 
 Top
 ---
@@ -208,14 +208,14 @@ Top
 Code memory
 ~~~~~~~~~~~
 
-Word ``w`` sits in bank ``w mod 8`` at row ``w / 8``, so the two words of a window always lie in different banks. A four-way round-robin arbiter grants one partition request a cycle. The granted address reads words ``w`` and ``w + 1``, and a 128-chip funnel shift of the two gives the response. Firmware writes and reads use only cycles without a partition request.
+Word ``w`` sits in bank ``w mod 8`` at row ``w / 8``, so the two words of a window always lie in different banks. A four-way round-robin arbiter grants one partition request a cycle. The granted address reads word ``w``, and also word ``w + 1`` when the window runs past the end of word ``w`` (offset above 113). A 15-chip funnel shift of the pair gives the response, chips ``addr`` to ``addr + 14``, on one bus to all four partitions. Word 2047 is followed by word 0, so a window from address 262,143 ends with chips 0 to 13; a code stored by the rule above never reaches it. Firmware writes and reads use only cycles without a partition request, and a firmware read returns the whole 128-chip word.
 
 Group delay correction
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The decimator delays the signal, so the replica that the lanes align is late by the group delay ``d`` at the channel's carrier frequency. The code phase at the antenna is therefore the lanes' code phase plus ``d`` times the code rate. The top adds that term to every record.
 
-Output sample ``m`` is dated at ADC sample ``12m``, so the delay is the decimator's group delay in ADC samples, less 11, divided by 12 (0.43 output samples at the band centre). The delay is held in 2^-8 of an output sample as a signed 16-bit value. For GPS, Galileo and BeiDou it is piecewise linear in the carrier rate ``c`` (record bits 215:200, signed). The segment is ``c[15:13]`` taken as 0 to 7, and ``x = c[12:0]`` unsigned:
+Output sample ``m`` is dated at ADC sample ``12m``, so the delay is the decimator's group delay in ADC samples, less 11, divided by 12 (0.41 output samples at the band centre). The delay is held in 2^-8 of an output sample as a signed 16-bit value. For GPS, Galileo and BeiDou it is piecewise linear in the carrier rate ``c`` (record bits 215:200, signed). The segment is ``c[15:13]`` taken as 0 to 7, and ``x = c[12:0]`` unsigned:
 
 ``d = offset[segment] + floor(slope[segment] x / 2^13)``
 

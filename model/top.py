@@ -1,8 +1,10 @@
 CODE_WORDS = 2048
 WORD_CHIPS = 128
-WINDOW_CHIPS = 128
+WINDOW_CHIPS = 15
+COPY_CHIPS = 128
 CHIP_ADDRESS_BITS = 18
 MASK128 = (1 << 128) - 1
+WINDOW_MASK = (1 << WINDOW_CHIPS) - 1
 MASK256 = (1 << 256) - 1
 
 GPS = 0
@@ -111,7 +113,7 @@ class CodeMemory:
         word = (address >> 7) % CODE_WORDS
         offset = address % WORD_CHIPS
         pair = self.words[word] | (self.words[(word + 1) % CODE_WORDS] << WORD_CHIPS)
-        return (pair >> offset) & MASK128
+        return (pair >> offset) & WINDOW_MASK
 
     def chip(self, address):
         word = (address >> 7) % CODE_WORDS
@@ -119,7 +121,7 @@ class CodeMemory:
 
     def store_code(self, base, chips):
         # The copy of the first chips keeps every window of the code inside memory.
-        stored = list(chips) + list(chips[:WINDOW_CHIPS])
+        stored = list(chips) + list(chips[:COPY_CHIPS])
         if base + len(stored) > CODE_WORDS * WORD_CHIPS:
             raise ValueError('code does not fit the code memory')
         for i, chip in enumerate(stored):

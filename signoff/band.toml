@@ -196,7 +196,3 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches at the ends of the scan chains, inserted by the scan stitching"
 
-[[allow]]
-what = "unread_input"
-names = ["code_rsp_chips[15]", "code_rsp_chips[16]", "code_rsp_chips[17]", "code_rsp_chips[18]", "code_rsp_chips[19]", "code_rsp_chips[20]", "code_rsp_chips[21]", "code_rsp_chips[22]", "code_rsp_chips[23]", "code_rsp_chips[24]", "code_rsp_chips[25]", "code_rsp_chips[26]", "code_rsp_chips[27]", "code_rsp_chips[28]", "code_rsp_chips[29]", "code_rsp_chips[30]", "code_rsp_chips[31]", "code_rsp_chips[32]", "code_rsp_chips[33]", "code_rsp_chips[34]", "code_rsp_chips[35]", "code_rsp_chips[36]", "code_rsp_chips[37]", "code_rsp_chips[38]", "code_rsp_chips[39]", "code_rsp_chips[40]", "code_rsp_chips[41]", "code_rsp_chips[42]", "code_rsp_chips[43]", "code_rsp_chips[44]", "code_rsp_chips[45]", "code_rsp_chips[46]", "code_rsp_chips[47]", "code_rsp_chips[48]", "code_rsp_chips[49]", "code_rsp_chips[50]", "code_rsp_chips[51]", "code_rsp_chips[52]", "code_rsp_chips[53]", "code_rsp_chips[54]", "code_rsp_chips[55]", "code_rsp_chips[56]", "code_rsp_chips[57]", "code_rsp_chips[58]", "code_rsp_chips[59]", "code_rsp_chips[60]", "code_rsp_chips[61]", "code_rsp_chips[62]", "code_rsp_chips[63]", "code_rsp_chips[64]", "code_rsp_chips[65]", "code_rsp_chips[66]", "code_rsp_chips[67]", "code_rsp_chips[68]", "code_rsp_chips[69]", "code_rsp_chips[70]", "code_rsp_chips[71]", "code_rsp_chips[72]", "code_rsp_chips[73]", "code_rsp_chips[74]", "code_rsp_chips[75]", "code_rsp_chips[76]", "code_rsp_chips[77]", "code_rsp_chips[78]", "code_rsp_chips[79]", "code_rsp_chips[80]", "code_rsp_chips[81]", "code_rsp_chips[82]", "code_rsp_chips[83]", "code_rsp_chips[84]", "code_rsp_chips[85]", "code_rsp_chips[86]", "code_rsp_chips[87]", "code_rsp_chips[88]", "code_rsp_chips[89]", "code_rsp_chips[90]", "code_rsp_chips[91]", "code_rsp_chips[92]", "code_rsp_chips[93]", "code_rsp_chips[94]", "code_rsp_chips[95]", "code_rsp_chips[96]", "code_rsp_chips[97]", "code_rsp_chips[98]", "code_rsp_chips[99]", "code_rsp_chips[100]", "code_rsp_chips[101]", "code_rsp_chips[102]", "code_rsp_chips[103]", "code_rsp_chips[104]", "code_rsp_chips[105]", "code_rsp_chips[106]", "code_rsp_chips[107]", "code_rsp_chips[108]", "code_rsp_chips[109]", "code_rsp_chips[110]", "code_rsp_chips[111]", "code_rsp_chips[112]", "code_rsp_chips[113]", "code_rsp_chips[114]", "code_rsp_chips[115]", "code_rsp_chips[116]", "code_rsp_chips[117]", "code_rsp_chips[118]", "code_rsp_chips[119]", "code_rsp_chips[120]", "code_rsp_chips[121]", "code_rsp_chips[122]", "code_rsp_chips[123]", "code_rsp_chips[124]", "code_rsp_chips[125]", "code_rsp_chips[126]", "code_rsp_chips[127]"]
-reason = "a window response carries 128 chips, of which a job uses bits 0 to 14"

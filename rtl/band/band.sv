@@ -10,7 +10,7 @@ module band (
   output logic         code_req_valid,
   output logic [17:0]  code_req_addr,
   input  logic         code_rsp_valid,
-  input  logic [127:0] code_rsp_chips,
+  input  logic [14:0]  code_rsp_chips,
   output logic         dump_valid,
   output logic [63:0]  dump_data,
   input  logic         ring_in_valid,
@@ -53,7 +53,6 @@ module band (
     node_ring_reset_n <= rst_ring_n;
   end
 
-  // Only the first 15 chips of a window are used.
   logic        code_rsp_held;
   logic [14:0] code_chips_held;
 
@@ -66,7 +65,7 @@ module band (
   end
 
   always_ff @(posedge clk_core) begin
-    code_chips_held <= code_rsp_chips[14:0];
+    code_chips_held <= code_rsp_chips;
   end
 
   // REGISTER NODE
@@ -343,7 +342,7 @@ module band (
   // Chains are stitched in the layout.
   logic unused_scan;
 
-  assign unused_scan = ^{scan_en, scan_in, code_rsp_chips[127:15]};
+  assign unused_scan = ^{scan_en, scan_in};
   assign scan_out = 9'd0;
 
 endmodule

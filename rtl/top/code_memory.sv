@@ -1,4 +1,4 @@
-// Code memory in eight banks, answering each access with a 128-chip window.
+// Code memory in eight banks, answering a partition with a 15-chip window and firmware with a word.
 module code_memory (
   input  logic         clk,
   input  logic         rst_n,
@@ -11,13 +11,14 @@ module code_memory (
   input  logic [127:0] write_data,
   output logic [3:0]   response_valid,
   output logic         firmware_read_valid,
-  output logic [127:0] response_chips
+  output logic [14:0]  response_chips,
+  output logic [127:0] firmware_read_data
 );
 
   // BANK ADDRESSING
 
   // Word w sits in bank w mod 8, so a window's two words never share a bank. The
-  // second word is read only when the window starts inside the first one.
+  // second word is read only when the window runs past the end of the first.
   logic [2:0]        low_bank;
   logic [2:0]        high_bank;
   logic              second_word;
@@ -26,7 +27,7 @@ module code_memory (
 
   assign low_bank       = access_word[2:0];
   assign high_bank      = low_bank + 3'd1;
-  assign second_word    = access_offset != 7'd0;
+  assign second_word    = access_offset >= 7'd114;
   assign next_row_banks = (8'd1 << low_bank) - 8'd1;
 
   for (genvar b = 0; b < 8; b++) begin : gen_bank
@@ -81,14 +82,14 @@ module code_memory (
   // WORD SELECT
 
   logic [127:0] low_word;
-  logic [126:0] high_word;
+  logic [13:0]  high_word;
 
   always_comb begin
     low_word  = '0;
     high_word = '0;
     for (int b = 0; b < 8; b++) begin
       low_word  = low_word | ({128{read_low_select[b]}} & bank_read_data[b]);
-      high_word = high_word | ({127{read_high_select[b]}} & 127'(bank_read_data[b]));
+      high_word = high_word | ({14{read_high_select[b]}} & bank_read_data[b][13:0]);
     end
   end
 
@@ -96,23 +97,23 @@ module code_memory (
 
   // Each stage shifts by one offset bit, largest first, and keeps only the bits that
   // the later stages can still reach.
-  logic [254:0] word_pair;
-  logic [190:0] shifted_64;
-  logic [158:0] shifted_32;
-  logic [142:0] shifted_16;
-  logic [134:0] shifted_8;
-  logic [130:0] shifted_4;
-  logic [128:0] shifted_2;
-  logic [127:0] window;
+  logic [141:0] word_pair;
+  logic [77:0]  shifted_64;
+  logic [45:0]  shifted_32;
+  logic [29:0]  shifted_16;
+  logic [21:0]  shifted_8;
+  logic [17:0]  shifted_4;
+  logic [15:0]  shifted_2;
+  logic [14:0]  window;
 
   assign word_pair  = {high_word, low_word};
-  assign shifted_64 = read_offset[6] ? word_pair[254:64] : word_pair[190:0];
-  assign shifted_32 = read_offset[5] ? shifted_64[190:32] : shifted_64[158:0];
-  assign shifted_16 = read_offset[4] ? shifted_32[158:16] : shifted_32[142:0];
-  assign shifted_8  = read_offset[3] ? shifted_16[142:8] : shifted_16[134:0];
-  assign shifted_4  = read_offset[2] ? shifted_8[134:4] : shifted_8[130:0];
-  assign shifted_2  = read_offset[1] ? shifted_4[130:2] : shifted_4[128:0];
-  assign window     = read_offset[0] ? shifted_2[128:1] : shifted_2[127:0];
+  assign shifted_64 = read_offset[6] ? word_pair[141:64] : word_pair[77:0];
+  assign shifted_32 = read_offset[5] ? shifted_64[77:32] : shifted_64[45:0];
+  assign shifted_16 = read_offset[4] ? shifted_32[45:16] : shifted_32[29:0];
+  assign shifted_8  = read_offset[3] ? shifted_16[29:8] : shifted_16[21:0];
+  assign shifted_4  = read_offset[2] ? shifted_8[21:4] : shifted_8[17:0];
+  assign shifted_2  = read_offset[1] ? shifted_4[17:2] : shifted_4[15:0];
+  assign window     = read_offset[0] ? shifted_2[15:1] : shifted_2[14:0];
 
   // RESPONSE REGISTER
 
@@ -138,5 +139,23 @@ module code_memory (
   always_ff @(posedge response_clk) begin
     response_chips <= window;
   end
+
+  // A firmware read has offset 0, so its low 15 chips are the window and only the
+  // rest of the word needs a register of its own.
+  logic         word_clk;
+  logic [112:0] firmware_upper;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (!rst_n || read_firmware),
+    .test_enable (1'b0),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    firmware_upper <= low_word[127:15];
+  end
+
+  assign firmware_read_data = {firmware_upper, response_chips};
 
 endmodule

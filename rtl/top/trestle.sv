@@ -93,7 +93,7 @@ module trestle (
   logic [3:0]        code_req_valid;
   logic [3:0][17:0]  code_req_addr;
   logic [3:0]        code_rsp_valid;
-  logic [127:0]      code_rsp_chips;
+  logic [14:0]       code_rsp_chips;
   logic [3:0]        dump_valid;
   logic [3:0][63:0]  dump_data;
   logic [4:0]        ring_valid;
@@ -240,6 +240,7 @@ module trestle (
   logic         firmware_grant;
   logic         firmware_read_valid;
   logic [127:0] code_data;
+  logic [127:0] code_read_data;
   logic         table_write;
   logic [5:0]   table_index;
   logic [31:0]  table_data;
@@ -266,7 +267,7 @@ module trestle (
     .firmware_word       (firmware_word),
     .firmware_grant      (firmware_grant),
     .firmware_read_valid (firmware_read_valid),
-    .firmware_read_data  (code_rsp_chips),
+    .firmware_read_data  (code_read_data),
     .code_data           (code_data),
     .table_write         (table_write),
     .table_index         (table_index),
@@ -316,7 +317,8 @@ module trestle (
     .write_data          (code_data),
     .response_valid      (code_rsp_valid),
     .firmware_read_valid (firmware_read_valid),
-    .response_chips      (code_rsp_chips)
+    .response_chips      (code_rsp_chips),
+    .firmware_read_data  (code_read_data)
   );
 
   // DUMP PATH
