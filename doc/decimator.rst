@@ -132,17 +132,17 @@ The stage is ``H2(z) = (A0(z) + A1(z)) / 2`` at 450 Msps, with a first-order top
 
 ``A1(z) = (ab + bb z^-1 + z^-2) / (1 + bb z^-1 + ab z^-2)``
 
-with ``at = -1/4``, ``ab = 1/2`` and ``bb = -7/8``. In Figure 5.16 the coefficient named ``a`` is the constant term of each section, as it is in the first-order top branch, and ``b`` is the middle term. The bottom denominator is then ``z^2 - 0.875 z + 0.5``, with poles of radius 0.707 at ±64.7 MHz. Reading ``ab`` as the middle term instead gives ``z^2 + 0.5 z - 0.875``, whose pole at -1.22 makes the branch unstable. Among the other sign choices of either reading, the stable ones reach 10 dB of stopband at best. The top branch's pole is at 0.25. The sum has zeros on the unit circle at ±108.0 MHz and 225 MHz.
+with ``at = -1/4``, ``ab = 1/2`` and ``bb = -3/4``. These are the values of Appendix A.2 except ``bb``, which is -7/8 there and misses Table 5.9 (see Response). In Figure 5.16 the coefficient named ``a`` is the constant term of each section, as it is in the first-order top branch, and ``b`` is the middle term. The bottom denominator is then ``z^2 - 0.75 z + 0.5``, with poles of radius 0.707 at ±72.5 MHz. Reading ``ab`` as the middle term instead gives ``z^2 + 0.5 z - 0.75``, whose pole at -1.15 makes the branch unstable. Among the other sign choices of either reading, the stable ones reach 14.6 dB of stopband at best. The top branch's pole is at 0.25. The sum has zeros on the unit circle at ±121.5 MHz and 225 MHz.
 
 The datapath holds each product on the state rather than on a difference, so that the one-sample feedback is a single add. With ``x[n] = 4 c[n]`` in quarter steps:
 
 ``y0[n] = x[n - 1] - x[n] / 4 + R_2(y0[n - 1])``
 
-``p[n] = R_1(4 c[n] - 7 c[n - 1]) + x[n - 2]``
+``p[n] = x[n] / 2 - 3 x[n - 1] / 4 + x[n - 2]``
 
-``y1[n] = p[n] - R_1(y1[n - 2]) + y1[n - 1] - R_3(y1[n - 1])``
+``y1[n] = p[n] - R_1(y1[n - 2]) + y1[n - 1] - R_2(y1[n - 1])``
 
-The values ``y0``, ``p`` and ``y1`` are in quarter steps, and ``x[n] / 4 = c[n]`` is exact. Only every third sum leaves the stage:
+The values ``y0``, ``p`` and ``y1`` are in quarter steps. The feedforward terms ``x[n] / 4 = c[n]``, ``x[n] / 2 = 2 c[n]`` and ``3 x[n - 1] / 4 = 3 c[n - 1]`` are exact, so ``p`` has no rounding point. Only every third sum leaves the stage:
 
 ``d[i] = sat_10(R_3(y0[3i + 2] + y1[3i + 2]))``
 
@@ -196,42 +196,42 @@ The words follow the L1-norm guard-bit rule of the reference. A node whose impul
      - 11
      - 2
      - 768.2
-   * - IIR ``(4 c[n] - 7 c[n - 1]) / 8``
-     - 1.375
+   * - IIR ``x[n] / 2 - 3 x[n - 1] / 4``
+     - 1.250
      - 1
      - 11
-     - 3
-     - 704.0
+     - 2
+     - 640.0
    * - IIR ``p``
-     - 2.375
+     - 2.250
      - 2
      - 12
      - 2
-     - 1216.1
+     - 1152.0
    * - IIR ``p - R_1(y1[n - 2])``
-     - 3.189
+     - 3.083
      - 2
      - 12
      - 2
-     - 1633.8
-   * - IIR ``y1[n - 1] - R_3(y1[n - 1])``
-     - 2.300
+     - 1579.2
+   * - IIR ``y1[n - 1] - R_2(y1[n - 1])``
+     - 2.0002
      - 2
      - 12
      - 2
-     - 1178.8
+     - 1024.7
    * - IIR ``y1``
-     - 2.629
+     - 2.667
      - 2
      - 12
      - 2
-     - 1347.1
+     - 1366.2
    * - IIR ``y0 + y1``
-     - 2.744
+     - 2.907
      - 2
      - 12
      - 2
-     - 1406.3
+     - 1489.4
    * - Half-band top, first difference
      - 2.250
      - 2
@@ -287,9 +287,9 @@ The words follow the L1-norm guard-bit rule of the reference. A node whose impul
      - 2
      - 2812.3
 
-The largest value is in integer units, for an input of -512. The two branches of the half-band see different samples, so the L1 norm of their sum is the sum of their norms. The section totals before ``R_6`` are 21 bits. The IIR and half-band outputs have L1 norms of 1.37 and 2.74 from their 10-bit inputs, so they can exceed their 10-bit words, and there they saturate.
+The largest value is in integer units, for an input of -512. The two branches of the half-band see different samples, so the L1 norm of their sum is the sum of their norms. The norm of the IIR's one-sample feedback is just above 2, so it takes two guard bits, and its largest value needs them as well. The section totals before ``R_6`` are 21 bits. The IIR and half-band outputs have L1 norms of 1.45 and 2.74 from their 10-bit inputs, so they can exceed their 10-bit words, and there they saturate.
 
-Two fraction bits keep the internal rounding well below the output rounding. On a 3.1 MHz tone at 300 units rms, the half-band output differs from the floating-point chain by at most 1.25 and by 0.52 rms, most of it from the integer rounding of ``d`` and ``e``.
+Two fraction bits keep the internal rounding well below the output rounding. On a 3.1 MHz tone at 300 units rms, the half-band output differs from the floating-point chain by at most 1.18 and by 0.53 rms, most of it from the integer rounding of ``d`` and ``e``.
 
 Rounding and saturation
 -----------------------
@@ -306,7 +306,7 @@ Rounding and saturation
    * - Comb output
      - none, exact
      - none, cannot overflow
-   * - IIR ``R_2(y0)``, ``R_1`` of the bottom feedforward, ``R_1(y1)``, ``R_3(y1)``
+   * - IIR ``R_2(y0)``, ``R_1(y1)``, ``R_2(y1)``
      - ties to even
      - none, words hold the bound
    * - IIR output ``d``
@@ -351,9 +351,9 @@ Response
    * - IIR by 3
      - 5.16
      - 0.007 dB
-     - 0.0105 dB to 30 MHz, 0.007 dB to 28.5 MHz
+     - 0.0049 dB to 30 MHz, 0.007 dB to 42.0 MHz
      - 25 dB
-     - 22.7 dB from 112.5 MHz
+     - 25.4 dB from 112.5 MHz, worst lobe near 157 MHz
    * - Half-band by 2
      - 5.17
      - 0.007 dB
@@ -361,7 +361,9 @@ Response
      - 26 dB
      - 25.6 dB from 39.75 MHz
 
-The band edges are the reference's 4 MHz passband and its alias edges, scaled to our rates. The half-band matches Table 5.9 within 0.4 dB. For the IIR we found no reading of Figure 5.16 that reaches 25 dB with these coefficients. The one above is the only stable lowpass among the sign and naming choices, and its worst stopband lobe is 22.7 dB near 146 MHz. The whole chain's passband droops by 0.11 dB at 30 MHz, mostly in the comb, and everything that folds into the ±30 MHz band is at least 24.9 dB down.
+The band edges are the reference's 4 MHz passband and its alias edges, scaled to our rates. The half-band matches Table 5.9 within 0.4 dB. Table 5.9 gives the IIR a coefficient wordlength of 4 bits, and we searched every stable set ``(at, ab, bb)`` on the 1/8 grid that this allows (``model/iir3_search.py``). Exactly one set meets both 0.007 dB to 30 MHz and 25 dB from 112.5 MHz. It is ``(-1/4, 1/2, -3/4)``, the Appendix A.2 set with ``bb`` one LSB higher, and it is the set used here. The Appendix A.2 set itself fails both, with 0.0105 dB and 22.7 dB, and the search cannot tell whether its -7/8 is a misprint.
+
+The whole chain's passband droops by 0.10 dB at 30 MHz, mostly in the comb, and everything that folds into the ±30 MHz band is at least 28.0 dB down. Both figures are taken from the product of the three stage responses, normalized to unity at DC, and the second covers every input frequency within ±450 MHz that lands within ±30 MHz after the decimation by 12.
 
 Group delay
 -----------
@@ -375,23 +377,23 @@ The chain's filter delay ``D(f)`` in ADC samples is the comb's one sample, plus 
      - ``D(f)``, ADC samples
      - ``d(f)``, output samples
    * - 0 (band centre)
-     - 16.155
-     - 0.4296
+     - 15.888
+     - 0.4074
    * - 5 MHz
-     - 16.416
-     - 0.4514
+     - 16.144
+     - 0.4286
    * - 10 MHz
-     - 17.254
-     - 0.5212
+     - 16.963
+     - 0.4969
    * - 15 MHz
-     - 18.858
-     - 0.6548
+     - 18.536
+     - 0.6280
    * - 20 MHz
-     - 21.677
-     - 0.8897
+     - 21.306
+     - 0.8589
    * - 25 MHz
-     - 26.824
-     - 1.3187
+     - 26.385
+     - 1.2821
    * - 30 MHz
-     - 37.806
-     - 2.2338
+     - 37.274
+     - 2.1895

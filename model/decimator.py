@@ -27,7 +27,7 @@ HALFBAND_FRACTION = 2
 COEFFICIENT_SHIFT = 6
 IIR_TOP = -16
 IIR_BOTTOM_A = 32
-IIR_BOTTOM_B = -56
+IIR_BOTTOM_B = -48
 HALFBAND_TOP = (8, 42)
 HALFBAND_BOTTOM = (25, 57)
 
@@ -355,9 +355,8 @@ def iir_structure(x, errors=None):
     errors = errors or {}
     zero = np.zeros(length)
     top_error = errors.get("top", zero)
-    forward_error = errors.get("forward", zero)
     half_error = errors.get("half", zero)
-    eighth_error = errors.get("eighth", zero)
+    quarter_error = errors.get("quarter", zero)
     a = _fraction(IIR_BOTTOM_A)
     b = _fraction(IIR_BOTTOM_B)
     t = -_fraction(IIR_TOP)
@@ -373,9 +372,9 @@ def iir_structure(x, errors=None):
         nodes["top forward"][n] = x1 - t * x[n]
         nodes["top"][n] = nodes["top forward"][n] + t * top1 + top_error[n]
         nodes["bottom mixed"][n] = a * x[n] + b * x1
-        nodes["bottom forward"][n] = nodes["bottom mixed"][n] + forward_error[n] + x2
+        nodes["bottom forward"][n] = nodes["bottom mixed"][n] + x2
         nodes["bottom partial"][n] = nodes["bottom forward"][n] - a * bottom2 - half_error[n]
-        nodes["bottom feedback"][n] = -b * bottom1 - eighth_error[n]
+        nodes["bottom feedback"][n] = -b * bottom1 - quarter_error[n]
         nodes["bottom"][n] = nodes["bottom partial"][n] + nodes["bottom feedback"][n]
         nodes["sum"][n] = nodes["top"][n] + nodes["bottom"][n]
     return nodes
@@ -409,7 +408,7 @@ def halfband_structure(top_input, bottom_input, errors=None):
 
 # Word of each node: total bits and fraction bits, as built in the RTL.
 IIR_WORDS = {
-    "top forward": (13, 2), "top": (13, 2), "bottom mixed": (14, 3), "bottom forward": (14, 2),
+    "top forward": (13, 2), "top": (13, 2), "bottom mixed": (13, 2), "bottom forward": (14, 2),
     "bottom partial": (14, 2), "bottom feedback": (14, 2), "bottom": (14, 2), "sum": (14, 2),
 }
 HALFBAND_WORDS = {
@@ -428,7 +427,7 @@ def node_bounds(length=1024):
     half_lsb = 0.5 / (1 << IIR_FRACTION)
     response = iir_structure(_impulse(length))
     error_responses = [iir_structure(np.zeros(length), {source: _impulse(length)})
-                       for source in ("top", "forward", "half", "eighth")]
+                       for source in ("top", "half", "quarter")]
     for name, word in IIR_WORDS.items():
         l1 = float(np.sum(np.abs(response[name])))
         allowance = sum(float(np.sum(np.abs(e[name]))) for e in error_responses) * half_lsb

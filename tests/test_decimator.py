@@ -71,16 +71,16 @@ class FilterTest(unittest.TestCase):
         self.assertAlmostEqual(decimator.pole_radii()["iir bottom"], math.sqrt(0.5))
 
     def test_iir_response(self):
-        # Table 5.9 gives 25 dB and 0.007 dB. This reading of Figure 5.16
-        # reaches 22.7 dB from 112.5 MHz and 0.0105 dB up to 30 MHz.
+        # Table 5.9 gives 25 dB and 0.007 dB, which bb = -3/4 meets (25.4 dB
+        # from 112.5 MHz, 0.0049 dB up to 30 MHz).
         polynomials = decimator.iir_polynomials()
         rate = ADC_RATE / 2
         passband = magnitude_db(polynomials, np.linspace(0, 30e6 / rate, 2001))
         stopband = magnitude_db(polynomials, np.linspace(112.5e6 / rate, 0.5, 4001))
         self.assertAlmostEqual(passband[0], 0.0, places=9)
         self.assertLess(np.max(passband), 1e-9)
-        self.assertLess(-np.min(passband), 0.011)
-        self.assertGreater(-np.max(stopband), 22.6)
+        self.assertLess(-np.min(passband), 0.007)
+        self.assertGreater(-np.max(stopband), 25.0)
 
     def test_halfband_response(self):
         # Table 5.9 gives 26 dB and 0.007 dB. At the reference's band edges
@@ -206,8 +206,8 @@ class GroupDelayTest(unittest.TestCase):
             self.assertAlmostEqual(decimator.group_delay_samples(frequency), self.measured_delay(frequency), places=3)
 
     def test_group_delay_at_band_centre(self):
-        self.assertAlmostEqual(float(decimator.chain_delay_adc_samples(0.0)), 16.155, places=3)
-        self.assertAlmostEqual(float(decimator.group_delay_samples(0.0)), 0.4296, places=4)
+        self.assertAlmostEqual(float(decimator.chain_delay_adc_samples(0.0)), 15.888, places=3)
+        self.assertAlmostEqual(float(decimator.group_delay_samples(0.0)), 0.4074, places=4)
         self.assertAlmostEqual(float(decimator.group_delay_samples(10e6)), float(decimator.group_delay_samples(-10e6)))
 
 

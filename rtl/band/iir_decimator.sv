@@ -35,12 +35,9 @@ module iir_decimator (
   // FEEDFORWARD TERMS
 
   logic signed [12:0] top_forward;     // x[n-1] - x[n]/4
-  logic signed [13:0] bottom_mixed;    // x[n]/2 - 7 x[n-1]/8, three fraction bits
+  logic signed [12:0] bottom_mixed;    // x[n]/2 - 3 x[n-1]/4
   logic signed [9:0]  bottom_oldest;   // x[n-2]
-  logic signed [13:0] bottom_forward;  // rounded sum of the three
-  logic signed [1:0]  forward_round;
-
-  assign forward_round = {1'b0, bottom_mixed[0] & bottom_mixed[1]};
+  logic signed [13:0] bottom_forward;  // sum of the three
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -50,9 +47,9 @@ module iir_decimator (
       bottom_forward <= '0;
     end else begin
       top_forward <= (input_d2 <<< 2) - combed;
-      bottom_mixed <= (combed <<< 2) - (input_d2 <<< 3) + input_d2;
+      bottom_mixed <= (combed <<< 1) - (input_d2 <<< 1) - input_d2;
       bottom_oldest <= input_d4;
-      bottom_forward <= (bottom_mixed >>> 1) + forward_round + (bottom_oldest <<< 2);
+      bottom_forward <= bottom_mixed + (bottom_oldest <<< 2);
     end
   end
 
@@ -79,7 +76,7 @@ module iir_decimator (
   end
 
   // BOTTOM BRANCH
-  // y1[n] = forward - round(y1[n-2] / 2) + y1[n-1] - round(y1[n-1] / 8).
+  // y1[n] = forward - round(y1[n-2] / 2) + y1[n-1] - round(y1[n-1] / 4).
   // The one-sample term is formed in one clock and added in the next, so
   // the recursion closes in two clocks. The two-sample term has four.
 
@@ -89,10 +86,10 @@ module iir_decimator (
   logic signed [13:0] bottom_partial;
   logic signed [13:0] bottom_feedback;
   logic signed [1:0]  half_round;
-  logic signed [1:0]  eighth_round;
+  logic signed [1:0]  quarter_round;
 
   assign half_round = {1'b0, bottom_d2[0] & bottom_d2[1]};
-  assign eighth_round = {1'b0, bottom_state[2] & (bottom_state[1] | bottom_state[0] | bottom_state[3])};
+  assign quarter_round = {1'b0, bottom_state[1] & (bottom_state[0] | bottom_state[2])};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -103,7 +100,7 @@ module iir_decimator (
       bottom_feedback <= '0;
     end else begin
       bottom_partial <= bottom_forward - (bottom_d2 >>> 1) - half_round;
-      bottom_feedback <= bottom_state - (bottom_state >>> 3) - eighth_round;
+      bottom_feedback <= bottom_state - (bottom_state >>> 2) - quarter_round;
       bottom_state <= bottom_partial + bottom_feedback;
       bottom_d1 <= bottom_state;
       bottom_d2 <= bottom_d1;
