@@ -153,9 +153,11 @@ proc region_box {column row} {
 }
 
 # The group goes as near the centre of its region as it fits. Candidates lie
-# on every fourth row and every micron across the region.
+# on every fourth row, every micron across the region and at the west end of
+# each row segment, so that a group also finds a gap between macros that is
+# barely wider than itself.
 proc find_place {column row widths} {
-  global row_origins site_width core_left dbu
+  global row_origins site_width core_left dbu rows_at
   lassign [region_box $column $row] left bottom right top
   set centre_x [expr {($left + $right) / 2}]
   set centre_y [expr {($bottom + $top) / 2}]
@@ -171,6 +173,12 @@ proc find_place {column row widths} {
     }
     for {set x [expr {$core_left + (($left - $core_left + $site_width - 1) / $site_width) * $site_width}]} {$x < $right} {incr x $step} {
       lappend candidates [list [expr {abs($x - $centre_x) + abs($y - $centre_y)}] $x $y]
+    }
+    foreach segment [dict get $rows_at $y] {
+      set x [lindex $segment 0]
+      if {$x >= $left && $x < $right} {
+        lappend candidates [list [expr {abs($x - $centre_x) + abs($y - $centre_y)}] $x $y]
+      }
     }
   }
   foreach candidate [lsort -integer -index 0 $candidates] {

@@ -49,13 +49,11 @@ set m8_pitch 10.0
 set place_density 0.55
 
 # SPARES
-# Regions whose rows cover 11% of them take spares: the strip along the south
-# edge under the partitions (12 to 17%) and the regions over the code memories
-# (11%, rows only in the gaps between them). At the partition's 25%,
-# trestle_route_3 had spares in 43 regions; at 11%, 51, but the regions over
-# the memories still find no room for a group, so the spread target's tile
-# over them stays without spares.
-set level_spare_row_share 0.11
+# Regions whose rows cover a tenth of them take spares: the strip along the
+# south edge under the partitions (12 to 17%) and the regions over the code
+# memories, whose rows lie only in the 4.26 um gaps between memories (10.9% of
+# a 39 um region).
+set level_spare_row_share 0.10
 set max_wire_length 150
 set repair_vts {LVT}
 set timing_repair_vts {LVT SLVT}
