@@ -17,6 +17,7 @@ STATED_FRACTION = 3
 FRACTIONS = (3, 4, 5)
 SEARCH_DENSITY = 2
 CHECK_DENSITY = 20
+APPENDIX_SET = (-0.25, 0.5, -0.875)    # at, ab, bb
 
 
 # FREQUENCY GRIDS
@@ -120,11 +121,14 @@ def table_header():
 
 
 def main():
-    reference = tuple(decimator._fraction(c) for c in
-                      (decimator.IIR_TOP, decimator.IIR_BOTTOM_A, decimator.IIR_BOTTOM_B))
+    reference = APPENDIX_SET
 
     # REPRODUCE THE PROJECT FIGURES
-    for ours, model in zip(polynomials(*reference), decimator.iir_polynomials()):
+    # The model's structure with its own coefficients must give the model's
+    # polynomials, and the Appendix A.2 set the figures that it failed with.
+    model_set = tuple(decimator._fraction(c) for c in
+                      (decimator.IIR_TOP, decimator.IIR_BOTTOM_A, decimator.IIR_BOTTOM_B))
+    for ours, model in zip(polynomials(*model_set), decimator.iir_polynomials()):
         if not np.allclose(ours, model, rtol=0, atol=1e-15):
             sys.exit("polynomials differ from decimator.iir_polynomials")
     ripple, attenuation = figures(*reference, 1)
