@@ -17,9 +17,20 @@ SEQUENTIAL = re.compile(r"^(SDF|DFF|ASYNC_DFF|DLL|DHL)")
 
 
 def write_netlist(odb, path):
+    # Fill and tap cells are left out, as in the final netlist.
     script = path + ".tcl"
     with open(script, "w") as handle:
-        handle.write(f"read_db {odb}\nwrite_verilog {path}\n")
+        handle.write(f"""read_db {odb}
+set physical_only {{}}
+foreach lib [[ord::get_db] getLibs] {{
+  foreach master [$lib getMasters] {{
+    if {{[$master getType] in {{CORE_SPACER CORE_WELLTAP}}}} {{
+      lappend physical_only [$master getName]
+    }}
+  }}
+}}
+write_verilog -remove_cells $physical_only {path}
+""")
     result = subprocess.run(["openroad", "-exit", "-no_init", script], capture_output=True, text=True)
     if result.returncode != 0 or not os.path.exists(path):
         sys.exit(f"scan_shift: write_verilog failed on {odb}\n{result.stdout[-2000:]}{result.stderr[-2000:]}")
@@ -72,8 +83,9 @@ def prepare(text):
 
 
 def split_buses(text, module):
-    # The top's netlist connects the partition's buses whole, while the
-    # partition's own netlist has a scalar port for every bit.
+    # The top's netlist connects the partition's buses whole, while a
+    # partition netlist written before the finish stage has a scalar port for
+    # every bit.
     def split(instance):
         def bits(connection):
             members = re.findall(r"\\\S+ |[^\s,{}]+", connection.group(2))
@@ -86,29 +98,46 @@ def split_buses(text, module):
 
 
 def ports_of(text, module):
-    # write_verilog gives every port bit a scalar name, such as \scan_in[3].
+    # Up to placement, write_verilog gives every port bit a scalar name, such
+    # as \scan_in[3]. The finish stage renames them to the RTL's buses, which
+    # are declared with a range (input [8:0] scan_in). A bench that takes only
+    # the scalar form leaves scan_in open and scan_out unconnected on a final
+    # netlist, and every chain then reads as unknown.
     body = re.search(r"^module\s+" + module + r"\b.*?;(.*?)^endmodule", text, flags=re.S | re.M)
     if not body:
         sys.exit(f"scan_shift: no module {module} in the netlist")
-    return re.findall(r"^\s*(input|output|inout)\s+(\\\S+|\w+)\s*;", body.group(1), flags=re.M)
+    ports = []
+    for direction, msb, lsb, name in re.findall(r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*(\\\S+|\w+)\s*;",
+                                               body.group(1), flags=re.M):
+        signal = name.lstrip("\\")
+        base = re.sub(r"\[\d+\]$", "", signal)
+        if msb:
+            bits = range(int(lsb), int(msb) + 1)
+        elif base != signal:
+            bits = [int(signal[len(base) + 1:-1])]
+        else:
+            bits = None
+        ports.append((direction, name, base, f"[{msb}:{lsb}]" if msb else "", bits))
+    return ports
+
+
+def scan_bits(ports, base):
+    return sorted(bit for _, _, name, _, bits in ports if name == base for bit in bits or [])
 
 
 def bench(module, ports, width, cycles):
     connections = []
-    for direction, name in ports:
-        signal = name.lstrip("\\")
-        base = re.sub(r"\[\d+\]$", "", signal)
-        index = signal[len(base) + 1:-1]
+    for direction, name, base, span, bits in ports:
         if direction == "output":
-            value = f"scan_out[{index}]" if base == "scan_out" else ""
-        elif base.startswith("clk_"):
-            value = "clock"
-        elif base == "scan_en" or base.startswith("rst_"):
-            value = "1'b1"
+            value = f"scan_out{span or f'[{bits[0]}]'}" if base == "scan_out" else ""
         elif base == "scan_in":
-            value = f"scan_in[{index}]"
+            value = f"scan_in{span or f'[{bits[0]}]'}"
+        elif base.startswith("clk_"):
+            value = f"{{{len(bits)}{{clock}}}}" if span else "clock"
+        elif base == "scan_en" or base.startswith("rst_"):
+            value = f"{{{len(bits)}{{1'b1}}}}" if span else "1'b1"
         else:
-            value = "1'b0"
+            value = f"{{{len(bits)}{{1'b0}}}}" if span else "1'b0"
         connections.append(f"    .{name} ({value})")
     return f"""`timescale 1ns/10ps
 module scan_shift_bench;
@@ -161,23 +190,71 @@ def macro_models(texts):
     return models
 
 
-def break_chain(text):
-    # One register is taken out of its chain: its successor's SI moves to the
-    # register's own SI net, so that the chain is one flop short and its
-    # inversion flips.
-    instances = list(re.finditer(r"^\s*(SDF\w+)\s+(\\\S+ |\S+)\s*\((.*?)\);", text, flags=re.S | re.M))
-    pins = [dict((p, n.strip()) for p, n in re.findall(r"\.(\w+)\(([^()]*)\)", m.group(3))) for m in instances]
-    driver = {connection["QN"]: index for index, connection in enumerate(pins) if connection.get("QN")}
-    middle = len(instances) // 2
-    for index in list(range(middle, len(instances))) + list(range(middle)):
-        previous = driver.get(pins[index].get("SI"))
-        if previous is None or previous == index or pins[previous].get("SI") in (None, pins[previous].get("QN")):
+def instances_of(text):
+    found = []
+    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+ |\S+)\s*\((.*?)\);", text, flags=re.S | re.M):
+        pins = dict((pin, net.strip()) for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3)))
+        found.append((match, pins))
+    return found
+
+
+def chain_of(instances, start):
+    # Follows the scan path from a register through later registers and
+    # buffers up to the lockup latch that ends the segment.
+    loads = {}
+    for index, (match, pins) in enumerate(instances):
+        for pin, net in pins.items():
+            loads.setdefault(net, []).append((index, pin))
+    lockups = set()
+    queue = [instances[start][1].get("QN")]
+    seen = set(queue)
+    while queue:
+        net = queue.pop()
+        for index, pin in loads.get(net, []):
+            match, pins = instances[index]
+            name = match.group(2).strip()
+            cell = match.group(1)
+            if cell.startswith("DLL") and pin == "D" and re.fullmatch(r"scan_lockup_\d+", name):
+                lockups.add(int(name.rsplit("_", 1)[1]))
+                continue
+            if cell.startswith("SDF") and pin == "SI":
+                following = pins.get("QN")
+            elif re.match(r"(BUF|HB)", cell) and pin == "A":
+                following = pins.get("Y")
+            else:
+                continue
+            if following and following not in seen:
+                seen.add(following)
+                queue.append(following)
+    if len(lockups) != 1:
+        sys.exit(f"scan_shift: the scan path from {instances[start][0].group(2).strip()} reaches lockup latches {sorted(lockups)}")
+    return lockups.pop()
+
+
+def break_chain(text, mode):
+    # Taken out, a register's successor moves to the register's own SI net,
+    # so that the chain is one flop short and its inversion flips. Cut, the
+    # register's SI is left open.
+    instances = instances_of(text)
+    registers = [index for index, (match, pins) in enumerate(instances) if match.group(1).startswith("SDF")]
+    driver = {instances[index][1]["QN"]: index for index in registers if instances[index][1].get("QN")}
+    middle = len(registers) // 2
+    for index in registers[middle:] + registers[:middle]:
+        match, pins = instances[index]
+        previous = driver.get(pins.get("SI"))
+        if previous is None or previous == index or instances[previous][1].get("SI") in (None, "", instances[previous][1].get("QN")):
             continue
-        match = instances[index]
-        body = re.sub(r"\.SI\([^()]*\)", f".SI({pins[previous]['SI']} )", match.group(0), count=1)
-        print(f"selftest: {match.group(2).strip()} now shifts from the SI net of {instances[previous].group(2).strip()}")
-        return text[:match.start()] + body + text[match.end():]
-    sys.exit("scan_shift: no register found to take out of a chain")
+        if mode == "out":
+            net = instances[previous][1]["SI"]
+            print(f"selftest: {match.group(2).strip()} now shifts from the SI net of {instances[previous][0].group(2).strip()}")
+        else:
+            net = ""
+            print(f"selftest: the SI pin of {match.group(2).strip()} is left open")
+        chain = chain_of(instances, index)
+        print(f"selftest: the register is on chain {chain}")
+        body = re.sub(r"\.SI\([^()]*\)", f".SI({net} )" if net else ".SI()", match.group(0), count=1)
+        return text[:match.start()] + body + text[match.end():], chain
+    sys.exit("scan_shift: no register found to break a chain at")
 
 
 def simulate(work, netlists, module, expected, seed):
@@ -195,6 +272,9 @@ def simulate(work, netlists, module, expected, seed):
 
     with open(netlists[0]) as handle:
         ports = ports_of(handle.read(), module)
+    for base in ("scan_in", "scan_out"):
+        if scan_bits(ports, base) != list(range(width)):
+            sys.exit(f"scan_shift: {module} has {base} bits {scan_bits(ports, base)}, expected 0 to {width - 1}")
     with open(os.path.join(work, "bench.v"), "w") as handle:
         handle.write(bench(module, ports, width, cycles))
 
@@ -237,11 +317,11 @@ def simulate(work, netlists, module, expected, seed):
             first = flops + checked.index(False)
             unknown = sum(1 for s in range(flops, cycles) if observed[s] not in "01")
             result = f"FAIL from cycle {first}, {unknown} unknown"
-            failures[chain] = []
+            failures[chain] = {"unknown": unknown, "shifts": []}
             for length in range(0, cycles - CHECKED_BITS + 1):
                 for flip in (0, 1):
                     if all(matches(length, flip, length + CHECKED_BITS)):
-                        failures[chain].append((length, flip))
+                        failures[chain]["shifts"].append((length, flip))
                         result += f", shifts like {length} flops{' inverting' if flip else ''}"
         print(f"{chain:>5}  {expected[chain]['domain']:<8}  {flops:>6}  "
               f"{'yes' if inversion else 'no':<9}  {cycles - flops:>7}  {result}")
@@ -254,48 +334,58 @@ def main():
     parser.add_argument("--source", default="3_place", help="stage database to read, such as 3_place")
     parser.add_argument("--partition-source", help="the partition's stage database for the top, by default --source")
     parser.add_argument("--build", default=os.path.join(ROOT, "build"))
+    parser.add_argument("--level-dir", help="build folder of the level's database, by default BUILD/LEVEL")
+    parser.add_argument("--partition-dir", help="build folder of the partition's database, by default BUILD/band")
+    parser.add_argument("--chains", help="stitch report of the level, by default in LEVEL_DIR/reports")
+    parser.add_argument("--partition-chains", help="stitch report of the partition, by default in PARTITION_DIR/reports")
+    parser.add_argument("--work", help="folder for the netlists and the simulation, by default build/scan_shift/LEVEL")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--selftest", action="store_true",
-                        help="take one register out of a chain in a copy and expect exactly one chain to fail")
+    parser.add_argument("--selftest", nargs="?", const="out", choices=["out", "cut"],
+                        help="take one register out of a chain, or cut its scan input, and expect exactly that chain to fail")
     arguments = parser.parse_args()
     started = time.time()
 
-    level_dir = os.path.join(arguments.build, arguments.level)
-    work = os.path.join(level_dir, "scan_shift" + ("_selftest" if arguments.selftest else ""))
+    level_dir = arguments.level_dir or os.path.join(arguments.build, arguments.level)
+    partition_dir = arguments.partition_dir or os.path.join(arguments.build, PARTITION)
+    work = arguments.work or os.path.join(arguments.build, "scan_shift",
+                                          arguments.level + (f"_selftest_{arguments.selftest}" if arguments.selftest else ""))
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(work)
 
-    expected = read_chains(os.path.join(level_dir, "reports", "scan_chains.txt"))
+    expected = read_chains(arguments.chains or os.path.join(level_dir, "reports", "scan_chains.txt"))
     databases = [(arguments.level, os.path.join(level_dir, arguments.source + ".odb"))]
     if arguments.level != PARTITION:
-        partition_dir = os.path.join(arguments.build, PARTITION)
         partition_source = arguments.partition_source or arguments.source
         databases.append((PARTITION, os.path.join(partition_dir, partition_source + ".odb")))
-        partition_chains = read_chains(os.path.join(partition_dir, "reports", "scan_chains.txt"))
+        partition_chains = read_chains(arguments.partition_chains or os.path.join(partition_dir, "reports", "scan_chains.txt"))
 
-    netlists = []
+    texts = {}
     for name, odb in databases:
         if not os.path.exists(odb):
             sys.exit(f"scan_shift: {odb} not found")
+        print(f"{name}: {os.path.abspath(odb)}")
         raw = os.path.join(work, f"{name}_layout.v")
         write_netlist(os.path.abspath(odb), raw)
         with open(raw) as handle:
-            text = handle.read()
-        if arguments.selftest and name == arguments.level:
-            text = break_chain(text)
-        if name != PARTITION:
-            text = split_buses(text, PARTITION)
-        text = prepare(text)
+            texts[name] = handle.read()
+
+    broken = None
+    if arguments.selftest:
+        texts[arguments.level], broken = break_chain(texts[arguments.level], arguments.selftest)
+    if arguments.level != PARTITION and any(bits and span == "" for _, _, _, span, bits in ports_of(texts[PARTITION], PARTITION)):
+        texts[arguments.level] = split_buses(texts[arguments.level], PARTITION)
+
+    netlists = []
+    for name, text in texts.items():
         path = os.path.join(work, f"{name}_sim.v")
         with open(path, "w") as handle:
-            handle.write(text)
+            handle.write(prepare(text))
         netlists.append(path)
 
     # At the top, a chain that hands on to the partitions runs through every
     # copy of the partition's chain of the same number.
     if arguments.level != PARTITION:
-        with open(netlists[0]) as handle:
-            copies = len(re.findall(r"^\s*" + PARTITION + r"\s+\S+\s*\(", handle.read(), flags=re.M))
+        copies = len(re.findall(r"^\s*" + PARTITION + r"\s+\S+\s*\(", texts[arguments.level], flags=re.M))
         for chain, row in expected.items():
             if not row["ends"].startswith("scan_out"):
                 if chain not in partition_chains:
@@ -305,20 +395,27 @@ def main():
 
     failures = simulate(work, netlists, arguments.level, expected, arguments.seed)
     elapsed = time.time() - started
+    simulated = " with ".join(os.path.relpath(os.path.abspath(odb), ROOT) for _, odb in databases)
     if arguments.selftest:
-        # Exactly one chain must fail, and it must shift like one register
-        # fewer with the opposite inversion.
-        shortened = [chain for chain, shifts in failures.items()
-                     if (expected[chain]["flops"] - 1, 0 if expected[chain]["inverting"] else 1) in shifts]
-        if len(failures) == 1 and shortened:
-            print(f"selftest passed: chain {shortened[0]} failed as one register short, the others passed ({elapsed:.0f} s)")
+        # Exactly the broken chain must fail. Taken out, its register leaves
+        # the chain one flop short with the opposite inversion, and cut, it
+        # fills the chain with unknowns.
+        row = expected[broken]
+        if arguments.selftest == "out":
+            seen = (row["flops"] - 1, 0 if row["inverting"] else 1) in failures.get(broken, {}).get("shifts", [])
+            symptom = "one register short"
+        else:
+            seen = failures.get(broken, {}).get("unknown", 0) > 0
+            symptom = "unknown"
+        if list(failures) == [broken] and seen:
+            print(f"selftest passed on {simulated}: chain {broken} failed as {symptom}, the others passed ({elapsed:.0f} s)")
             return 0
-        print(f"selftest FAILED: {len(failures)} chains failed, {len(shortened)} of them one register short ({elapsed:.0f} s)")
+        print(f"selftest FAILED on {simulated}: chains {sorted(failures)} failed, expected chain {broken} alone and {symptom} ({elapsed:.0f} s)")
         return 1
     if failures:
-        print(f"scan shift FAILED: {failures} of {len(expected)} chains ({elapsed:.0f} s)")
+        print(f"scan shift FAILED on {simulated}: {len(failures)} of {len(expected)} chains ({elapsed:.0f} s)")
         return 1
-    print(f"scan shift passed: {len(expected)} chains ({elapsed:.0f} s)")
+    print(f"scan shift passed on {simulated}: {len(expected)} chains ({elapsed:.0f} s)")
     return 0
 
 
