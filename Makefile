@@ -5,7 +5,7 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: test model-test cases function function-band function-trestle \
         place-band check-floorplan early early-band early-trestle \
         synth-trestle abstract-band clean signoff signoff-band signoff-trestle \
-        layout-band views-band layout-trestle bump-sites-check signoff-band_b signoff-trestle_b
+        layout-band views-band layout-trestle bump-sites-check signoff-band_b signoff-trestle_b scan-shift-final
 
 # CI
 test: model-test four-state four-state-selftest function place-band check-floorplan early
@@ -51,7 +51,12 @@ early-trestle: synth-trestle
 # SIGN-OFF
 # Every level from its RTL to GDS, the partition's views from its routed
 # database, the command on each level, and the project's own checks. A level
-# that fails stops the run: use make -k to see every result.
+# that fails stops the run: use make -k to see every result. With make -j4
+# the partition's sign-off and revision B run beside the top's layout. Each
+# whole run records its figures in runs/signoff.csv, and its cores are
+# pinned so that the runs beside each other stay within 15.
+SIGNOFF_FLAGS ?= --record
+
 layout-band:
 	$(MAKE) -C flow band-final
 
@@ -62,10 +67,10 @@ layout-trestle: views-band
 	$(MAKE) -C flow trestle-final ABSTRACT_SOURCE=6_final
 
 signoff-band: layout-band
-	$(SIGNOFF) run signoff/band.toml
+	$(SIGNOFF) run signoff/band.toml -j 4 $(SIGNOFF_FLAGS)
 
 signoff-trestle: layout-trestle signoff-band bump-sites-check
-	$(SIGNOFF) run signoff/trestle.toml
+	$(SIGNOFF) run signoff/trestle.toml -j 8 $(SIGNOFF_FLAGS)
 
 # The power sources of both revisions of the top (signoff/trestle.toml and
 # signoff/trestle_b.toml) are the bump sites that the top's power grid stage
@@ -82,17 +87,25 @@ bump-sites-check:
 # top of revision A around it.
 signoff-band_b: layout-band
 	$(MAKE) band_b
-	$(SIGNOFF) run signoff/band_b.toml
+	$(SIGNOFF) run signoff/band_b.toml -j 4 $(SIGNOFF_FLAGS)
 
 signoff-trestle_b: layout-trestle signoff-band_b bump-sites-check
 	$(MAKE) trestle_b
-	$(SIGNOFF) run signoff/trestle_b.toml
+	$(SIGNOFF) run signoff/trestle_b.toml -j 6 $(SIGNOFF_FLAGS)
 
+# The project's own checks on the final layouts: four-state simulation, flat
+# timing at both corners in both modes, the targets, the chain output gates,
+# the shift simulation through every chain of all four layouts, and the
+# layer XOR of the two tops.
 signoff: signoff-band signoff-trestle signoff-band_b signoff-trestle_b
-	$(MAKE) checks
+	$(MAKE) checks scan-shift-final gds-xor-top
+
+scan-shift-final:
+	$(MAKE) -C flow scan-shift-final
 
 include checks/checks.mk
 include eco/eco.mk
+include flow/handoff.mk
 
 clean:
 	rm -rf build/band build/trestle build/signoff

@@ -24,7 +24,7 @@ ECO_PATCHES := $(ECO)/narrow_spacing.patch $(ECO)/saturation_flag.patch
 # A stage runs as LEVEL band with revision B's build folder and the base's.
 ECO_ENV := LEVEL=band BUILD_DIR=$(BAND_B) BASE_DIR=$(abspath $(BASE))
 
-.PHONY: band_b band_b-rtl band_b-synth band_b-eco band_b-final band_b-clean band_b-views trestle_b gds-xor gds-xor-selftest
+.PHONY: band_b band_b-rtl band_b-synth band_b-eco band_b-final band_b-clean band_b-views trestle_b gds-xor gds-xor-top gds-xor-selftest
 .DELETE_ON_ERROR:
 
 band_b: band_b-final gds-xor
@@ -151,3 +151,10 @@ $(TRESTLE_B)/6_final.gds: $(TRESTLE)/6_final.def $(BAND_B)/6_final.gds $(BAND_B)
 	  || { tail -20 $(TRESTLE_B)/logs/top_gds.log; exit 1; }
 
 trestle_b: band_b-views $(TRESTLE_B)/6_final.gds
+
+# The top's own shapes are those of revision A, so with the partitions in
+# both files the XOR may find differences on V1 and above only.
+gds-xor-top: $(TRESTLE_B)/6_final.gds
+	mkdir -p $(TRESTLE_B)/reports
+	cd $(ECO_ROOT) && $(ECO_KLAYOUT_PYTHON) checks/gds_xor.py $(TRESTLE)/6_final.gds $(TRESTLE_B)/6_final.gds \
+	  --report $(TRESTLE_B)/reports/gds_xor.txt

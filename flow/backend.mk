@@ -30,3 +30,11 @@ $(foreach name,$(LEVELS),$(eval $(call backend,$(name))))
 
 # The top's layout takes the partition's GDS as it stands.
 $(ROOT)/build/trestle/6_final.odb: $(ROOT)/build/band/6_final.gds.md5
+
+# HOLD BUFFER CLASSES
+# The tree stage's hold buffers by the class of the endpoint that each was
+# inserted for, written to HOLD_REPORT.
+.PHONY: $(foreach name,$(LEVELS),$(name)-hold-classes)
+$(foreach name,$(LEVELS),$(name)-hold-classes): %-hold-classes:
+	@test -n "$(HOLD_REPORT)" || { echo "name the output with HOLD_REPORT=FILE"; exit 1; }
+	cd $(ROOT) && LEVEL=$* BUILD_DIR=build/$* HOLD_REPORT=$(abspath $(HOLD_REPORT)) $(OPENROAD) $(SCRIPTS)/hold_classes.tcl
