@@ -75,7 +75,7 @@ signoff-trestle: layout-trestle signoff-band bump-sites-check
 # The power sources of both revisions of the top (signoff/trestle.toml and
 # signoff/trestle_b.toml) are the bump sites that the top's power grid stage
 # writes; this fails when either differs.
-bump-sites-check:
+bump-sites-check: layout-trestle
 	@test -f build/trestle/reports/bump_sites.toml || { echo "bump sites: build/trestle/reports/bump_sites.toml not found"; exit 1; }
 	@for config in signoff/trestle.toml signoff/trestle_b.toml; do \
 	  sed -n 's/^sources\.//p' $$config | cmp -s - build/trestle/reports/bump_sites.toml \
