@@ -89,7 +89,7 @@ module code_memory (
     high_word = '0;
     for (int b = 0; b < 8; b++) begin
       low_word  = low_word | ({128{read_low_select[b]}} & bank_read_data[b]);
-      high_word = high_word | ({14{read_high_select[b]}} & bank_read_data[b][13:0]);
+      high_word = high_word | ({14{read_high_select[b]}} & 14'(bank_read_data[b]));
     end
   end
 
