@@ -121,7 +121,7 @@ module four_state_tb;
       .code_req_valid (code_req_valid),
       .code_req_addr  (code_req_addr),
       .code_rsp_valid (code_rsp_valid),
-      .code_rsp_chips ({8{16'hA5C3}}),
+      .code_rsp_chips (15'h25C3),
       .dump_valid     (dump_valid),
       .dump_data      (dump_data),
       .ring_in_valid  (ring_in_valid_pin),

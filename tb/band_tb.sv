@@ -19,7 +19,7 @@ module band_tb;
   logic         code_req_valid;
   logic [17:0]  code_req_addr;
   logic         code_rsp_valid = 1'b0;
-  logic [127:0] code_rsp_chips = '0;
+  logic [14:0]  code_rsp_chips = '0;
   logic         dump_valid;
   logic [63:0]  dump_data;
   logic         scan_en = 1'b0;
@@ -109,12 +109,12 @@ module band_tb;
   logic [17:0] code_address;
   int  code_requests = 0;
 
-  function automatic logic [127:0] code_window(input logic [17:0] address);
+  function automatic logic [14:0] code_window(input logic [17:0] address);
     logic [255:0] pair;
     logic [10:0] word;
     word = address[17:7];
     pair = {code_memory[word + 11'd1], code_memory[word]};
-    return 128'(pair >> address[6:0]);
+    return 15'(pair >> address[6:0]);
   endfunction
 
   always @(posedge clk_core) begin
@@ -216,6 +216,9 @@ module band_tb;
   endtask
 
   task automatic level_nav_period(input int picoseconds);
+  endtask
+
+  task automatic level_script_end();
   endtask
 
   task automatic level_operation(input logic [7:0] op, input logic [23:0] a, input logic [31:0] b,

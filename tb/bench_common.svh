@@ -847,6 +847,7 @@ task automatic run_script();
     endcase
     position++;
   end
+  level_script_end();
   finish_bench();
 endtask
 
