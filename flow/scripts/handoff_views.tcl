@@ -38,8 +38,27 @@ if {$view eq "lef"} {
   set handle [open $work_dir/$design_top.lef]
   set text [read $handle]
   close $handle
+  set text [string map {"\\\[" "\[" "\\\]" "\]"} $text]
+
+  # The writer blocks each occupied layer over the whole die. At the top the
+  # keep-out corner, which holds no shape on any layer, is opened again, so
+  # that the chip can place the sample-clock PLL there.
+  if {$design_top ne "band"} {
+    set dbu [$block getDbUnitsPerMicron]
+    set width [expr {double([$die dx]) / $dbu}]
+    set height [expr {double([$die dy]) / $dbu}]
+    set keep_out [expr {round($keep_out_share * [$die dx]) / double($dbu)}]
+    set whole [format "RECT  0 0 %g %g ;" $width $height]
+    set open [format "RECT  0 0 %g %g ;\n     RECT  0 %g %g %g ;" $width [expr {$height - $keep_out}] \
+      [expr {$height - $keep_out}] [expr {$width - $keep_out}] $height]
+    if {[string first $whole $text] < 0} {
+      error "handoff: no whole-die obstruction ($whole) in the top's LEF"
+    }
+    set text [string map [list $whole $open] $text]
+  }
+
   set handle [open $out_dir/$design_top.lef w]
-  puts -nonewline $handle [string map {"\\\[" "\[" "\\\]" "\]"} $text]
+  puts -nonewline $handle $text
   close $handle
   exit
 }
