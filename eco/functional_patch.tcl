@@ -158,22 +158,97 @@ proc is_free {inst} {
   return 1
 }
 
+# OUTPUT ACCESS
+# A spare's output has no via yet, and in a dense stretch of the routed base
+# the M2 tracks over it and beside them may all be taken, some by the
+# group's own tie nets, whose runs the route keeps. The route then finds no
+# place for the via (spare_4_0_10/Y in band_route_5). A spare whose output
+# has no track clear of M2 near it, with both neighbouring tracks clear over
+# the pin, is passed over while a clear one is free.
+set m2_layer [[ord::get_db_tech] findLayer M2]
+set m2_rows [dict create]
+set path_iterator [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $path_iterator begin $wire
+  while {[$path_iterator getNextPath $wire_path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia] && [$shape getTechLayer] eq $m2_layer} {
+        dict lappend m2_rows [expr {([$shape yMin] + [$shape yMax]) / 2}] [list [$shape xMin] [$shape xMax]]
+      }
+    }
+  }
+}
+set m2_tracks [[$block findTrackGrid $m2_layer] getGridY]
+set m2_pitch [expr {[lindex $m2_tracks 1] - [lindex $m2_tracks 0]}]
+
+proc row_free {y low high} {
+  global m2_rows
+  if {![dict exists $m2_rows $y]} {
+    return 1
+  }
+  foreach span [dict get $m2_rows $y] {
+    if {[lindex $span 0] < $high && [lindex $span 1] > $low} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc output_clear {inst} {
+  global m2_tracks m2_pitch dbu
+  set box [[driver_pin $inst] getBBox]
+  set margin [expr {round(0.06 * $dbu)}]
+  foreach y $m2_tracks {
+    if {$y < [$box yMin] || $y > [$box yMax]} {
+      continue
+    }
+    if {[row_free $y [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+        && [row_free [expr {$y - $m2_pitch}] [$box xMin] [$box xMax]]
+        && [row_free [expr {$y + $m2_pitch}] [$box xMin] [$box xMax]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc driver_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "eco: [$inst getName] has no output"
+}
+
 proc take_spare {kind x y} {
   global spares taken
   set best NULL
   set best_distance 1e18
+  set best_clear 0
   foreach inst $spares {
     if {[[$inst getMaster] getName] ne "${kind}_ASAP7_75t_L" || $inst in $taken || ![is_free $inst]} {
       continue
     }
     set far [distance $inst $x $y]
-    if {$far < $best_distance} {
+    set clear [output_clear $inst]
+    if {($clear && !$best_clear) || ($clear == $best_clear && $far < $best_distance)} {
       set best $inst
       set best_distance $far
+      set best_clear $clear
     }
   }
   if {$best eq "NULL"} {
     error "eco: no free spare $kind"
+  }
+  if {!$best_clear} {
+    puts "eco: no free spare $kind has a clear output track, [$best getName] taken"
   }
   lappend taken $best
   $best setDoNotTouch 0

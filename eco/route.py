@@ -386,12 +386,17 @@ for low, high, groups in run_groups:
     band = (groups[0][0]["pad"][1], groups[0][0]["pad"][3])
     cuts = [low]
     for left, right in zip(groups, groups[1:]):
-        first, last = left[-1]["pad"][2], right[0]["pad"][0] - 36 * nm
-        middle = (left[-1]["x"] + right[0]["x"]) // 2 - 18 * nm
+        # Where the run leaves room, the cut is twice the end-to-end rule, since
+        # the router's access via at a piece's end may stand past it
+        # (eco_b on band_route_5: a short across a 36 nm cut).
+        room = right[0]["pad"][0] - left[-1]["pad"][2]
+        cut = 72 * nm if room >= 72 * nm else 36 * nm
+        first, last = left[-1]["pad"][2], right[0]["pad"][0] - cut
+        middle = (left[-1]["x"] + right[0]["x"]) // 2 - cut // 2
         choices = sorted(range(first, last + 1), key=lambda x: abs(x - middle))
         shapes = next_track_shapes(band, first - 40 * nm, last + 80 * nm)
-        end = next((x for x in choices if end_clear(x, 1, shapes) and end_clear(x + 36 * nm, -1, shapes)), middle)
-        cuts += [end, end + 36 * nm]
+        end = next((x for x in choices if end_clear(x, 1, shapes) and end_clear(x + cut, -1, shapes)), middle)
+        cuts += [end, end + cut]
     cuts.append(high)
     for index, group in enumerate(groups):
         start = min(cuts[2 * index], group[0]["pad"][0])
