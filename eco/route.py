@@ -112,6 +112,30 @@ for net in block.getNets():
 
 ports = {net.getName() for net in block.getNets() if not net.isSpecial() and net.getBTerms()} - touched
 
+
+def outside_vias(net):
+    found = set()
+    if net.getWire() is None:
+        return found
+    pins = [pin_boxes(iterm) for iterm in net.getITerms()]
+    for shape in wire_shapes(net.getWire()):
+        if shape.isVia():
+            via, x, y = via_origin(shape)
+            boxes = dict(via_boxes(via, x, y))
+            if "M1" in boxes and "V1" in boxes:
+                for boxes_of_pin in pins:
+                    if any(overlaps(boxes["M1"], pin) for pin in boxes_of_pin) and not covered(boxes["M1"], boxes_of_pin):
+                        found.add((net.getName(), via.getName(), x, y))
+    return found
+
+
+# A port net that the router takes up again may move a V1 via that stands
+# past its pin, which changes M1 (clk_ring in eco_b on band_route_5). Such a
+# net is routed as a touched one, so that its pins keep their base vias.
+past_pins = {name for name in ports if outside_vias(block.findNet(name))}
+touched |= past_pins
+ports -= past_pins
+
 # Pins with shapes above M1 (the flops' D) are reached on M2 and keep their
 # own access.
 routed_pins = []
@@ -533,22 +557,6 @@ for net in block.getNets():
 # stops on a port whose net has no pins or no guides. The router routes
 # them again, so their V1 vias that stand past a pin are noted, and one that
 # moves shows in the report.
-def outside_vias(net):
-    found = set()
-    if net.getWire() is None:
-        return found
-    pins = [pin_boxes(iterm) for iterm in net.getITerms()]
-    for shape in wire_shapes(net.getWire()):
-        if shape.isVia():
-            via, x, y = via_origin(shape)
-            boxes = dict(via_boxes(via, x, y))
-            if "M1" in boxes and "V1" in boxes:
-                for boxes_of_pin in pins:
-                    if any(overlaps(boxes["M1"], pin) for pin in boxes_of_pin) and not covered(boxes["M1"], boxes_of_pin):
-                        found.add((net.getName(), via.getName(), x, y))
-    return found
-
-
 port_vias = set().union(*(outside_vias(block.findNet(name)) for name in ports))
 
 # ROUTE
@@ -632,7 +640,8 @@ with open(landing_report, "w") as handle:
 with open(report, "w") as handle:
     handle.write(f"nets held with their wires: {len(held)}, with {len(obstructions)} obstructions in the "
                  f"router's reach\n")
-    handle.write(f"nets routed: {len(touched)} touched by the patch, {len(ports)} on ports with their own pins\n")
+    handle.write(f"nets routed: {len(touched) - len(past_pins)} touched by the patch, {len(past_pins)} on ports with "
+                 f"vias past their pins, {len(ports)} other nets on ports with their own pins\n")
     handle.write(f"pin vias: {len(kept)} kept from the base ({sum(item['outside'] for item in kept)} past their pins), "
                  f"{len(added)} new ({sum(item['outside'] for item in added)} past their pins), "
                  f"{len(unresolved)} pairs that could not both stay\n")
