@@ -66,11 +66,31 @@ views-band: layout-band
 layout-trestle: views-band
 	$(MAKE) -C flow trestle-final ABSTRACT_SOURCE=6_final
 
+# A whole run's report stands for its verdict: a run that fails removes it,
+# and one that passed runs again only when its layout, its configuration or
+# the sources that its benches read change.
+SIGNOFF_SOURCES := $(shell find rtl tb tests/cases -type f 2>/dev/null)
+REPORTS := build/signoff
+
+# signoff_run NAME, CORES, INPUTS
+define signoff_run
+$(REPORTS)/$(1)/report.json: $(3) signoff/$(1).toml $(SIGNOFF_SOURCES)
+	$(SIGNOFF) run signoff/$(1).toml -j $(2) $(SIGNOFF_FLAGS) || { rm -f $$@; exit 1; }
+endef
+
+$(eval $(call signoff_run,band,4,build/band/6_final.odb build/band/6_final.gds build/band/1_synth_ports.v))
+$(eval $(call signoff_run,trestle,8,build/trestle/6_final.odb build/trestle/6_final.gds build/trestle/1_synth_ports.v \
+  build/band/6_final.gds build/band/band.lef $(foreach corner,slow typical fast,build/band/band_$(corner).lib)))
+$(eval $(call signoff_run,band_b,4,build/band_b/6_final.odb build/band_b/6_final.gds build/band_b/1_synth_ports.v \
+  build/band_b/src/patched))
+$(eval $(call signoff_run,trestle_b,6,build/trestle/6_final.odb build/trestle_b/6_final.gds \
+  build/band_b/6_final.gds build/band_b/band.lef $(foreach corner,slow typical fast,build/band_b/band_$(corner).lib)))
+
 signoff-band: layout-band
-	$(SIGNOFF) run signoff/band.toml -j 4 $(SIGNOFF_FLAGS)
+	$(MAKE) $(REPORTS)/band/report.json
 
 signoff-trestle: layout-trestle signoff-band bump-sites-check
-	$(SIGNOFF) run signoff/trestle.toml -j 8 $(SIGNOFF_FLAGS)
+	$(MAKE) $(REPORTS)/trestle/report.json
 
 # The power sources of both revisions of the top (signoff/trestle.toml and
 # signoff/trestle_b.toml) are the bump sites that the top's power grid stage
@@ -87,11 +107,11 @@ bump-sites-check: layout-trestle
 # top of revision A around it.
 signoff-band_b: layout-band
 	$(MAKE) band_b
-	$(SIGNOFF) run signoff/band_b.toml -j 4 $(SIGNOFF_FLAGS)
+	$(MAKE) $(REPORTS)/band_b/report.json
 
 signoff-trestle_b: layout-trestle signoff-band_b bump-sites-check
 	$(MAKE) trestle_b
-	$(SIGNOFF) run signoff/trestle_b.toml -j 6 $(SIGNOFF_FLAGS)
+	$(MAKE) $(REPORTS)/trestle_b/report.json
 
 # The project's own checks on the final layouts: four-state simulation, flat
 # timing at both corners in both modes, the targets, the chain output gates,
