@@ -585,12 +585,16 @@ for name, items in sorted(net_pieces.items()):
     else:
         encoder.append(net.getWire())
     for piece in items:
+        # A piece that lies within its vias' pads is no wire: written as one,
+        # it stands as an M2 shape of its own under the minimum area
+        # (band_route_5: two stacked V1 and V2 landings).
         box = piece["box"]
-        y = (box[1] + box[3]) // 2
-        half = (box[3] - box[1]) // 2
-        encoder.newPath(m2, "ROUTED")
-        encoder.addPoint(box[0] + half, y)
-        encoder.addPoint(box[2] - half, y)
+        if not covered(box, [landing["pad"] for landing in piece["landings"]]):
+            y = (box[1] + box[3]) // 2
+            half = (box[3] - box[1]) // 2
+            encoder.newPath(m2, "ROUTED")
+            encoder.addPoint(box[0] + half, y)
+            encoder.addPoint(box[2] - half, y)
         for landing in piece["landings"]:
             encoder.newPath(m2, "ROUTED")
             encoder.addPoint(landing["x"], landing["y"])
