@@ -66,16 +66,16 @@ views-band: layout-band
 layout-trestle: views-band
 	$(MAKE) -C flow trestle-final ABSTRACT_SOURCE=6_final
 
-# A whole run's report stands for its verdict: a run that fails removes it,
-# and one that passed runs again only when its layout, its configuration or
-# the sources that its benches read change.
+# A whole run's report stands for its verdict: a run that fails dates it
+# back, so that make runs it again, and one that passed runs again only when
+# its layout, its configuration or the sources that its benches read change.
 SIGNOFF_SOURCES := $(shell find rtl tb tests/cases -type f 2>/dev/null)
 REPORTS := build/signoff
 
 # signoff_run NAME, CORES, INPUTS
 define signoff_run
 $(REPORTS)/$(1)/report.json: $(3) signoff/$(1).toml $(SIGNOFF_SOURCES)
-	$(SIGNOFF) run signoff/$(1).toml -j $(2) $(SIGNOFF_FLAGS) || { rm -f $$@; exit 1; }
+	$(SIGNOFF) run signoff/$(1).toml -j $(2) $(SIGNOFF_FLAGS) || { touch -d @0 $$@; exit 1; }
 endef
 
 $(eval $(call signoff_run,band,4,build/band/6_final.odb build/band/6_final.gds build/band/1_synth_ports.v))
