@@ -97,3 +97,54 @@ The plan was reviewed before design work by readers who had no part in it and ha
      - medium
      - A core reset discards every queued and partly transferred access, and none takes effect after the release.
      - band bench ``resets`` (full queue at a core reset)
+
+Review of the signed-off design
+-------------------------------
+
+Once both levels had signed off (``band_route_4``, ``trestle_route_4``), the design was read again for what a block owner would still be asked before hand-off. The findings C1 to C7 follow, with the run that settled each. The narrowed link of C1 was worked through, before its RTL, by a reader who had not written it, on concrete cases: a window across a word and a bank, a window at the end of a stored code and at the end of the memory, firmware access beside partition requests, and four requests in one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A job reads 15 chips of the 128-chip window, but the top built a 128-chip funnel shift and a 128-bit response bus to all four partitions (512 partition pins), and each partition had 113 unread inputs.
+     - medium
+     - The link carries 15 chips. The second word is read only from offset 114, firmware reads a whole word through a 113-bit register beside the shared response register, and the allowance of the unread inputs is gone. Synthesis: partition 36,729 to 36,715 cells, top's own logic 23,090 to 20,983.
+     - ``tests/test_top.py`` (windows at offsets 113, 114, 127, across word 7 and 8, and at the end of memory); top bench ``contention`` (directed windows checked through the correlator sums, 16 firmware read-backs during traffic, ``CODE_LATENCY`` at 7)
+   * - C2
+     - The top's spare tile over the code memories held none: its rows lie only in the 4.26 um gaps between memories, under the share a region needed, and the group search missed the gaps' ends.
+     - low
+     - Regions take spares from a tenth of their area in rows, and the search also tries the west end of each row segment.
+     - ``checks/targets.py`` spare spread: 16 of 16 tiles on ``trestle_route_5``
+   * - C3
+     - The shift simulation read every chain unknown on a routed database, because the final netlists have bus ports and the bench knew only single bits.
+     - medium
+     - The bench reads both forms and fails when the scan ports do not match the stitch report.
+     - ``make scan-shift-final`` on ``band``, ``band_b``, ``trestle`` and ``trestle_b``; ``make -C flow scan-shift-selftest-final`` (a register taken out, a scan input cut)
+   * - C4
+     - The tree stage added 3,183 hold buffers in the partition and 5,185 at the top, 66% and 70% of them on scan links between registers behind different clock gates, which get no common path credit below the clock port.
+     - medium
+     - Chains take the registers of one clock gate at a time.
+     - ``make LEVEL-hold-classes``: 1,446 and 1,816 hold buffers on ``band_route_5`` and ``trestle_route_5``, scan class 346 and 359
+   * - C5
+     - The IIR by 3 reached 22.7 dB of stopband against 25 dB with the reference's coefficients, wherever the stopband edge was put.
+     - medium
+     - A search of every stable 4-bit set in the structure finds one that meets both Table 5.9 figures, bb = -3/4 (25.4 dB, 0.0049 dB), which the model and RTL now use.
+     - ``model/iir3_search.py``; ``tests/test_decimator.py`` (response against Table 5.9); benches against the model
+   * - C6
+     - The partition's planned size was listed as a miss, although the specification allows it to be corrected once no lane count comes near it.
+     - low
+     - The corrected size stands in the specification with its run, beside the whole design's placed cells.
+     - the specification (Sizes, Lane count)
+   * - C7
+     - Revision B's top configuration freezes nothing, since the top's database is the same in both revisions.
+     - low
+     - A layer XOR of the two tops' GDS with the partitions in them stands in, and the partition's own ECO configuration holds the [frozen] table.
+     - ``make gds-xor-top`` (passed on ``trestle_route_4`` and its revision B)
+

@@ -113,4 +113,4 @@ Each ECO is a script on the signed-off revision A database, and the patched RTL 
 Top of revision B
 -----------------
 
-The late changes stay inside the partition, and its abstract keeps every pin, so the routed top of revision A serves revision B unchanged. ``make trestle_b`` writes the partition's Liberty views and LEF again from the ECO database, one corner a session as for revision A, and streams the top's DEF out again with the partition's new GDS (``eco/top_gds.tcl``, the same steps as the top's finish stage). ``signoff/trestle_b.toml`` judges that GDS with the revision B views and sources (``designs/trestle_b.json``, the patched copy in ``build/band_b/src``), and reads the top's database of revision A as it is, so that nothing of the top can have moved. The sign-off command refuses a frozen check whose start is the final layout itself, so the configuration freezes nothing. ``make signoff`` builds and judges both revisions at both levels.
+The late changes stay inside the partition, and its abstract keeps every pin, so the routed top of revision A serves revision B unchanged. ``make trestle_b`` writes the partition's Liberty views and LEF again from the ECO database, one corner a session as for revision A, and streams the top's DEF out again with the partition's new GDS (``eco/top_gds.tcl``, the same steps as the top's finish stage). ``signoff/trestle_b.toml`` judges that GDS with the revision B views and sources (``designs/trestle_b.json``, the patched copy in ``build/band_b/src``), and reads the top's database of revision A as it is, so that nothing of the top can have moved. The top's database is the same in both revisions, so its configuration has nothing to freeze, and the partition's own configuration (``signoff/band_b.toml``) holds the [frozen] table. What stands in for it at the top is a layer XOR of the two tops' GDS with the partitions in them (``make gds-xor-top``), which may differ on V1 and above only. On ``trestle_route_4`` and its revision B it passed, with differences on M2 to M6 and V1 to V5 inside the four copies of ``band`` and none elsewhere. ``make signoff`` builds and judges both revisions at both levels, and runs both XORs.

@@ -255,11 +255,14 @@ Sizes
      - 4 to 7 clocks
      - 4 registers, plus 3 cycles of waiting behind the other partitions
    * - Cells a partition
-     - 36,729
-     - first synthesis at 4 lanes; planned 26,000
+     - about 37,000
+     - planned 26,000, corrected at 4 lanes (Lane count); 36,715 at synthesis and 37,340 placed in ``band_route_5``
    * - Cells of the top's own logic
-     - 25,132
-     - first synthesis; planned 14,000
+     - about 23,500
+     - planned 14,000, corrected with the partition; 20,983 at synthesis and 23,499 placed in ``trestle_route_5``
+   * - Cells of the whole design
+     - about 173,000 and 18 SRAMs
+     - planned 118,000; 4 x 37,340 + 23,499 = 172,859 placed in ``band_route_5`` and ``trestle_route_5``
    * - Output link capacity
      - about 107 records a chunk
      - 768 clocks at 1.111 ns over four beats of 2 ns
@@ -270,4 +273,4 @@ Sizes
 Lane count
 ----------
 
-The lane count sets the channel count (12 per lane) and most of the correlator's size. At four lanes the first synthesis gave 36,729 cells a partition, of which the four lanes are about 8,500 to 10,200. Three lanes would save about 2,300 cells but need the sample-granular packing of jobs (a second set of job registers, buffer reads that start at any sample, and a lane mask that splits each adder tree into two sums), because 64 is not a multiple of 3. No lane count from 3 to 5 brings the partition near the planned 26,000 cells, so we keep four lanes, which need no packing, and take about 37,000 cells as the partition's planned size. The model runs at 3, 4 and 5 lanes, with channel c's job starting 64c/L clocks into the chunk period, and its results do not depend on the lane count.
+The lane count sets the channel count (12 per lane) and most of the correlator's size. At four lanes the first synthesis gave 36,729 cells a partition, of which the four lanes are about 8,500 to 10,200. Three lanes would save about 2,300 cells but need the sample-granular packing of jobs (a second set of job registers, buffer reads that start at any sample, and a lane mask that splits each adder tree into two sums), because 64 is not a multiple of 3. No lane count from 3 to 5 brings the partition near the planned 26,000 cells, so we keep four lanes, which need no packing, and correct the partition's planned size to about 37,000 cells. With it the whole design places about 173,000 cells against the planned 118,000. The model runs at 3, 4 and 5 lanes, with channel c's job starting 64c/L clocks into the chunk period, and its results do not depend on the lane count.
