@@ -325,8 +325,11 @@ These are the flow's final report of ``trestle_route_5`` (extracted parasitics, 
    * - Power in the workload at TT
      - 178.4 mW for the whole block, 26.0 mW for the partition in its own run. About 255 mA a net and 4.6 mA a bump site (derived)
      - ``trestle_route_5``, ``band_route_5``
+   * - Static drop, top
+     - VDD 1.94% (13.6 mV), VSS 1.61% (11.3 mV) against 2.5%
+     - ``trestle_route_5``
    * - Static drop, partition
-     - 0.31% (2.2 mV) against 0.5%
+     - 0.31% (2.2 mV) against 0.5%. With the top's, at most 2.25% on VDD (sum of the two analyses, estimate)
      - ``band_route_5``
    * - Scan chain lengths at the top
      - chains 0 to 7, 752 flops at the top and 890 or 891 in each partition (4,312 or 4,316). Chain 8, 577 and 573 (2,869). Chain 9, 73

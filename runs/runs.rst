@@ -17,6 +17,39 @@ Each row is one run of the flow that decided something. Slack is at SS in functi
      - Area
      - Commit
      - Record
+   * - band_route_5
+     - band
+     - GDS by make signoff from a clean clone, whole sign-off run: SIGNOFF PASS, and PASS with --release
+     - +32.2 ps (worst corner)
+     - 0
+     - +4.4 ps (worst corner)
+     - 0
+     - clean
+     - core 16,528 um2 (fixed), cells 6,369 um2
+     - c0abf9a
+     - ``closure_rebuild.rst``
+   * - eco_b on band_route_5
+     - band, revision B
+     - GDS by make after two ECO script fixes, layer XOR clean, whole sign-off run: SIGNOFF FAIL on two M2 minimum-area markers
+     - see the record
+     - 0
+     - see the record
+     - 0
+     - two routing markers
+     - as band_route_5
+     - a4393c5, on band_route_5
+     - ``closure_rebuild.rst``
+   * - trestle_route_5
+     - trestle
+     - GDS by make signoff from a clean clone, whole sign-off run: SIGNOFF FAIL on one clock pin's slew (96.6 ps at TT against 60)
+     - +19.8 ps (worst corner)
+     - 0
+     - +2.4 ps (worst corner)
+     - 0
+     - clean
+     - die 167,896 um2, cells 4,642 um2
+     - c0abf9a
+     - ``closure_rebuild.rst``
    * - band_trial
      - band
      - detailed placement

@@ -2,43 +2,49 @@
 
 TRESTLE-BB is the baseband tracking array of a four-band GNSS receiver, in ASAP7 at 900 MHz. Four copies of the hardened partition `band` each take a 3-bit I/Q sigma-delta ADC pair at 900 Msps, mix it to baseband, decimate it by 12 to 75 Msps (comb by 2, minimum-phase IIR by 3, half-band by 2) and correlate it for 48 channels with four correlator lanes, using 2 x 64x256 state SRAMs. The top, `trestle`, holds the shared memory codes (8 x 256x128 SRAMs behind a four-way arbiter), corrects every dump for the decimator's group delay, and streams records from a 512-record dump buffer (2 x 256x256 SRAMs) over 64-bit AXI4-Stream. A 16-bit register ring on its own clock reaches every level.
 
-![band, routed](runs/band_route.png)
+![trestle, routed (trestle_route_5), with the four partitions along the south edge](runs/trestle_route.png)
 
-![trestle, routed (trestle_route_4), with the four partitions along the south edge](runs/trestle_route.png)
+A clean rebuild by `make signoff` (`band_route_5`, revision B on it, `trestle_route_5`; record in [runs/closure_rebuild.rst](runs/closure_rebuild.rst)) signed off the partition but not yet the rest:
 
-The partition `band` is signed off: its whole sign-off run ends SIGNOFF PASS with all 28 checks that apply passed, on the layout of run `band_route_3` and again on `band_route_4`, which `make` built from an empty build folder and which repeats it figure for figure. The top `trestle` is signed off: its whole sign-off run on the layout of run `trestle_route_4`, built by `make` around the partition's final views, ends SIGNOFF PASS with all 29 checks that apply passed, among them timing at every corner in both modes (setup +32.8 ps, hold +12.9 ps at SS and +6.0 ps at FF), slew, the static IR drop (2.15% on VDD and 1.75% on VSS against 2.5%), routing, DRC, LVS, the gate-level bench, the RTL comparison, clocks and power. The grid that passes the drop carries dense M8 and bundled M9 straps over the code memories and feeds each bump as a 13 um pad (`flow/scripts/top_pdn.tcl`). The metal-only respin of the partition (revision B) is built by `eco/eco.mk` on the routed partition, and its whole sign-off run ends SIGNOFF PASS, with a layer XOR that differs only on V1 and above. The top of revision B (`make trestle_b`) keeps the routed top and streams it out with the new partition; its whole sign-off run ends SIGNOFF PASS too. Both revisions of the top are recorded in `runs/signoff.csv`.
+- `band`: SIGNOFF PASS, 28 checks passed, and the release run (`signoff run --release`) PASS with 29.
+- `trestle`: SIGNOFF FAIL on one item of 29 checks. One spare flop's clock pin, in the strip under the first partition, sees 96.6 ps of slew at TT against 60 ps (setup +19.8 ps, hold +2.4 ps at the worst corner, everything else passed).
+- `band_b` (revision B of the partition): the ECO routes clean and its layer XOR differs on V1 and above only, but its whole run fails routing on two M2 minimum-area markers at kept landings.
+- `trestle_b`: not judged in this rebuild, since it takes the top of `trestle_route_5` with the clock slew miss.
 
-The RTL of both levels is frozen at commit 34433b7. Later RTL changes need a reason from a report, a review or a failing test. The runs since then changed only the benches, their cases, the constraints and the flow.
+Each open item is in `signoff/pending` with its figure and cause. The layouts of `band_route_4` and `trestle_route_4` and their revision B, which all ended SIGNOFF PASS, stay recorded in [runs/runs.rst](runs/runs.rst) and in the history of `runs/signoff.csv`; they carry the 128-chip window and the IIR coefficients of the reference, so they are not the current design. No release is made until one `make signoff` run passes at every level.
+
+The RTL of both levels was frozen at commit 34433b7. Two changes followed, each from a finding of the review of the signed-off design (doc/design_review.rst, C1 and C5): the code window link carries the 15 chips that a job reads instead of 128 (commit 9f4f652), and the IIR by 3 takes bb = -3/4, the one 4-bit coefficient set that meets the reference's Table 5.9 (commit 9b4c903). The benches, the model and the specification changed with them.
 
 ## Targets and results
 
-Figures of the partition's sign-off come from its whole run (`signoff run signoff/band.toml --record`, figures in `runs/signoff.csv`), on the layout of run `band_route_3`, built with the scripts of commit 50e50c1, and again on `band_route_4`, built by `make` at commit 103579d, which gave the same figures.
+Figures come from the whole sign-off runs of the clean rebuild (`signoff run ... --record`, figures in `runs/signoff.csv`), on the sources of commit c0abf9a with the ECO scripts of a4393c5, unless a row says otherwise.
 
 | Target | Required | Measured | Run | Commit | Status |
 |---|---|---|---|---|---|
-| Partition bench, all 48 channels busy | 16 clocks a job at most | 16.00 (`bench_chunk_cycles`) | band bench `workload` | 0dbdcfc | met |
-| Code round trip, four partitions asking in one cycle | 7 clocks at most | 7, 4 uncontended | top bench `contention`, `workload` | 0dbdcfc | met |
-| Bench runs against the reference model | all pass | band 7 of 7, top 6 of 6 on the RTL; at gate level both levels pass on their synthesized and final netlists from three random starts and from all ones | `signoff`, bench and gatesim, `band_route_4`, `trestle_route_4` | 4de04da | met |
-| Mutants caught, all / control | 85% / 70% | band 90% / 95%, top 100% / 80% | `signoff --only mutants` | 2c6ef28 | met |
-| Coverage, lines / branches | 90% / 90% | band 98.8% / 96.5%, top 96.3% / 92.5%; both also in the test command | `signoff`, coverage, `band_route_4`, `trestle_route_4` | 4de04da | met |
-| clk_core 900 MHz at SS after routing, hold at FF | slack not negative | partition setup +27.9 ps, hold +2.4 ps; top setup +32.8 ps, hold +6.0 ps (worst of SS, TT, FF in both modes; +12.9 ps at SS) | `band_route_4`, `trestle_route_4` | 4de04da | met |
-| Transition, capacitance, fanout | within Liberty and SDC | none over at either level; the top's worst slew 308 ps against 320 ps at SS, after the route ECO took one hold buffer to SLVT (331 ps before) | `band_route_4`, `trestle_route_4` | 4de04da | met |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.33% (2.3 mV); top 2.15% on VDD (15.0 mV) and 1.75% on VSS (12.2 mV), worst on the north edge between the memories, with M8 every 10 um a net, three M9 straps a bump column and 13 um bump pads (7.04% on VDD in `trestle_route_3`) | `band_route_4`, `trestle_route_4` | 4de04da | met |
-| DRC, LVS, antennas, routing | clean | DRC, LVS and routing clean at both levels (the command's DRC ran on 36 of 180 windows of the partition and 341 of 1,701 of the top, its LVS traces metal and vias to the cells' pins, since the kit has no LVS deck; the kit has no antenna rules) | `band_route_4`, `trestle_route_4` | 4de04da | met |
-| Power | reported | partition 26.0 mW, whole die 178.6 mW in the workload at TT, with every clock at its signed-off period | `band_route_4`, `trestle_route_4` | 4de04da | reported |
-| Partition utilization and aspect | 52%, 1.25:1 | 52.0% at the floorplan, 1.25:1; 58.7% routed, with macros | `band_route_3` | 50e50c1 | met |
-| SLVT share | 35% at most | partition 0.0% (4 of 42,756 cells), top 0.1% (48 of 33,229), whole die 0.0% (64 of 204,253) | `checks/targets.py` on `band_route_4`, `trestle_route_4` | 4de04da | met |
-| Scan chains | 8 clk_core and 1 clk_ring chain a partition, 10 at the top, lockup latches | stitched; the shift simulation passes every chain at both levels on the placed databases | `flow/scripts/scan_shift.py` | f014def | met at placement |
-| No control output unknown after reset | none | none at either level | `checks/four_state.py` | 34433b7 | met |
-| Spare cells | 2% of cell area, spread evenly, spare flops on clock leaves and in chains | partition 2.17% routed, in every tile, all 96 spare flops on clk_core leaves and in chains; top 2.10% routed, all 72 spare flops on leaves and in chains, but in 15 of 16 tiles (the tile over the code memories has rows only in the gaps between them, and none) | `checks/targets.py` on `band_route_4`, `trestle_route_4` | 4de04da | met for the partition |
-| Cells, partition | plan 26,000 | 36,727 at synthesis, 4 lanes | `band_trial` | f014def | planned size corrected |
-| Cells, top's own | plan 14,000 | 25,132 | `trestle_trial` | f014def | planned size corrected |
-| IIR by 3 stopband (reference Table 5.9) | 25 dB | 22.7 dB | `tests/test_decimator.py` | 9b39e47 | open |
-| Top layout and sign-off | signed off | built by `make` (route ECO and finish then run again by hand on its routed database); its whole sign-off run ends SIGNOFF PASS, 29 checks passed | `trestle_route_4` | 4de04da | met |
-| Flat timing across the hierarchy | slack not negative | func: setup +27.9 ps, hold +7.8 ps at SS and +3.8 ps at FF; shift: hold +0.3 ps at SS and +4.0 ps at FF | `checks/flat_timing.tcl` on `trestle_route_4` and `band_route_4` | 4de04da | met |
-| Metal-only respin for the two late changes | signed off, XOR clean | partition revision B: 24 spare cells rewired, 0 cells added, removed, moved or resized; its whole run ends SIGNOFF PASS; the layer XOR differs only on V1 and above. The top of revision B is the routed top with the new partition; its whole run ends SIGNOFF PASS, with no [frozen] table (see `signoff/pending`) | `eco_b` on `band_route_4`, `trestle_b` on `trestle_route_4` | 4de04da | met |
+| Partition bench, all 48 channels busy | 16 clocks a job at most | 16.00 (`bench_chunk_cycles`) | band bench `workload` | c0abf9a | met |
+| Code round trip, four partitions asking in one cycle | 7 clocks at most | 7 with four requests in one cycle, 6 or 7 with one a clock late, 4 uncontended | top bench `contention`, `workload` | c0abf9a | met |
+| Bench runs against the reference model | all pass | band 7 of 7, top 6 of 6 on the RTL; at gate level on the synthesized and final netlists | `signoff`, bench and gatesim, `band_route_5`, `trestle_route_5` | c0abf9a | met |
+| Mutants caught, all / control | 85% / 70% | band 90% / 95%; top passed its bars | `signoff`, mutants, `band_route_5`, `trestle_route_5` | c0abf9a | met |
+| Coverage, lines / branches | 90% / 90% | band 98.8% / 96.5%; top passed its bars; both also in the test command | `signoff`, coverage | c0abf9a | met |
+| clk_core 900 MHz at SS after routing, hold at FF | slack not negative | partition setup +32.2 ps, hold +4.4 ps; top setup +19.8 ps, hold +2.4 ps (worst of SS, TT and FF in both modes) | `band_route_5`, `trestle_route_5` | c0abf9a | met |
+| Transition, capacitance, fanout, clock slew | within Liberty, SDC and 60 ps on clock pins | none over in the partition; at the top one spare flop's clock pin at 96.6 ps at TT | `band_route_5`, `trestle_route_5` | c0abf9a | open at the top |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.31% (2.2 mV); top 1.94% on VDD (13.6 mV), 1.61% on VSS | `band_route_5`, `trestle_route_5` | c0abf9a | met |
+| DRC, LVS, antennas, routing | clean | clean at both levels of revision A (the command's DRC ran on 36 of 180 windows of the partition and 341 of 1,701 of the top; its LVS traces metal and vias to the cells' pins, since the kit has no LVS deck; the kit has no antenna rules); revision B of the partition has two M2 minimum-area markers | `band_route_5`, `trestle_route_5`, revision B | a4393c5 | open in revision B |
+| Power | reported | partition 26.0 mW, whole die 178.4 mW in the workload at TT | `band_route_5`, `trestle_route_5` | c0abf9a | reported |
+| Outline | partition 17,100 um2, top 168,000 um2 at most | 17,091 um2 (core fixed in the settings, utilization 0.519), 167,896 um2 | `band_route_5`, `trestle_route_5` | c0abf9a | met |
+| Hold buffers after the tree | as few as the causes allow | partition 1,446 (3,183 in `band_route_4`), top 1,816 (5,185), after stitching each chain one clock gate at a time | `make LEVEL-hold-classes` | c0abf9a | reported |
+| Spare cells | 2% of cell area, in every tile, spare flops on clock leaves and in chains | partition 2.23% routed, 12 of 12 tiles with logic; top 2.43% routed, 16 of 16 tiles (the gaps between the code memories included); all 96 and 72 spare flops on clk_core leaves and in chains | `checks/targets.py` on `band_route_5`, `trestle_route_5` | c0abf9a | met |
+| Scan chains | 8 clk_core and 1 clk_ring chain a partition, 10 at the top, lockup latches | the shift simulation passes every chain of the final netlists of `band`, `band_b`, `trestle` and `trestle_b` (the tops with four copies of their partition) | `make scan-shift-final` | c0abf9a | met |
+| No control output unknown after reset | none | none at either level | `checks/four_state.py` | a9ad003 | met |
+| IIR by 3 against the reference's Table 5.9 | 25 dB stopband, 0.007 dB ripple | 25.4 dB, 0.0049 dB with bb = -3/4 (22.7 dB and 0.0105 dB with the Appendix A.2 set) | `tests/test_decimator.py`, `model/iir3_search.py` | 9b4c903 | met |
+| Half-band against Table 5.9 | 26 dB stopband | 25.6 dB | `tests/test_decimator.py` | 9b4c903 | open |
+| Cells | plan 118,000 for the whole design | 172,859 placed (4 x 37,340 + 23,499) and 18 SRAMs; the partition's planned size corrected to about 37,000 at four lanes (specification, Lane count) | `band_route_5`, `trestle_route_5` | c0abf9a | planned size corrected |
+| Metal-only respin for the two late changes | signed off, XOR clean | partition: ECO route clean, layer XOR on V1 and above only, equivalence passes; whole run fails routing (two markers). Top of revision B: not judged in this rebuild | revision B on `band_route_5` | a4393c5 | open |
 
-The runs are listed in [runs/runs.rst](runs/runs.rst) with the commit that each was made from. `signoff/pending` lists every open item with its figure.
+| Flat timing across the hierarchy | slack not negative | func: setup +19.8 ps, hold +12.9 ps at SS and -12.3 ps at FF (a partition's reset input); shift: hold +23.7 ps at SS and -12.3 ps at FF | `checks/flat_timing.tcl` on `trestle_route_5` with `band_route_5` | c0abf9a | open |
+| Layer XOR of the two revisions | V1 and above only | partition and top (with the partitions in it): differences on M2 to M6 and V1 to V5 only | `make gds-xor`, `make gds-xor-top` | a4393c5 | met |
+
+The project's own checks ran as the last step of `make signoff` (`make checks scan-shift-final gds-xor-top`); their lines are in the record.
 
 ## Layout of the repository
 
@@ -66,4 +72,12 @@ make test
 
 runs the model's tests, the four-state simulation of both levels with its self-test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement with its floorplan check (and the check's own self-test), and `signoff run --early` on the placed partition and on the top's synthesized netlist. `.ci/run` installs what is missing and calls it. On a clean checkout, with an empty environment, it took 18 minutes at commit 482d757, most of it in the mutant runs and the partition's placement; at commit 60c5b54 the partition's grid and spare stages wrote the same databases there, byte for byte, as the build of `band_route_4`. Other targets: `make place-band`, `make synth-trestle`, `make -C flow trestle-place` (which first writes the partition's abstract views), and `make cases`, which regenerates the bench vectors from the model.
 
-`make signoff` builds both levels from the RTL to GDS, writes the partition's views from its routed database, runs the sign-off command on each level, builds revision B of the partition and the top around it (`make band_b trestle_b`, from `eco/eco.mk`) and judges both, and then runs the project's own checks. A level that fails stops it; `make -k signoff` shows every result. Its layout steps ran in full on this project's machine of 15 cores: the partition took 1 hour to GDS (`band_route_4`, 46 minutes of it in the detailed route on eight threads) and the top about 1 h 15 min (`trestle_route_4`, 42 minutes of detailed route on twelve threads). For `trestle_route_4` the top's route ECO and finish stages were then run again by hand, in a copy of the build folder and on the same routed database, with the route ECO of commit 4de04da, and copied back; `make` reproduces them from the committed scripts but was not run end to end on them. The whole sign-off runs and the project's checks ran on their own, each started by hand. `make -C flow wire-calibration` writes the report from which the top's lone-wire values are chosen.
+`make signoff` builds both levels from the RTL to GDS, writes the partition's views from its routed database, runs the sign-off command on each level with `--record`, builds revision B of the partition and the top around it (`make band_b trestle_b`, from `eco/eco.mk`) and judges both, and then runs the project's own checks: four-state simulation, flat timing at both corners in both modes, the targets, the chain output gates, the shift simulation through every chain of all four final netlists (`make scan-shift-final`) and the layer XOR of the two tops (`make gds-xor-top`). Each whole run is a target of its own report, so after a fix make judges again only what the fix touched; `make -k -j4 signoff` shows every result and runs the partition's sign-off and revision B beside the top's layout. Thread counts are pinned in the settings and the Makefile. In the clean rebuild the partition took 40 minutes to GDS (21 minutes of detailed route on twelve threads) and the top 1 h 35 min (67 minutes of detailed route on twelve threads); a whole run takes 15 to 25 minutes for a partition and 50 minutes for a top. `make -C flow wire-calibration` writes the report from which the top's lone-wire values are chosen.
+
+## Hand-off
+
+`make handoff` writes the views of both revisions from the final databases into `build/handoff/A` and `build/handoff/B`, each with `trestle/` and `band/`: GDS with the partitions, LEF abstract (the top's with the keep-out open for the PLL), Liberty at SS, TT and FF (one OpenROAD session a corner), final netlists with and without physical-only cells, SPEF at sign-off's corners, the SDC of both modes, and a manifest with each file's size and checksum. Revision B adds the ECO's patch log, its equivalence result from the sign-off run of `band_b`, and the layer XOR reports of the partition and the top. Nothing built is committed; [runs/handoff.rst](runs/handoff.rst) keeps an excerpt of the manifests and reports. The chip team's notes are in `doc/integration.rst`.
+
+## Release
+
+Release 1.0 is the commit whose clean `make signoff` run passes at every level for both revisions, with `make handoff` run on it. It is not made yet: in the rebuild of this commit's sources the partition passes and its release run (`signoff run --release`) passes too, but the top fails on one clock pin's slew and revision B of the partition on two routing markers (see `signoff/pending`).
