@@ -270,12 +270,12 @@ def m1_clear(box, others):
     return True
 
 
-def m2_clear(box, others):
+def m2_clear(box, others, end_to_end=40 * nm):
     for layer, other in others:
         if layer == "M2":
             dx, dy = gap(box, other)
             side_by_side = min(box[2], other[2]) > max(box[0], other[0])
-            if not (dy >= 20 * nm or (dy >= 18 * nm and (side_by_side or dx >= 20 * nm)) or dx >= 40 * nm):
+            if not (dy >= 20 * nm or (dy >= 18 * nm and (side_by_side or dx >= 20 * nm)) or dx >= end_to_end):
                 return False
     return True
 
@@ -417,7 +417,17 @@ for low, high, groups in run_groups:
         cut = 72 * nm if room >= 72 * nm else 36 * nm
         first, last = left[-1]["pad"][2], right[0]["pad"][0] - cut
         middle = (left[-1]["x"] + right[0]["x"]) // 2 - cut // 2
-        choices = sorted(range(first, last + 1), key=lambda x: abs(x - middle))
+        # A cut that leaves a piece under the M2 minimum length of 37 nm leaves
+        # a stacked V1 and V2 landing on it under the minimum area (eco_b on
+        # band_route_5: two Min_Area markers), so cuts that keep both pieces
+        # at 38 nm or more come first.
+        left_start = min(cuts[-1] if len(cuts) > 1 else low, left[0]["pad"][0])
+
+        def short_pieces(x):
+            return (x - left_start < 38 * nm) + (right[-1]["pad"][2] - (x + cut) < 38 * nm and
+                                                  x + cut > right[0]["pad"][2] - 38 * nm)
+
+        choices = sorted(range(first, last + 1), key=lambda x: (short_pieces(x), abs(x - middle)))
         shapes = next_track_shapes(band, first - 40 * nm, last + 80 * nm)
         end = next((x for x in choices if end_clear(x, 1, shapes) and end_clear(x + cut, -1, shapes)), middle)
         cuts += [end, end + cut]
@@ -428,18 +438,26 @@ for low, high, groups in run_groups:
         pieces.append(dict(net=group[0]["net"], box=(start, band[0], end, band[1]), landings=group))
 
 # A piece shorter than the M2 minimum length of 37 nm grows to 38 nm where
-# its track is clear, since a net in one piece gets no route to cover it.
+# its track is clear, since a net in one piece gets no route to cover it,
+# and a via that the router stacks on it leaves M2 under the minimum area.
+short = []
 for piece in pieces:
     box = piece["box"]
     if box[2] - box[0] >= 38 * nm:
         continue
     others = other_shapes(piece["net"].getName(), landings, [other for other in pieces if other is not piece])
     grow = 38 * nm - (box[2] - box[0])
-    for start in (box[0], box[0] - grow, box[0] - grow // 2):
+    # Every start that keeps the piece over its pads is tried, nearest the
+    # middle first, and a line end may face another one on its track at the
+    # end-to-end rule of 31 nm.
+    starts = sorted(range(box[2] - 38 * nm, box[0] + 1), key=lambda start: abs(start - (box[0] - grow // 2)))
+    for start in starts:
         longer = (start, box[1], start + 38 * nm, box[3])
-        if m2_clear(longer, others):
+        if m2_clear(longer, others, end_to_end=32 * nm):
             piece["box"] = longer
             break
+    else:
+        short.append(piece)
 
 landed = {pin_name(item["iterm"]) for item in landings}
 no_via = []
@@ -650,6 +668,11 @@ with open(report, "w") as handle:
                  f"{len(added)} new ({sum(item['outside'] for item in added)} past their pins), "
                  f"{len(unresolved)} pairs that could not both stay\n")
     handle.write(f"V1 vias past their pins on port nets: {len(port_vias)}, {len(moved)} of them removed or added\n")
+    handle.write(f"pieces under the M2 minimum length of 37 nm, with no room to grow: {len(short)}\n")
+    for piece in short:
+        box = piece["box"]
+        handle.write(f"  short piece: {piece['net'].getName()} {box[0] / (1000 * nm):.3f} {box[1] / (1000 * nm):.3f} "
+                     f"{(box[2] - box[0]) / nm:.0f} nm\n")
     handle.write(f"router violations: {violations}\n")
     handle.write(f"antenna nets: {antenna_nets}\n")
     handle.write(f"all nets routed: {all_routed}\n")

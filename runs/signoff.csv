@@ -1,63 +1,63 @@
 name,figure,value
 band,bench_chunk_cycles,16
 band,bench_clocks_set_ns,103370
-band,cell_area_um2,6535.63
+band,cell_area_um2,6369.21
 band,core_area_um2,16527.7
 band,die_area_um2,17091.2
 band,excepted_endpoints,396
 band,exceptions,10
-band,hold_slack_ns,0.002428
+band,hold_slack_ns,0.004382
 band,max_delays_ns,21.111
 band,period_ns,1.111
-band,power_mw,25.9939
-band,setup_slack_ns,0.027932
-band,synth_cells,36727
-band,timed_endpoints,32211
-band,wire_length_um,213439
+band,power_mw,25.9926
+band,setup_slack_ns,0.032193
+band,synth_cells,36713
+band,timed_endpoints,32215
+band,wire_length_um,217122
 band_b,bench_chunk_cycles,16
 band_b,bench_clocks_set_ns,103370
-band_b,cell_area_um2,6535.63
+band_b,cell_area_um2,6369.21
 band_b,core_area_um2,16527.7
 band_b,die_area_um2,17091.2
 band_b,excepted_endpoints,396
 band_b,exceptions,10
-band_b,hold_slack_ns,0.002431
+band_b,hold_slack_ns,0.002561
 band_b,max_delays_ns,21.111
 band_b,period_ns,1.111
-band_b,power_mw,25.9951
-band_b,setup_slack_ns,0.027933
-band_b,synth_cells,36822
-band_b,timed_endpoints,32213
-band_b,wire_length_um,214101
+band_b,power_mw,25.9935
+band_b,setup_slack_ns,0.032097
+band_b,synth_cells,36801
+band_b,timed_endpoints,32217
+band_b,wire_length_um,218013
 trestle,bench_chunk_cycles,16
 trestle,bench_clocks_set_ns,425470
 trestle,bench_code_latency,4
-trestle,cell_area_um2,5288.12
+trestle,cell_area_um2,4642.48
 trestle,core_area_um2,165970
 trestle,die_area_um2,167896
 trestle,excepted_endpoints,672
 trestle,exceptions,23
-trestle,hold_slack_ns,0.00602
+trestle,hold_slack_ns,0.002443
 trestle,max_delays_ns,21.111
 trestle,period_ns,1.111
-trestle,power_mw,178.561
-trestle,setup_slack_ns,0.032828
-trestle,synth_cells,23076
-trestle,timed_endpoints,30564
-trestle,wire_length_um,480779
+trestle,power_mw,178.384
+trestle,setup_slack_ns,0.019847
+trestle,synth_cells,20969
+trestle,timed_endpoints,30566
+trestle,wire_length_um,400302
 trestle_b,bench_chunk_cycles,16
 trestle_b,bench_clocks_set_ns,425470
 trestle_b,bench_code_latency,4
-trestle_b,cell_area_um2,5288.12
+trestle_b,cell_area_um2,4642.48
 trestle_b,core_area_um2,165970
 trestle_b,die_area_um2,167896
 trestle_b,excepted_endpoints,672
 trestle_b,exceptions,23
-trestle_b,hold_slack_ns,0.00602
+trestle_b,hold_slack_ns,0.002086
 trestle_b,max_delays_ns,21.111
 trestle_b,period_ns,1.111
-trestle_b,power_mw,178.566
-trestle_b,setup_slack_ns,0.032828
-trestle_b,synth_cells,23076
-trestle_b,timed_endpoints,30564
-trestle_b,wire_length_um,480779
+trestle_b,power_mw,178.388
+trestle_b,setup_slack_ns,0.019847
+trestle_b,synth_cells,20969
+trestle_b,timed_endpoints,30566
+trestle_b,wire_length_um,400302

@@ -46,6 +46,28 @@ if {[llength $hard_blocks]} {
 # The margin is 6 ps: flat timing across the hierarchy can read a partition's
 # inner hold paths a few ps worse than the partition's own run does.
 set hold_margin 6.0
+# At the top, paths that a partition captures take a margin of 25 ps: flat
+# timing of trestle_route_5 with band_route_5 read the reset input of u_band2
+# at -12.3 ps at FF where the top's run with the partition's views read
+# +2.4 ps at its worst, so the views read such paths up to 15 ps better.
+set partition_hold_margin 25.0
+set partition_inputs {}
+foreach name $hard_blocks {
+  foreach cell [get_cells -quiet -filter "ref_name == $name" *] {
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+      if {![regexp {/clk_[^/]*$} [get_full_name $pin]]} {
+        lappend partition_inputs $pin
+      }
+    }
+  }
+}
+proc endpoint_margin {endpoint} {
+  if {[lsearch -exact $::partition_input_names [get_full_name $endpoint]] >= 0} {
+    return $::partition_hold_margin
+  }
+  return $::hold_margin
+}
+set partition_input_names [lsort [lmap pin $partition_inputs {get_full_name $pin}]]
 set swaps {}
 proc slower_master {inst} {
   set name [[$inst getMaster] getName]
@@ -57,6 +79,10 @@ proc slower_master {inst} {
 
 for {set round 1} {$round <= 8} {incr round} {
   set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin]
+  if {[llength $partition_inputs]} {
+    lappend ends {*}[find_timing_paths -path_delay min -to $partition_inputs -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $partition_hold_margin]
+  }
   if {![llength $ends]} {
     break
   }
@@ -79,8 +105,9 @@ for {set round 1} {$round <= 8} {incr round} {
 
   set changed 0
   foreach {endpoint cells launch} $work {
+    set margin [endpoint_margin $endpoint]
     foreach inst [lreverse $cells] {
-      if {[get_property $endpoint slack_min] >= $hold_margin} {
+      if {[get_property $endpoint slack_min] >= $margin} {
         break
       }
       set slower [slower_master $inst]
@@ -103,7 +130,7 @@ for {set round 1} {$round <= 8} {incr round} {
     # (trestle_route_3: a ring register straight into the SI of one clocked
     # 64 ps later at FF). Every partition path ended above 0 without it
     # (band_route_4), so the partition keeps its result.
-    if {![llength $hard_blocks] || $launch eq "NULL" || [get_property $endpoint slack_min] >= $hold_margin} {
+    if {![llength $hard_blocks] || $launch eq "NULL" || [get_property $endpoint slack_min] >= $margin} {
       continue
     }
     set name [[$launch getMaster] getName]
@@ -120,7 +147,7 @@ for {set round 1} {$round <= 8} {incr round} {
     lappend swaps [$launch getName] [$master getName] $slower
     incr changed
   }
-  lappend summary "round $round: [llength $ends] endpoints under $hold_margin ps, $changed cells swapped"
+  lappend summary "round $round: [llength $ends] endpoints under $hold_margin ps (partition inputs $partition_hold_margin ps), $changed cells swapped"
   if {!$changed} {
     break
   }

@@ -129,6 +129,49 @@ dict for {net pins} $partition_groups {
   set trunk_y [expr {[lindex $pins 0 2] + round(4.0 * $dbu)}]
   partition_tree clkbuf_partition_[$port getName] $net $root $pins $trunk_y
 }
+
+# DISTANT SINKS
+# A register far from its leaf's driver gets a run of BUFx12 stages, one
+# every 60 um at most and the last beside it. In trestle_route_5 the spare
+# flop spare_0_0_15, in the strip under u_band0, hung 139 um from the BUFx24
+# that the builder's long-wire repair put at its leaf's end, and saw 96.6 ps
+# of clock slew at TT, against 60; the wire's own RC set it.
+set far_limit [expr {round(70.0 * $dbu)}]
+set far_sinks {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] - driver_x driver_y
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || [$master isBlock] || [string match BUF* [$master getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
+      lappend far_sinks [list $iterm $net $driver_x $driver_y $x $y]
+    }
+  }
+}
+set saved_step $repeater_step
+set repeater_step [expr {round(60.0 * $dbu)}]
+set far_count 0
+foreach entry $far_sinks {
+  lassign $entry iterm net driver_x driver_y x y
+  $iterm disconnect
+  set output [buffer_run clkbuf_far_$far_count $net [list $driver_x $driver_y] [list $x $y]]
+  $iterm connect $output
+  puts [format "distant sink: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$net getName] [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]]
+  incr far_count
+}
+set repeater_step $saved_step
+puts "distant clock sinks given a run of their own: $far_count"
 global_connect
 detailed_placement
 estimate_parasitics -placement
