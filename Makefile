@@ -5,7 +5,8 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: test model-test cases function function-band function-trestle \
         place-band check-floorplan early early-band early-trestle \
         synth-trestle abstract-band clean signoff signoff-band signoff-trestle \
-        layout-band views-band layout-trestle bump-sites-check signoff-band_b signoff-trestle_b scan-shift-final
+        layout-band views-band layout-trestle bump-sites-check signoff-band_b signoff-trestle_b scan-shift-final \
+        release $(addprefix release-,band trestle band_b trestle_b)
 
 # CI
 test: model-test four-state four-state-selftest function place-band check-floorplan early
@@ -122,6 +123,20 @@ signoff: signoff-band signoff-trestle signoff-band_b signoff-trestle_b
 
 scan-shift-final:
 	$(MAKE) -C flow scan-shift-final
+
+# RELEASE
+# The release bars on each level whose whole run has passed, each run in a
+# folder of its own and with the cores of that level's whole run.
+RELEASE_LEVELS := band trestle band_b trestle_b
+release_cores_band := 4
+release_cores_trestle := 8
+release_cores_band_b := 4
+release_cores_trestle_b := 6
+
+release: $(addprefix release-,$(RELEASE_LEVELS))
+
+$(addprefix release-,$(RELEASE_LEVELS)): release-%: $(REPORTS)/%/report.json
+	$(SIGNOFF) run signoff/$*.toml -j $(release_cores_$*) --release --out build/release/$*
 
 include checks/checks.mk
 include eco/eco.mk

@@ -129,12 +129,27 @@ def outside_vias(net):
     return found
 
 
+# NETS IN VIEW BESIDE THE PATCH
+# The router checks the end-of-line keep-out only between nets that it
+# routes, not against a held net's obstructions: in eco_b on band_route_6 the
+# patched u_sequencer.job_config[15] ended an M4 run at (98.627, 38.6) um
+# within the keep-out of the held _19005_ (three Lef58EolKeepOut/M4 markers
+# in sign-off's routing check). Such a neighbour stays in view with its wires
+# and pins, like a port net, so that the router sees both.
+beside_patch = {"_19005_"}
+missing = sorted(name for name in beside_patch if block.findNet(name) is None)
+if missing:
+    raise RuntimeError(f"eco route: no net {missing} to keep in view beside the patch")
+ports |= beside_patch - touched
+
+
 # A port net that the router takes up again may move a V1 via that stands
 # past its pin, which changes M1 (clk_ring in eco_b on band_route_5). Such a
 # net is routed as a touched one, so that its pins keep their base vias.
 past_pins = {name for name in ports if outside_vias(block.findNet(name))}
 touched |= past_pins
 ports -= past_pins
+
 
 # Pins with shapes above M1 (the flops' D) are reached on M2 and keep their
 # own access.
@@ -663,7 +678,7 @@ with open(report, "w") as handle:
     handle.write(f"nets held with their wires: {len(held)}, with {len(obstructions)} obstructions in the "
                  f"router's reach\n")
     handle.write(f"nets routed: {len(touched) - len(past_pins)} touched by the patch, {len(past_pins)} on ports with "
-                 f"vias past their pins, {len(ports)} other nets on ports with their own pins\n")
+                 f"vias past their pins, {len(ports)} other nets on ports with their own pins or in view beside the patch\n")
     handle.write(f"pin vias: {len(kept)} kept from the base ({sum(item['outside'] for item in kept)} past their pins), "
                  f"{len(added)} new ({sum(item['outside'] for item in added)} past their pins), "
                  f"{len(unresolved)} pairs that could not both stay\n")

@@ -78,29 +78,30 @@ proc slower_master {inst} {
 }
 
 for {set round 1} {$round <= 8} {incr round} {
-  set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin]
-  if {[llength $partition_inputs]} {
-    lappend ends {*}[find_timing_paths -path_delay min -to $partition_inputs -group_path_count 1000 \
-      -endpoint_path_count 1 -slack_max $partition_hold_margin]
-  }
-  if {![llength $ends]} {
-    break
-  }
-  # The path objects go stale with the first swap, so each path is read
-  # out first.
+  # The path objects go stale with the first swap, and with the next query,
+  # so each query's paths are read out at once.
   set work {}
-  foreach path_end $ends {
-    set cells {}
-    foreach point [get_property $path_end points] {
-      set inst [$block findInst [get_full_name [[get_property $point pin] instance]]]
-      if {$inst ne "NULL" && [lsearch -exact $cells $inst] < 0} {
-        lappend cells $inst
+  set queries [list [list -slack_max $hold_margin]]
+  if {[llength $partition_inputs]} {
+    lappend queries [list -to $partition_inputs -slack_max $partition_hold_margin]
+  }
+  foreach query $queries {
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 {*}$query] {
+      set cells {}
+      foreach point [get_property $path_end points] {
+        set inst [$block findInst [get_full_name [[get_property $point pin] instance]]]
+        if {$inst ne "NULL" && [lsearch -exact $cells $inst] < 0} {
+          lappend cells $inst
+        }
       }
+      set start [get_property $path_end startpoint]
+      # The database keeps the brackets of register names escaped.
+      set launch [$block findInst [string map {"\[" "\\\[" "\]" "\\\]"} [get_full_name [$start instance]]]]
+      lappend work [get_property $path_end endpoint] $cells $launch
     }
-    set start [get_property $path_end startpoint]
-    # The database keeps the brackets of register names escaped.
-    set launch [$block findInst [string map {"\[" "\\\[" "\]" "\\\]"} [get_full_name [$start instance]]]]
-    lappend work [get_property $path_end endpoint] $cells $launch
+  }
+  if {![llength $work]} {
+    break
   }
 
   set changed 0
@@ -147,7 +148,7 @@ for {set round 1} {$round <= 8} {incr round} {
     lappend swaps [$launch getName] [$master getName] $slower
     incr changed
   }
-  lappend summary "round $round: [llength $ends] endpoints under $hold_margin ps (partition inputs $partition_hold_margin ps), $changed cells swapped"
+  lappend summary "round $round: [expr {[llength $work] / 3}] endpoints under $hold_margin ps (partition inputs $partition_hold_margin ps), $changed cells swapped"
   if {!$changed} {
     break
   }
