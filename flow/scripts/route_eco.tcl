@@ -154,6 +154,70 @@ for {set round 1} {$round <= 8} {incr round} {
   }
 }
 
+# MEMORY CLOCKS BY THRESHOLD SWAP
+# At the top each memory's clock comes through a run of BUFx12 stages
+# balanced to the registers at SS (top_cts.tcl), and at FF it can arrive
+# later than them: in trestle_route_6 the clock of code bank 4 came 86 ps
+# after its writers at FF, and two of its data inputs missed hold by 4.0 and
+# 1.6 ps with every cell of their paths, and their registers, already in
+# RVT. A memory with an input under the hold margin takes its run in SLVT,
+# which shares the layout, unless that leaves a setup miss at its pins.
+proc memory_pins_slack {cell kind} {
+  set worst 1e30
+  foreach pin [get_pins -quiet -of_objects $cell] {
+    if {[regexp {/clk$} [get_full_name $pin]]} {
+      continue
+    }
+    set slack [get_property $pin $kind]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+if {[llength $hard_blocks]} {
+  set memory_swaps 0
+  foreach name $macros {
+    foreach cell [get_cells -quiet -filter "ref_name == $name" *] {
+      set before [memory_pins_slack $cell slack_min]
+      if {$before >= $hold_margin} {
+        continue
+      }
+      set inst [$block findInst [string map {"\[" "\\\[" "\]" "\\\]"} [get_full_name $cell]]]
+      regsub -all {[^A-Za-z0-9_]} [$inst getName] _ stem
+      set run {}
+      for {set i 1} {[set buffer [$block findInst clkbuf_memory_${stem}_$i]] ne "NULL"} {incr i} {
+        set master [$buffer getMaster]
+        if {[regsub {_ASAP7_75t_(L|R)$} [$master getName] {_ASAP7_75t_SL} faster]} {
+          lappend run $buffer $master
+          $buffer swapMaster [$db findMaster $faster]
+        }
+      }
+      if {![llength $run]} {
+        lappend summary "  memory clock: [get_full_name $cell] has no run to swap, hold [format %.1f $before] ps"
+        continue
+      }
+      set hold [memory_pins_slack $cell slack_min]
+      set setup [memory_pins_slack $cell slack_max]
+      if {$setup < 0 || $hold <= $before} {
+        foreach {buffer master} $run {
+          $buffer swapMaster $master
+        }
+        lappend summary [format "  memory clock: %s kept, hold %.1f ps, with SLVT %.1f ps and setup %.1f ps" \
+          [get_full_name $cell] $before $hold $setup]
+        continue
+      }
+      foreach {buffer master} $run {
+        lappend swaps [$buffer getName] [$master getName] [[$buffer getMaster] getName]
+      }
+      lappend summary [format "  memory clock: %s run in SLVT, %d stages, hold %.1f to %.1f ps, setup %.1f ps" \
+        [get_full_name $cell] [expr {[llength $run] / 2}] $before $hold $setup]
+      incr memory_swaps
+    }
+  }
+  lappend summary "memory clocks: $memory_swaps runs swapped to SLVT"
+}
+
 # SLEW BY THRESHOLD SWAP
 # At the top, extracted wires can leave a weak driver over the slew limit
 # (trestle_route_4: a hold buffer, HB4xp67 in LVT, driving 48 um of wire to
