@@ -17,6 +17,39 @@ Each row is one run of the flow that decided something. Slack is at SS in functi
      - Area
      - Commit
      - Record
+   * - band_route_6
+     - band
+     - GDS by make signoff from a clean clone (second rebuild), whole sign-off run: SIGNOFF PASS
+     - +28.2 ps (worst corner)
+     - 0
+     - +6.0 ps (worst corner)
+     - 0
+     - clean
+     - core 16,528 um2 (fixed), cells 6,369 um2
+     - 97233e8
+     - ``rebuild_6.rst``
+   * - eco_b on band_route_6
+     - band, revision B
+     - GDS by make, layer XOR clean, whole sign-off run: SIGNOFF PASS
+     - +29.8 ps (worst corner)
+     - 0
+     - +2.9 ps (worst corner)
+     - 0
+     - clean
+     - as band_route_6
+     - b0a9d7b, on band_route_6
+     - ``rebuild_6.rst``
+   * - trestle_route_6
+     - trestle
+     - GDS by make signoff from a clean clone (second rebuild), whole sign-off run: SIGNOFF FAIL on one hold path at FF
+     - +24.3 ps (worst corner)
+     - 0
+     - -0.6 ps at FF (adc2_q[0] into u_band2)
+     - 0
+     - clean
+     - die 167,896 um2, cells 4,675 um2
+     - 54103bf
+     - ``rebuild_6.rst``
    * - band_route_5
      - band
      - GDS by make signoff from a clean clone, whole sign-off run: SIGNOFF PASS, and PASS with --release

@@ -6,14 +6,14 @@ band,core_area_um2,16527.7
 band,die_area_um2,17091.2
 band,excepted_endpoints,396
 band,exceptions,10
-band,hold_slack_ns,0.004382
+band,hold_slack_ns,0.00604
 band,max_delays_ns,21.111
 band,period_ns,1.111
-band,power_mw,25.9926
-band,setup_slack_ns,0.032193
+band,power_mw,25.9951
+band,setup_slack_ns,0.02824
 band,synth_cells,36713
 band,timed_endpoints,32215
-band,wire_length_um,217122
+band,wire_length_um,217106
 band_b,bench_chunk_cycles,16
 band_b,bench_clocks_set_ns,103370
 band_b,cell_area_um2,6369.21
@@ -21,30 +21,30 @@ band_b,core_area_um2,16527.7
 band_b,die_area_um2,17091.2
 band_b,excepted_endpoints,396
 band_b,exceptions,10
-band_b,hold_slack_ns,0.002561
+band_b,hold_slack_ns,0.002922
 band_b,max_delays_ns,21.111
 band_b,period_ns,1.111
-band_b,power_mw,25.9935
-band_b,setup_slack_ns,0.032097
+band_b,power_mw,25.9963
+band_b,setup_slack_ns,0.029782
 band_b,synth_cells,36801
 band_b,timed_endpoints,32217
-band_b,wire_length_um,218013
+band_b,wire_length_um,217992
 trestle,bench_chunk_cycles,16
 trestle,bench_clocks_set_ns,425470
 trestle,bench_code_latency,4
-trestle,cell_area_um2,4642.48
+trestle,cell_area_um2,4674.8
 trestle,core_area_um2,165970
 trestle,die_area_um2,167896
 trestle,excepted_endpoints,672
 trestle,exceptions,23
-trestle,hold_slack_ns,0.002443
+trestle,hold_slack_ns,-0.000575
 trestle,max_delays_ns,21.111
 trestle,period_ns,1.111
-trestle,power_mw,178.384
-trestle,setup_slack_ns,0.019847
+trestle,power_mw,178.491
+trestle,setup_slack_ns,0.024343
 trestle,synth_cells,20969
 trestle,timed_endpoints,30566
-trestle,wire_length_um,400302
+trestle,wire_length_um,402704
 trestle_b,bench_chunk_cycles,16
 trestle_b,bench_clocks_set_ns,425470
 trestle_b,bench_code_latency,4
