@@ -35,8 +35,8 @@ Results
      - SIGNOFF FAIL: slack (hold -0.6 ps at FF on one endpoint) and clocks (only the stale pending row: no clock pin over the slew limit)
      - setup +24.3 ps; hold -0.6 ps at FF on ``adc2_q[0]`` to ``u_band2/adc_q[0]``; 178.5 mW; ir passed; 2,192 hold buffers after the tree (1,816 in ``trestle_route_5``); detailed route 48 minutes; the top from synthesis to GDS in 64 minutes
    * - ``trestle_b``
-     - see the last section
-     - the top database of ``trestle_route_6`` with revision B's partition
+     - slack failed before the run ended: the run had not ended when this record was written
+     - the top database of ``trestle_route_6`` with revision B's partition; hold -0.4 ps at FF on the same path, ``adc2_q[0]`` to ``u_band2/adc_q[0]``, in both modes
 
 Tool lines
 ----------
@@ -78,6 +78,16 @@ Run as ``make -k -j3 signoff-band_b signoff-trestle_b checks scan-shift-final gd
 - scan shift on the final netlists: passed on ``band`` and ``band_b`` (9 chains each) and on ``trestle`` with either partition (10 chains);
 - layer XOR: PASS for the partition and for the top with the partitions in it (differences on M2 to M6 and V1 to V5 only);
 - flat timing: FAIL, hold -8.7 ps at FF in both modes and -5.1 ps at SS in functional mode, on ADC inputs straight into the partitions' input registers (``adc0_q[0]`` to ``u_band0/adc_q_held[0]``); setup passes.
+
+Revision B of the top
+---------------------
+
+Its whole run (``signoff run signoff/trestle_b.toml -j 6 --record``) printed::
+
+    fail hold/func/FF: -0.000446 ns (at least 0), adc2_q[0] to u_band2/adc_q[0]; 1 of 15169 endpoints miss, by 0.000446 ns in all
+    fail hold/shift/FF: -0.000446 ns (at least 0), adc2_q[0] to u_band2/adc_q[0]; 1 of 15205 endpoints miss, by 0.000446 ns in all
+
+It read ``signoff/pending`` before the row for this path was added, so its verdict is FAIL at best; its last line was not seen before this record was committed.
 
 Not run
 -------

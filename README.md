@@ -2,14 +2,14 @@
 
 TRESTLE-BB is the baseband tracking array of a four-band GNSS receiver, in ASAP7 at 900 MHz. Four copies of the hardened partition `band` each take a 3-bit I/Q sigma-delta ADC pair at 900 Msps, mix it to baseband, decimate it by 12 to 75 Msps (comb by 2, minimum-phase IIR by 3, half-band by 2) and correlate it for 48 channels with four correlator lanes, using 2 x 64x256 state SRAMs. The top, `trestle`, holds the shared memory codes (8 x 256x128 SRAMs behind a four-way arbiter), corrects every dump for the decimator's group delay, and streams records from a 512-record dump buffer (2 x 256x256 SRAMs) over 64-bit AXI4-Stream. A 16-bit register ring on its own clock reaches every level.
 
-![trestle, routed (trestle_route_5), with the four partitions along the south edge](runs/trestle_route.png)
+![trestle, routed (trestle_route_6), with the four partitions along the south edge](runs/trestle_route.png)
 
 A second clean rebuild by `make signoff` (`band_route_6`, revision B on it, `trestle_route_6`; record in [runs/rebuild_6.rst](runs/rebuild_6.rst)), with the fixes for the misses of the first (`trestle_route_5`, record in [runs/closure_rebuild.rst](runs/closure_rebuild.rst)), signed off the partition in both revisions but not yet the top:
 
 - `band`: SIGNOFF PASS, 28 checks passed (setup +28.2 ps, hold +6.0 ps).
 - `band_b` (revision B of the partition): SIGNOFF PASS, 29 checks passed; the ECO routes clean and its layer XOR differs on V1 and above only.
 - `trestle`: SIGNOFF FAIL on one hold path, -0.6 ps at FF from the ADC input `adc2_q[0]` into `u_band2`, 1 of 15,169 endpoints (setup +24.3 ps); its clock check failed only on a pending row that its run had read before the row was removed, since no clock pin is now over the slew limit.
-- `trestle_b`: the same top database with revision B's partition; its verdict is in the record.
+- `trestle_b`: the same top database with revision B's partition; its run failed slack on the same path (-0.4 ps at FF), and had not ended when this was written.
 
 Each open item is in `signoff/pending` with its figure and cause. The layouts of `band_route_4` and `trestle_route_4` and their revision B, which all ended SIGNOFF PASS, stay recorded in [runs/runs.rst](runs/runs.rst) and in the history of `runs/signoff.csv`; they carry the 128-chip window and the IIR coefficients of the reference, so they are not the current design. No release is made until one `make signoff` run passes at every level.
 
