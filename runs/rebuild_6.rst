@@ -35,7 +35,7 @@ Results
      - SIGNOFF FAIL: slack (hold -0.6 ps at FF on one endpoint) and clocks (only the stale pending row: no clock pin over the slew limit)
      - setup +24.3 ps; hold -0.6 ps at FF on ``adc2_q[0]`` to ``u_band2/adc_q[0]``; 178.5 mW; ir passed; 2,192 hold buffers after the tree (1,816 in ``trestle_route_5``); detailed route 48 minutes; the top from synthesis to GDS in 64 minutes
    * - ``trestle_b``
-     - slack failed before the run ended: the run had not ended when this record was written
+     - SIGNOFF FAIL: slack only (28 checks passed)
      - the top database of ``trestle_route_6`` with revision B's partition; hold -0.4 ps at FF on the same path, ``adc2_q[0]`` to ``u_band2/adc_q[0]``, in both modes
 
 Tool lines
@@ -87,7 +87,11 @@ Its whole run (``signoff run signoff/trestle_b.toml -j 6 --record``) printed::
     fail hold/func/FF: -0.000446 ns (at least 0), adc2_q[0] to u_band2/adc_q[0]; 1 of 15169 endpoints miss, by 0.000446 ns in all
     fail hold/shift/FF: -0.000446 ns (at least 0), adc2_q[0] to u_band2/adc_q[0]; 1 of 15205 endpoints miss, by 0.000446 ns in all
 
-It read ``signoff/pending`` before the row for this path was added, so its verdict is FAIL at best; its last line was not seen before this record was committed.
+and ended::
+
+    SIGNOFF FAIL trestle_b (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+It read ``signoff/pending`` before the row for this path was added.
 
 Not run
 -------

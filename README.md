@@ -9,7 +9,7 @@ A second clean rebuild by `make signoff` (`band_route_6`, revision B on it, `tre
 - `band`: SIGNOFF PASS, 28 checks passed (setup +28.2 ps, hold +6.0 ps).
 - `band_b` (revision B of the partition): SIGNOFF PASS, 29 checks passed; the ECO routes clean and its layer XOR differs on V1 and above only.
 - `trestle`: SIGNOFF FAIL on one hold path, -0.6 ps at FF from the ADC input `adc2_q[0]` into `u_band2`, 1 of 15,169 endpoints (setup +24.3 ps); its clock check failed only on a pending row that its run had read before the row was removed, since no clock pin is now over the slew limit.
-- `trestle_b`: the same top database with revision B's partition; its run failed slack on the same path (-0.4 ps at FF), and had not ended when this was written.
+- `trestle_b`: the same top database with revision B's partition; SIGNOFF FAIL on slack only, the same path at -0.4 ps at FF (28 checks passed).
 
 Each open item is in `signoff/pending` with its figure and cause. The layouts of `band_route_4` and `trestle_route_4` and their revision B, which all ended SIGNOFF PASS, stay recorded in [runs/runs.rst](runs/runs.rst) and in the history of `runs/signoff.csv`; they carry the 128-chip window and the IIR coefficients of the reference, so they are not the current design. No release is made until one `make signoff` run passes at every level.
 
