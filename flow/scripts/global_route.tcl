@@ -81,6 +81,32 @@ if {[info exists partition_hold_uncertainty]} {
   }
 }
 
+# PORT HOLD MARGIN
+# The ports named in partition_port_hold_ports reach a partition's input
+# registers through no more than an input buffer. In trestle_route_6 the
+# top's sign-off with the partition's timing views missed hold on them by
+# 0.6 ps at FF (adc2_q[0] into u_band2), and flat timing by 8.7 ps
+# (adc0_q[0] into u_band0), after this repair had seen them with the
+# partition's 60 ps of hold uncertainty. For this repair only, their minimum
+# input delay is lowered by partition_port_hold_margin, against the same
+# reference pin that the SDC took from at_mean_arrival, and set back after.
+proc port_hold_delay {delay} {
+  global partition_port_hold_clock partition_port_hold_ports
+  set labels [array names ::clock_arrival::chosen $partition_port_hold_clock,*]
+  if {[llength $labels] != 1} {
+    error "port hold margin: [llength $labels] reference pins for $partition_port_hold_clock, one expected"
+  }
+  set reference $::clock_arrival::chosen([lindex $labels 0])
+  set ports [get_ports $partition_port_hold_ports]
+  if {![llength $ports]} {
+    error "port hold margin: no port matches $partition_port_hold_ports"
+  }
+  set_input_delay -clock $partition_port_hold_clock -reference_pin $reference -min $delay $ports
+}
+if {[info exists partition_port_hold_margin]} {
+  port_hold_delay [expr {$partition_port_hold_sdc_min - $partition_port_hold_margin}]
+}
+
 # TIMING REPAIR
 reroute_after {
   set_cell_usage $timing_repair_vts
@@ -88,6 +114,9 @@ reroute_after {
   set_cell_usage $repair_vts
   allow_delay_cells
   repair_timing -hold -hold_margin 10 -max_utilization 80
+}
+if {[info exists partition_port_hold_margin]} {
+  port_hold_delay $partition_port_hold_sdc_min
 }
 estimate_parasitics -global_routing
 

@@ -68,6 +68,14 @@ set setup_margin 0
 # band_core_rst_n[2] into u_band2's decimator_reset_n); 12 ps more covers it.
 set partition_hold_uncertainty 60
 set partition_early_derate 0.90
+# The ADC inputs take 30 ps more hold margin in that repair: the flat
+# figure of trestle_route_6 (-8.7 ps at FF) and its sign-off figure (-0.6 ps),
+# with 20 ps to spare. Their minimum input delay in the SDC of both modes is
+# 0, to which the repair sets them back.
+set partition_port_hold_ports {adc0_* adc1_* adc2_* adc3_*}
+set partition_port_hold_clock clk_core
+set partition_port_hold_sdc_min 0
+set partition_port_hold_margin 30
 
 # CLOCK WIRES
 # Resistance in ohm/um and capacitance in F/um of the top's own clock nets,
