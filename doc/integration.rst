@@ -242,33 +242,27 @@ Known limits
      - ``band_route_5``, ``trestle_route_5``
    * - DRC by the sign-off command runs on a sample of windows
      - 341 of 1,701 at the top, 36 of 180 in the partition
-     - ``trestle_route_5``, ``band_route_5``
+     - ``trestle_route_7``, ``band_route_7``
    * - LVS traces metal and vias to the cells' pins, since the kit has no LVS deck. The kit has no antenna rules
      - clean
-     - ``trestle_route_5``, ``band_route_5``
-   * - One spare flop's clock pin, in the strip under the first partition, 139 um from its leaf
-     - 96.6 ps of slew at TT against 60 ps
-     - ``trestle_route_5``
-   * - Flat timing at FF on the partitions' reset inputs, which the top's run with the partition's views passes
-     - hold -12.3 ps
-     - ``trestle_route_5`` with ``band_route_5``
-   * - Revision B of the partition: two M2 minimum-area markers at kept vias
-     - 2 markers, the routing check of the partition's whole run
-     - ECO on ``band_route_5``
+     - ``trestle_route_7``, ``band_route_7``
+   * - Flat timing across the partitions' pins misses hold, where the top's sign-off with the partition's timing views passes (+5.5 ps at FF). The views read such paths up to 14 ps better than flat timing, for a cause not yet isolated
+     - hold -8.7 ps at FF in both modes (the top's ``band_core_rst_n[2]`` register into the partition's ``rst_core_n`` pin) and -4.8 ps at SS in functional mode (a partition's ``dump_data[36]`` into the top's dump ingress)
+     - ``trestle_route_7`` with ``band_route_7``
    * - Supply analysis is static only, and current density is not judged
      - largest current in one VDD segment 1.64 mA
      - ``trestle_route_4``
    * - The shift simulation pushes a pattern through every chain of the final netlists, with zero wire delay. Capture and fault coverage are not covered
      - every chain passes in both revisions at both levels
-     - ``make scan-shift-final`` on ``band_route_5``, ``trestle_route_5`` and revision B
+     - ``make scan-shift-final`` on ``band_route_7``, ``trestle_route_7`` and revision B
    * - The top of revision B is judged with no frozen check, since its database is revision A's. A layer XOR of the two tops with the partitions in them stands in
      - differences on V1 and above only
-     - ``make gds-xor-top``
+     - ``make gds-xor-top`` on ``trestle_route_7``
 
 Run figures
 -----------
 
-Revision A is ``trestle_route_5`` around ``band_route_5``, built by ``make signoff`` from a clean clone, and revision B is the ECO on ``band_route_5`` with the same top. The partition's whole sign-off run ends SIGNOFF PASS. The top's fails on one clock pin's slew, and revision B of the partition on two routing markers (Known limits). Timing figures are measured on extracted parasitics. Outline, keep-out and bump sites are the same as in ``trestle_route_4``, since the partition's outline is fixed.
+Revision A is ``trestle_route_7`` around ``band_route_7``, built by ``make signoff`` from a clean clone at commit 915c48a, and revision B is the ECO on ``band_route_7`` with the same top. The whole sign-off runs of all four end SIGNOFF PASS. Timing figures are measured on extracted parasitics. Outline, keep-out and bump sites are the same as in ``trestle_route_4``, since the partition's outline is fixed.
 
 .. list-table::
    :header-rows: 1
@@ -278,19 +272,19 @@ Revision A is ``trestle_route_5`` around ``band_route_5``, built by ``make signo
      - Run
    * - Die
      - 625.59 by 268.38 um (167,896 um2)
-     - ``trestle_route_5``
+     - ``trestle_route_7``
    * - Keep-out
      - 125.118 um square, x from 500.472, y from 143.262
-     - ``trestle_route_5``
+     - ``trestle_route_7``
    * - Partition, and its origins at y 6.336
      - 145.854 by 117.18 um, x 6.336, 162.432, 318.528 and 474.624
-     - ``band_route_5``, ``trestle_route_5``
+     - ``band_route_7``, ``trestle_route_7``
    * - Bump sites
      - 56 a net, 1,344 feed points a net. ``VDD`` bundles centred at x = 35.36 + 50k, sites at y = 25 + 50j. ``VSS`` bundles at x = 10.36 + 50k, sites at y = 50 + 50j
-     - ``trestle_route_5``
+     - ``trestle_route_7``
    * - Code window link
      - 15 chips, ``code_rsp_chips[14:0]``, on one bus to the four partitions
-     - ``band_route_5``, ``trestle_route_5``
+     - ``band_route_7``, ``trestle_route_7``
 
 .. list-table::
    :header-rows: 1
@@ -299,16 +293,16 @@ Revision A is ``trestle_route_5`` around ``band_route_5``, built by ``make signo
      - SS
      - FF
    * - ``clk_core``
-     - 703.6 ps
-     - 401.4 ps
+     - 696.6 ps
+     - 397.3 ps
    * - ``clk_nav``
-     - 176.1 ps
-     - 97.0 ps
+     - 175.3 ps
+     - 96.6 ps
    * - ``clk_ring``
      - 509.9 ps
-     - 300.9 ps
+     - 299.7 ps
 
-These are the flow's final report of ``trestle_route_5`` (extracted parasitics, the same in both modes).
+These are the flow's final report of ``trestle_route_7`` in functional mode (extracted parasitics). In shift mode ``clk_core`` reads 702.1 and 410.8 ps and ``clk_nav`` 166.1 and 92.9 ps.
 
 .. list-table::
    :header-rows: 1
@@ -317,20 +311,20 @@ These are the flow's final report of ``trestle_route_5`` (extracted parasitics, 
      - Figure
      - Run
    * - Setup, hold, worst of SS, TT and FF in both modes
-     - +19.8 ps at SS, +2.4 ps at FF
-     - ``trestle_route_5``
+     - +19.4 ps at SS, +5.5 ps at FF
+     - ``trestle_route_7``
    * - Flat timing across the hierarchy
-     - functional setup +19.8 ps at SS; hold +12.9 ps at SS and -12.3 ps at FF (on a partition's reset input); shift hold +23.7 ps at SS
-     - ``trestle_route_5`` with ``band_route_5``
+     - functional setup +19.4 ps at SS; hold -4.8 ps at SS and -8.7 ps at FF (Known limits); shift hold +15.3 ps at SS and -8.7 ps at FF
+     - ``trestle_route_7`` with ``band_route_7``
    * - Power in the workload at TT
-     - 178.4 mW for the whole block, 26.0 mW for the partition in its own run. About 255 mA a net and 4.6 mA a bump site (derived)
-     - ``trestle_route_5``, ``band_route_5``
+     - 178.5 mW for the whole block, 26.0 mW for the partition in its own run. About 255 mA a net and 4.6 mA a bump site (derived)
+     - ``trestle_route_7``, ``band_route_7``
    * - Static drop, top
-     - VDD 1.94% (13.6 mV), VSS 1.61% (11.3 mV) against 2.5%
-     - ``trestle_route_5``
+     - VDD 2.00% (14.0 mV), VSS 1.84% (12.9 mV) against 2.5%
+     - ``trestle_route_7``
    * - Static drop, partition
-     - 0.31% (2.2 mV) against 0.5%. With the top's, at most 2.25% on VDD (sum of the two analyses, estimate)
-     - ``band_route_5``
+     - 0.31% (2.2 mV) against 0.5%. With the top's, at most 2.31% on VDD (sum of the two analyses, estimate)
+     - ``band_route_7``
    * - Scan chain lengths at the top
      - chains 0 to 7, 752 flops at the top and 890 or 891 in each partition (4,312 or 4,316). Chain 8, 577 and 573 (2,869). Chain 9, 73
-     - ``trestle_route_5``, ``band_route_5``
+     - ``trestle_route_7``, ``band_route_7``

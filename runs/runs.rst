@@ -17,6 +17,39 @@ Each row is one run of the flow that decided something. Slack is at SS in functi
      - Area
      - Commit
      - Record
+   * - band_route_7
+     - band
+     - GDS by make signoff from a clean clone (third rebuild), whole sign-off run: SIGNOFF PASS, and PASS with --release
+     - +28.2 ps (worst corner)
+     - 0
+     - +6.0 ps (worst corner)
+     - 0
+     - clean
+     - core 16,528 um2 (fixed), cells 6,369 um2
+     - 915c48a
+     - ``rebuild_7.rst``
+   * - eco_b on band_route_7
+     - band, revision B
+     - GDS by make, layer XOR clean, whole sign-off run: SIGNOFF PASS, and PASS with --release
+     - +29.8 ps (worst corner)
+     - 0
+     - +2.9 ps (worst corner)
+     - 0
+     - clean
+     - as band_route_7
+     - 915c48a, on band_route_7
+     - ``rebuild_7.rst``
+   * - trestle_route_7
+     - trestle
+     - GDS by make signoff from a clean clone (third rebuild), whole sign-off run: SIGNOFF PASS, and PASS with --release
+     - +19.4 ps (worst corner)
+     - 0
+     - +5.5 ps (worst corner)
+     - 0
+     - clean
+     - die 167,896 um2, cells 4,677 um2
+     - 915c48a
+     - ``rebuild_7.rst``
    * - band_route_6
      - band
      - GDS by make signoff from a clean clone (second rebuild), whole sign-off run: SIGNOFF PASS
