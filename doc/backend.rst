@@ -55,7 +55,7 @@ Routing
 
 Signal routing uses M2 to M6 in the partition and M2 to M7 at the top, and clocks use M4 and above. The global router keeps spare capacity of 50% on M2, 30% on M3 and 20% above. M2 and M3 carry most of the demand and all the pin access, while M5 and M6 were almost empty after placement. Crowded lower layers make detailed routing slow.
 
-After global routing, slew, capacitance and fanout are repaired, and then setup and hold again, all on global-route parasitics. The electrical repair keeps a slew margin of 20%, because extracted wires read up to 15% more slew than the global route's estimate (on ``band_route_2`` a net of about 100 loads read 300 ps here and 345 ps after routing, against 320 ps). When timing repair leaves a slew violation, a second electrical pass follows (at the top, a 195 um net to ``ring_out_data[11]`` at 380 ps); a level that timing repair leaves clean keeps its result. At the top, hold repair at global route allows for the step to extracted wires on the paths through the partitions' pins. In ``trestle_route_2`` the extracted top tree clocked the partitions up to 60 ps later, against the top's registers, at FF than this stage had estimated, so the 24 ADC inputs, which run from the ports straight into the partitions, missed hold by 11 ps at FF, and flat timing read paths into and out of a partition up to 10 ps worse than the views did. For this repair only, every path that a partition captures takes 60 ps of hold uncertainty (the SDC's 8 ps and 52 more, ``partition_hold_uncertainty``), and the partitions' own arcs take an early derate of 0.90 against the SDC's 0.95 (``partition_early_derate``), about 14 ps on a path that a partition launches. At 48 ps, ``trestle_route_3`` met hold in sign-off, but flat timing read a partition capture 11.5 ps worse (-6.7 ps at FF, ``band_core_rst_n[2]`` into ``u_band2/decimator_reset_n``); at 60 ps, ``trestle_route_4`` passes flat timing at both corners (func hold +3.8 ps at FF). The repair put in 302 hold buffers in ``trestle_route_3`` and 227 in ``trestle_route_4``. In ``trestle_route_6`` the ADC inputs still missed, by 0.6 ps at FF in sign-off and by 8.7 ps in flat timing: between this stage and extraction, the partitions' clock pins moved later and the top's registers earlier, by about 70 ps together at FF in ``trestle_route_7``. The 24 ADC ports therefore take 30 ps more in this repair, as a minimum input delay 30 ps lower against the SDC's own reference pin, set back after the repair (``partition_port_hold_margin``). In ``trestle_route_7`` the repair put in 252 hold buffers, the ADC inputs read +92.8 ps at FF at this stage, and none of them is among the misses of sign-off or flat timing. Flat timing still misses by 8.7 ps at FF on ``band_core_rst_n[2]`` into ``u_band2/decimator_reset_n``, a path that sign-off with the views passes, so the views can read a path across a partition's pins up to 14 ps better than flat timing.
+After global routing, slew, capacitance and fanout are repaired, and then setup and hold again, all on global-route parasitics. The electrical repair keeps a slew margin of 20%, because extracted wires read up to 15% more slew than the global route's estimate (on ``band_route_2`` a net of about 100 loads read 300 ps here and 345 ps after routing, against 320 ps). When timing repair leaves a slew violation, a second electrical pass follows (at the top, a 195 um net to ``ring_out_data[11]`` at 380 ps); a level that timing repair leaves clean keeps its result. At the top, hold repair at global route allows for the step to extracted wires on the paths through the partitions' pins. In ``trestle_route_2`` the extracted top tree clocked the partitions up to 60 ps later, against the top's registers, at FF than this stage had estimated, so the 24 ADC inputs, which run from the ports straight into the partitions, missed hold by 11 ps at FF, and flat timing read paths into and out of a partition up to 10 ps worse than the views did. For this repair only, every path that a partition captures takes 60 ps of hold uncertainty (the SDC's 8 ps and 52 more, ``partition_hold_uncertainty``), and the partitions' own arcs take an early derate of 0.90 against the SDC's 0.95 (``partition_early_derate``), about 14 ps on a path that a partition launches. At 48 ps, ``trestle_route_3`` met hold in sign-off, but flat timing read a partition capture 11.5 ps worse (-6.7 ps at FF, ``band_core_rst_n[2]`` into ``u_band2/decimator_reset_n``); at 60 ps, ``trestle_route_4`` passes flat timing at both corners (func hold +3.8 ps at FF). The repair put in 302 hold buffers in ``trestle_route_3`` and 227 in ``trestle_route_4``. In ``trestle_route_6`` the ADC inputs still missed, by 0.6 ps at FF in sign-off and by 8.7 ps in flat timing: between this stage and extraction, the partitions' clock pins moved later and the top's registers earlier, by about 70 ps together at FF in ``trestle_route_7``. The 24 ADC ports therefore take 30 ps more in this repair, as a minimum input delay 30 ps lower against the SDC's own reference pin, set back after the repair (``partition_port_hold_margin``). In ``trestle_route_7`` the repair put in 252 hold buffers, the ADC inputs read +92.8 ps at FF at this stage, and none of them is among the misses of sign-off or flat timing. Flat timing still misses by 8.7 ps at FF on ``band_core_rst_n[2]`` into ``u_band2/decimator_reset_n``, a path that sign-off with the views passes, so the views can read a path across a partition's pins up to 14 ps better than flat timing. Most of the gap is the derates: ``write_timing_model`` writes the same view with and without them, so a hold constraint in the view leaves out 5% of the partition's own clock and data delays, about 13 ps on that path (``runs/rebuild_7.rst``).
 
 The kit's technology LEF has no antenna rules and the library has no diode. Antenna repair therefore has nothing to do, and ``check_antennas`` must find nothing.
 

@@ -246,7 +246,7 @@ Known limits
    * - LVS traces metal and vias to the cells' pins, since the kit has no LVS deck. The kit has no antenna rules
      - clean
      - ``trestle_route_7``, ``band_route_7``
-   * - Flat timing across the partitions' pins misses hold, where the top's sign-off with the partition's timing views passes (+5.5 ps at FF). The views read such paths up to 14 ps better than flat timing, for a cause not yet isolated
+   * - Flat timing across the partitions' pins misses hold, where the top's sign-off with the partition's timing views passes (+5.5 ps at FF). The views read such paths up to 14 ps better than flat timing: they carry none of the constraints' derates of 0.95 and 1.05, which the chip's own analysis should apply inside the partition
      - hold -8.7 ps at FF in both modes (the top's ``band_core_rst_n[2]`` register into the partition's ``rst_core_n`` pin) and -4.8 ps at SS in functional mode (a partition's ``dump_data[36]`` into the top's dump ingress)
      - ``trestle_route_7`` with ``band_route_7``
    * - Supply analysis is static only, and current density is not judged

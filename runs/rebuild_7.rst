@@ -65,14 +65,16 @@ Run by ``make signoff`` after the four whole runs:
 - chain output gates: PASS on every partition;
 - scan shift on the final netlists: passed on ``band`` and ``band_b`` (9 chains each) and on ``trestle`` with either partition (10 chains);
 - layer XOR of the two tops with the partitions in them: see the hand-off below;
-- flat timing: FAIL. Hold -8.7 ps at FF in both modes, from the top's ``band_core_rst_n[2]`` register into ``u_band2/decimator_reset_n`` (through the partition's hold buffer and input buffer), and -4.8 ps at SS in functional mode, from ``u_band0/dump_data[36]`` into the top's ``u_dump_ingress.gen_band[0].gathered[36]``. Hold at SS in shift mode +15.3 ps; setup passes at both corners in both modes. No ADC input is among the misses. The top's sign-off with the partition's timing views reads these paths at +5.5 ps or more, so the views read a path across a partition's pins up to 14 ps better than flat timing; the cause of that gap was not isolated in this run.
+- flat timing: FAIL. Hold -8.7 ps at FF in both modes, from the top's ``band_core_rst_n[2]`` register into ``u_band2/decimator_reset_n`` (through the partition's hold buffer and input buffer), and -4.8 ps at SS in functional mode, from ``u_band0/dump_data[36]`` into the top's ``u_dump_ingress.gen_band[0].gathered[36]``. Hold at SS in shift mode +15.3 ps; setup passes at both corners in both modes. No ADC input is among the misses. The top's sign-off with the partition's timing views reads these paths at +5.5 ps or more, so the views read a path across a partition's pins up to 14 ps better than flat timing (see The view against flat timing, below).
 
 ``make signoff`` therefore exits with an error, on flat timing only.
 
 The view against flat timing
 ----------------------------
 
-A session on the final top with the partition's FF view (``report_checks -through u_band2/rst_core_n -path_delay min -corner ff``) read the path that flat timing misses at +2.4 ps: the partition's clock pin at 254.2 ps and the view's hold constraint on ``rst_core_n`` at 144.5 ps. In the flat report the same path goes on inside the partition through 48.0 ps of hold and input buffers to a register clocked at 465.5 ps, which makes the constraint at the pin 163.0 ps, about 18 ps more than the view's (derived from the two reports, with the clock pin taken at the same 254.2 ps). The SDC's derates of 0.95 and 1.05 on the partition's own 211 ps of clock and 48 ps of data account for about 13 ps of it if the view carries none; whether ``write_timing_model`` applies them was not checked.
+A session on the final top with the partition's FF view (``report_checks -through u_band2/rst_core_n -path_delay min -corner ff``) read the path that flat timing misses at +2.4 ps: the partition's clock pin at 254.2 ps and the view's hold constraint on ``rst_core_n`` at 144.5 ps. In the flat report the same path goes on inside the partition through 48.0 ps of hold and input buffers to a register clocked at 465.5 ps, which makes the constraint at the pin 163.0 ps, about 18 ps more than the view's (derived from the two reports, with the clock pin taken at the same 254.2 ps). The SDC's derates of 0.95 and 1.05 on the partition's own 211 ps of clock and 48 ps of data account for about 13 ps of it if the view carries none.
+
+To see whether it does, the abstract stage's script ran twice more on ``band_route_7`` for the FF view, into a folder outside the build: once as it stands, and once with the ``set_timing_derate`` lines left out of the constraints that it reads. The first wrote the build's ``band_fast.lib`` byte for byte, and the second the same file again: ``write_timing_model`` takes none of the derates. In the first session the path from ``rst_core_n`` to ``decimator_reset_n`` read a late clock of 205.0 ps at the register and 46.6 ps of early data, a constraint of 158.1 ps with the derates, against 144.5 ps in the view. The views therefore leave out about 13 ps of hold on this path; the rest of the 18 ps is the partition's clock reading later in the flat analysis (211.3 ps against 205.0 ps). A fix would give the top the derates that the views leave out, for example as a derate on the partitions' timing checks; it is not in this release.
 
 Hand-off and release
 --------------------

@@ -86,4 +86,4 @@ Release 1.0 is commit 915c48a: its clean `make signoff` run (the third rebuild, 
 - `band_b`: SIGNOFF PASS, 30 checks passed.
 - `trestle_b`: SIGNOFF PASS, 30 checks passed.
 
-Open at the release, each with its row in `signoff/pending`: the project's flat timing check (hold -8.7 ps at FF across a partition's reset pin, where sign-off with the partition's views passes, for a cause not yet isolated) and the half-band's stopband (25.6 dB against 26 dB). Other known limits of the release are listed in the integration notes (Known limits).
+Open at the release, each with its row in `signoff/pending`: the project's flat timing check (hold -8.7 ps at FF across a partition's reset pin, where sign-off with the partition's views passes: the views carry none of the constraints' derates, which cost such a path about 13 ps) and the half-band's stopband (25.6 dB against 26 dB). Other known limits of the release are listed in the integration notes (Known limits).
