@@ -69,7 +69,7 @@ The project needs the `signoff` command, which is its sign-off and is configured
 make test
 ```
 
-runs the model's tests, the four-state simulation of both levels with its self-test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement with its floorplan check (and the check's own self-test), and `signoff run --early` on the placed partition and on the top's synthesized netlist. `.ci/run` installs what is missing and calls it. On a clean checkout, with an empty environment, it passed at commit 54103bf beside the second rebuild, and took 18 minutes alone at commit 482d757, most of it in the mutant runs and the partition's placement; at commit 60c5b54 the partition's grid and spare stages wrote the same databases there, byte for byte, as the build of `band_route_4`. Other targets: `make place-band`, `make synth-trestle`, `make -C flow trestle-place` (which first writes the partition's abstract views), and `make cases`, which regenerates the bench vectors from the model.
+runs the model's tests, the four-state simulation of both levels with its self-test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement with its floorplan check (and the check's own self-test), and `signoff run --early` on the placed partition and on the top's synthesized netlist. `.ci/run` installs what is missing and calls it. On a clean checkout, with an empty environment, it passed at commit 04d83e6 in 15 minutes (898 s) alone on the machine, and took 18 minutes alone at commit 482d757, most of it in the mutant runs and the partition's placement; at commit 60c5b54 the partition's grid and spare stages wrote the same databases there, byte for byte, as the build of `band_route_4`. Other targets: `make place-band`, `make synth-trestle`, `make -C flow trestle-place` (which first writes the partition's abstract views), and `make cases`, which regenerates the bench vectors from the model.
 
 `make signoff` builds both levels from the RTL to GDS, writes the partition's views from its routed database, runs the sign-off command on each level with `--record`, builds revision B of the partition and the top around it (`make band_b trestle_b`, from `eco/eco.mk`) and judges both, and then runs the project's own checks: four-state simulation, flat timing at both corners in both modes, the targets, the chain output gates, the shift simulation through every chain of all four final netlists (`make scan-shift-final`) and the layer XOR of the two tops (`make gds-xor-top`). Each whole run is a target of its own report, so after a fix make judges again only what the fix touched; `make -k -j4 signoff` shows every result and runs the partition's sign-off and revision B beside the top's layout. Thread counts are pinned in the settings and the Makefile. In the third clean rebuild the partition took 30 minutes to GDS (20 minutes of detailed route on twelve threads) and the top 65 minutes (47 minutes of detailed route on twelve threads); a whole run takes 15 to 25 minutes for a partition and 50 minutes for a top. `make -C flow wire-calibration` writes the report from which the top's lone-wire values are chosen.
 
@@ -79,7 +79,7 @@ runs the model's tests, the four-state simulation of both levels with its self-t
 
 ## Release
 
-Release 1.0 is commit 915c48a: its clean `make signoff` run (the third rebuild, [runs/rebuild_7.rst](runs/rebuild_7.rst)) ended SIGNOFF PASS at both levels in both revisions, and `make handoff` ran on its databases. `make release` then ran the release bars on each level (`signoff run --release`, one folder a level under `build/release/`), on the same build folder:
+Release 1.0 is commit 915c48a, tagged `v1.0`: its clean `make signoff` run (the third rebuild, [runs/rebuild_7.rst](runs/rebuild_7.rst)) ended SIGNOFF PASS at both levels in both revisions, and `make handoff` ran on its databases. `make release` then ran the release bars on each level (`signoff run --release`, one folder a level under `build/release/`), on the same build folder:
 
 - `band`: SIGNOFF PASS, 29 checks passed.
 - `trestle`: SIGNOFF PASS, 30 checks passed.
