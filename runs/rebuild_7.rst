@@ -74,7 +74,7 @@ The view against flat timing
 
 A session on the final top with the partition's FF view (``report_checks -through u_band2/rst_core_n -path_delay min -corner ff``) read the path that flat timing misses at +2.4 ps: the partition's clock pin at 254.2 ps and the view's hold constraint on ``rst_core_n`` at 144.5 ps. In the flat report the same path goes on inside the partition through 48.0 ps of hold and input buffers to a register clocked at 465.5 ps, which makes the constraint at the pin 163.0 ps, about 18 ps more than the view's (derived from the two reports, with the clock pin taken at the same 254.2 ps). The SDC's derates of 0.95 and 1.05 on the partition's own 211 ps of clock and 48 ps of data account for about 13 ps of it if the view carries none.
 
-To see whether it does, the abstract stage's script ran twice more on ``band_route_7`` for the FF view, into a folder outside the build: once as it stands, and once with the ``set_timing_derate`` lines left out of the constraints that it reads. The first wrote the build's ``band_fast.lib`` byte for byte, and the second the same file again: ``write_timing_model`` takes none of the derates. In the first session the path from ``rst_core_n`` to ``decimator_reset_n`` read a late clock of 205.0 ps at the register and 46.6 ps of early data, a constraint of 158.1 ps with the derates, against 144.5 ps in the view. The views therefore leave out about 13 ps of hold on this path; the rest of the 18 ps is the partition's clock reading later in the flat analysis (211.3 ps against 205.0 ps). A fix would give the top the derates that the views leave out, for example as a derate on the partitions' timing checks; it is not in this release.
+To see whether it does, the abstract stage's script ran twice more on ``band_route_7`` for the FF view, into a folder outside the build: once as it stands, and once with the ``set_timing_derate`` lines left out of the constraints that it reads. The first wrote the build's ``band_fast.lib`` byte for byte, and the second the same file again: ``write_timing_model`` takes none of the derates. In the first session the path from ``rst_core_n`` to ``decimator_reset_n`` read a late clock of 205.0 ps at the register and 46.6 ps of early data, a constraint of 158.1 ps with the derates, against 144.5 ps in the view. The views therefore leave out about 13 ps of hold on this path; the rest of the 18 ps is the partition's clock reading later in the flat analysis (211.3 ps against 205.0 ps). A fix would give the top the derates that the views leave out. One trial, in a session on the final top with the FF view: ``set_timing_derate -early 1.09 -cell_check`` on the four partition instances took this path from +2.4 ps to -10.6 ps, near the flat figure, and the same derate with ``-late`` alone left it at +2.4 ps, so OpenSTA scales a view's hold constraints by the early check derate. The factor 1.09 is this path's ratio, 158.1 ps over 144.5 ps; it was tried on this one path only, and is not in this release.
 
 Hand-off and release
 --------------------
