@@ -153,9 +153,9 @@ Half-band by 2
 
 The stage is ``H3(z) = (T(z^2) + z^-1 B(z^2)) / 2`` at 150 Msps, each branch a cascade of two first-order sections in ``z^-2``:
 
-``T(z^2) = S(z^2, 8/64) S(z^2, 42/64)``, ``B(z^2) = S(z^2, 25/64) S(z^2, 57/64)``, where ``S(w, a) = (a + w^-1) / (1 + a w^-1)``
+``T(z^2) = S(z^2, 1/64) S(z^2, 42/64)``, ``B(z^2) = S(z^2, 17/64) S(z^2, 58/64)``, where ``S(w, a) = (a + w^-1) / (1 + a w^-1)``
 
-These are ``at2 = 0.125``, ``at3 = 0.65625``, ``ab2 = 0.390625`` and ``ab3 = 0.890625`` of Appendix A.2. The top branch takes the odd IIR outputs, ``u_T[m] = 4 d[2m + 1]``, and the bottom branch the even ones, ``u_B[m] = 4 d[2m]``, so both run at the 75 Msps output rate. Every section computes, in quarter steps,
+Appendix A.2 gives ``at2 = 0.125``, ``at3 = 0.65625``, ``ab2 = 0.390625`` and ``ab3 = 0.890625``, which miss Table 5.9. The set used here came out of a search of every 7-bit set (see Response). The top branch takes the odd IIR outputs, ``u_T[m] = 4 d[2m + 1]``, and the bottom branch the even ones, ``u_B[m] = 4 d[2m]``, so both run at the 75 Msps output rate. Every section computes, in quarter steps,
 
 ``y[m] = R_6(64 u[m - 1] + k (u[m] - y[m - 1]))``
 
@@ -163,7 +163,7 @@ with ``k`` the coefficient in 64ths, and the first section's output is the secon
 
 ``e[m] = sat_10(R_3(y_T[m] + y_B[m]))``
 
-The largest pole radius is 0.944 (coefficient 57/64). The RTL passes each sample through a section in four clocks (difference, two shift-add partial sums, total, rounding), I one clock ahead of Q. Every stage register sits behind its own clock gate, which is open for two clocks of every twelve.
+The largest pole radius is 0.952 (coefficient 58/64). The RTL passes each sample through a section in four clocks (difference, two shift-add partial sums, total, rounding), I one clock ahead of Q. Every stage register sits behind its own clock gate, which is open for two clocks of every twelve.
 
 Gain shift
 ----------
@@ -233,63 +233,63 @@ The words follow the L1-norm guard-bit rule of the reference. A node whose impul
      - 2
      - 1489.4
    * - Half-band top, first difference
-     - 2.250
+     - 2.031
      - 2
      - 12
      - 2
-     - 1152.1
+     - 1040.1
    * - Half-band top, first section
-     - 1.250
+     - 1.031
      - 1
      - 11
      - 2
-     - 640.1
+     - 528.1
    * - Half-band top, second difference
-     - 3.485
+     - 3.340
      - 2
      - 12
      - 2
-     - 1785.2
+     - 1711.0
    * - Half-band top, second section
-     - 2.434
+     - 2.330
      - 2
      - 12
      - 2
-     - 1247.0
+     - 1193.6
    * - Half-band bottom, first difference
-     - 2.781
+     - 2.531
      - 2
      - 12
      - 2
-     - 1424.2
+     - 1296.2
    * - Half-band bottom, first section
-     - 1.781
+     - 1.531
      - 1
      - 11
      - 2
-     - 912.2
+     - 784.2
    * - Half-band bottom, second difference
-     - 3.984
+     - 3.983
      - 2
      - 12
      - 2
-     - 2041.7
+     - 2041.3
    * - Half-band bottom, second section
-     - 3.054
+     - 2.981
      - 2
      - 12
      - 2
-     - 1565.3
+     - 1528.0
    * - Half-band ``y_T + y_B``
-     - 5.488
+     - 5.311
      - 3
      - 13
      - 2
-     - 2812.3
+     - 2721.6
 
-The largest value is in integer units, for an input of -512. The two branches of the half-band see different samples, so the L1 norm of their sum is the sum of their norms. The norm of the IIR's one-sample feedback is just above 2, so it takes two guard bits, and its largest value needs them as well. The section totals before ``R_6`` are 21 bits. The IIR and half-band outputs have L1 norms of 1.45 and 2.74 from their 10-bit inputs, so they can exceed their 10-bit words, and there they saturate.
+The largest value is in integer units, for an input of -512. The two branches of the half-band see different samples, so the L1 norm of their sum is the sum of their norms. The norm of the IIR's one-sample feedback is just above 2, so it takes two guard bits, and its largest value needs them as well. The section totals before ``R_6`` are 21 bits. The IIR and half-band outputs have L1 norms of 1.45 and 2.66 from their 10-bit inputs, so they can exceed their 10-bit words, and there they saturate.
 
-Two fraction bits keep the internal rounding well below the output rounding. On a 3.1 MHz tone at 300 units rms, the half-band output differs from the floating-point chain by at most 1.18 and by 0.53 rms, most of it from the integer rounding of ``d`` and ``e``.
+Two fraction bits keep the internal rounding well below the output rounding. On a 3.1 MHz tone at 300 units rms, the half-band output differs from the floating-point chain by at most 1.26 and by 0.54 rms, most of it from the integer rounding of ``d`` and ``e``.
 
 Rounding and saturation
 -----------------------
@@ -357,11 +357,39 @@ Response
    * - Half-band by 2
      - 5.17
      - 0.007 dB
-     - 0.012 dB to 35.25 MHz, 0.007 dB to 35.1 MHz
+     - 0.0031 dB to 35.25 MHz, 0.007 dB to 35.6 MHz
      - 26 dB
-     - 25.6 dB from 39.75 MHz
+     - 31.5 dB from 39.75 MHz, 26 dB from 39.3 MHz
 
-The band edges are the reference's 4 MHz passband and its alias edges, scaled to our rates. The half-band matches Table 5.9 within 0.4 dB. Table 5.9 gives the IIR a coefficient wordlength of 4 bits, and we searched every stable set ``(at, ab, bb)`` on the 1/8 grid that this allows (``model/iir3_search.py``). Exactly one set meets both 0.007 dB to 30 MHz and 25 dB from 112.5 MHz. It is ``(-1/4, 1/2, -3/4)``, the Appendix A.2 set with ``bb`` one LSB higher, and it is the set used here. The Appendix A.2 set itself fails both, with 0.0105 dB and 22.7 dB, and the search cannot tell whether its -7/8 is a misprint.
+The band edges are the reference's 4 MHz passband and its alias edges, scaled to our rates. Table 5.9 gives the IIR a coefficient wordlength of 4 bits, and we searched every stable set ``(at, ab, bb)`` on the 1/8 grid that this allows (``model/iir3_search.py``). Exactly one set meets both 0.007 dB to 30 MHz and 25 dB from 112.5 MHz. It is ``(-1/4, 1/2, -3/4)``, the Appendix A.2 set with ``bb`` one LSB higher, and it is the set used here. The Appendix A.2 set itself fails both, with 0.0105 dB and 22.7 dB, and the search cannot tell whether its -7/8 is a misprint.
+
+For the half-band Table 5.9 gives 7 bits. We read them as a sign and six fraction bits, codes -64 to 63 in 64ths, and searched every set of four sections with codes -63 to 63 (``model/halfband_search.py``). Code -64 would put a section's poles on the unit circle. The two sections of a branch commute, so each branch is one of 8,128 unordered pairs, and all 66,064,384 pairings of a top and a bottom pair were evaluated. Both branches are allpass, so ``|H(f)|^2 + |H(75 MHz - f)|^2 = 1``, which the script checks to 3e-14. The ripple to 35.25 MHz therefore follows from the stopband from 39.75 MHz, and 0.007 dB needs 27.93 dB. The search screens every set on every 20th point of a stopband grid twice as dense as the unit test's. It evaluates both figures on the full grid for the 2,627 sets that reach 25 dB on the screen, and checks the best ones on a grid 20 times as dense as the unit test's. It runs in about 80 s on four cores.
+
+The Appendix A.2 set reaches 25.6 dB and 0.012 dB. Of all the sets, 658 meet both figures, and the best of them, ``(9, 47)`` and ``(29, 59)``, reaches 41.1 dB and 0.00033 dB. All 117 sets that do better than 31.5 dB have an L1 norm above 4 at the bottom branch's second difference, which would then need a 15-bit word. We took ``(1, 42)`` and ``(17, 58)``, the best set that keeps every word of the stage, with 31.5 dB and 0.0031 dB. Its codes all fit the sections' shift-add form ``2^HIGH +/- 2^MIDDLE +/- 2^LOW``, which cannot form ±43, ±45, ±51, ±53, -21, -37, -41 and -42.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, bottom (64ths)
+     - Ripple to 35.25 MHz
+     - Stopband from 39.75 MHz
+     - Largest pole radius
+     - Words
+   * - ``(8, 42)``, ``(25, 57)``, Appendix A.2
+     - 0.012 dB
+     - 25.6 dB
+     - 0.944
+     - kept
+   * - ``(9, 47)``, ``(29, 59)``, best of the search
+     - 0.00033 dB
+     - 41.1 dB
+     - 0.960
+     - one bit more at the bottom second difference
+   * - ``(1, 42)``, ``(17, 58)``, used here
+     - 0.0031 dB
+     - 31.5 dB
+     - 0.952
+     - kept
 
 The whole chain's passband droops by 0.10 dB at 30 MHz, mostly in the comb, and everything that folds into the ±30 MHz band is at least 28.0 dB down. Both figures are taken from the product of the three stage responses, normalized to unity at DC, and the second covers every input frequency within ±450 MHz that lands within ±30 MHz after the decimation by 12.
 
@@ -377,23 +405,23 @@ The chain's filter delay ``D(f)`` in ADC samples is the comb's one sample, plus 
      - ``D(f)``, ADC samples
      - ``d(f)``, output samples
    * - 0 (band centre)
-     - 15.888
-     - 0.4074
+     - 17.837
+     - 0.5698
    * - 5 MHz
-     - 16.144
-     - 0.4286
+     - 18.032
+     - 0.5860
    * - 10 MHz
-     - 16.963
-     - 0.4969
+     - 18.658
+     - 0.6382
    * - 15 MHz
-     - 18.536
-     - 0.6280
+     - 19.861
+     - 0.7384
    * - 20 MHz
-     - 21.306
-     - 0.8589
+     - 21.985
+     - 0.9154
    * - 25 MHz
-     - 26.385
-     - 1.2821
+     - 25.898
+     - 1.2415
    * - 30 MHz
-     - 37.274
-     - 2.1895
+     - 34.598
+     - 1.9665

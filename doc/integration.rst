@@ -234,9 +234,6 @@ Known limits
    * - The SRAMs are placeholder macros. They have no layout (empty cells in the GDS), only typical timing views, derated 10% in place of 5%, and fixed power
      - 3.0, 4.0 and 6.0 mW an instance for the 64x256, 256x128 and 256x256 macros (estimate)
      - every run
-   * - Half-band stopband, against *Low Power Reduced Complexity Filtering and Improved Tracking Accuracy for GNSS* (Table 5.9). The IIR by 3 meets its row with bb = -3/4 (25.4 dB, 0.0049 dB)
-     - 25.6 dB against 26 dB, ripple 0.012 dB against 0.007 dB. Aliases into the 30 MHz band are at least 28.0 dB down
-     - decimator model tests
    * - Partition larger than planned, at four lanes (planned size corrected)
      - 36,713 cells at synthesis against 26,000; the whole design places 172,859 against 118,000
      - ``band_route_5``, ``trestle_route_5``

@@ -215,7 +215,7 @@ Group delay correction
 
 The decimator delays the signal, so the replica that the lanes align is late by the group delay ``d`` at the channel's carrier frequency. The code phase at the antenna is therefore the lanes' code phase plus ``d`` times the code rate. The top adds that term to every record.
 
-Output sample ``m`` is dated at ADC sample ``12m``, so the delay is the decimator's group delay in ADC samples, less 11, divided by 12 (0.41 output samples at the band centre). The delay is held in 2^-8 of an output sample as a signed 16-bit value. For GPS, Galileo and BeiDou it is piecewise linear in the carrier rate ``c`` (record bits 215:200, signed). The segment is ``c[15:13]`` taken as 0 to 7, and ``x = c[12:0]`` unsigned:
+Output sample ``m`` is dated at ADC sample ``12m``, so the delay is the decimator's group delay in ADC samples, less 11, divided by 12 (0.57 output samples at the band centre). The delay is held in 2^-8 of an output sample as a signed 16-bit value. For GPS, Galileo and BeiDou it is piecewise linear in the carrier rate ``c`` (record bits 215:200, signed). The segment is ``c[15:13]`` taken as 0 to 7, and ``x = c[12:0]`` unsigned:
 
 ``d = offset[segment] + floor(slope[segment] x / 2^13)``
 

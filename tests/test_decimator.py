@@ -83,17 +83,17 @@ class FilterTest(unittest.TestCase):
         self.assertGreater(-np.max(stopband), 25.0)
 
     def test_halfband_response(self):
-        # Table 5.9 gives 26 dB and 0.007 dB. At the reference's band edges
-        # scaled to 150 Msps (35.25 and 39.75 MHz) the sections give 25.6 dB
-        # and 0.012 dB, and 0.007 dB holds up to 35 MHz.
+        # Table 5.9 gives 26 dB and 0.007 dB at the reference's band edges
+        # scaled to 150 Msps (35.25 and 39.75 MHz). The sections give 31.5 dB
+        # and 0.0031 dB.
         polynomials = decimator.halfband_polynomials()
         rate = ADC_RATE / 6
         passband = magnitude_db(polynomials, np.linspace(0, 35.25e6 / rate, 2001))
         stopband = magnitude_db(polynomials, np.linspace(39.75e6 / rate, 0.5, 4001))
         self.assertAlmostEqual(passband[0], 0.0, places=9)
-        self.assertLess(-np.min(passband), 0.0125)
-        self.assertLess(-np.min(magnitude_db(polynomials, np.linspace(0, 35.0e6 / rate, 2001))), 0.007)
-        self.assertGreater(-np.max(stopband), 25.5)
+        self.assertLess(np.max(passband), 1e-9)
+        self.assertLess(-np.min(passband), 0.007)
+        self.assertGreater(-np.max(stopband), 26.0)
 
     def test_comb_nulls_alias_of_passband(self):
         frequencies = np.array([450e6 - 30e6, 450e6 + 30e6]) / ADC_RATE
@@ -206,8 +206,8 @@ class GroupDelayTest(unittest.TestCase):
             self.assertAlmostEqual(decimator.group_delay_samples(frequency), self.measured_delay(frequency), places=3)
 
     def test_group_delay_at_band_centre(self):
-        self.assertAlmostEqual(float(decimator.chain_delay_adc_samples(0.0)), 15.888, places=3)
-        self.assertAlmostEqual(float(decimator.group_delay_samples(0.0)), 0.4074, places=4)
+        self.assertAlmostEqual(float(decimator.chain_delay_adc_samples(0.0)), 17.837, places=3)
+        self.assertAlmostEqual(float(decimator.group_delay_samples(0.0)), 0.5698, places=4)
         self.assertAlmostEqual(float(decimator.group_delay_samples(10e6)), float(decimator.group_delay_samples(-10e6)))
 
 

@@ -59,7 +59,7 @@ module halfband_decimator (
   end
 
   // TOP BRANCH
-  // Odd samples, coefficients 8/64 and 42/64.
+  // Odd samples, coefficients 1/64 and 42/64.
 
   logic signed [12:0] top_first;
   logic signed [13:0] top_second;
@@ -68,7 +68,7 @@ module halfband_decimator (
     .INPUT_WIDTH      (12),
     .DIFFERENCE_WIDTH (14),
     .OUTPUT_WIDTH     (13),
-    .HIGH_SHIFT       (3)
+    .HIGH_SHIFT       (0)
   ) u_top_first (
     .difference_clock (stage_clock[0]),
     .product_clock    (stage_clock[1]),
@@ -99,7 +99,7 @@ module halfband_decimator (
   );
 
   // BOTTOM BRANCH
-  // Even samples, coefficients 25/64 and 57/64.
+  // Even samples, coefficients 17/64 and 58/64.
 
   logic signed [12:0] bottom_first;
   logic signed [13:0] bottom_second;
@@ -109,8 +109,6 @@ module halfband_decimator (
     .DIFFERENCE_WIDTH (14),
     .OUTPUT_WIDTH     (13),
     .HIGH_SHIFT       (4),
-    .MIDDLE_SHIFT     (3),
-    .MIDDLE_SIGN      (1),
     .LOW_SHIFT        (0),
     .LOW_SIGN         (1)
   ) u_bottom_first (
@@ -130,7 +128,7 @@ module halfband_decimator (
     .HIGH_SHIFT       (6),
     .MIDDLE_SHIFT     (3),
     .MIDDLE_SIGN      (-1),
-    .LOW_SHIFT        (0),
+    .LOW_SHIFT        (1),
     .LOW_SIGN         (1)
   ) u_bottom_second (
     .difference_clock (stage_clock[4]),
