@@ -11,9 +11,9 @@ A third clean rebuild by `make signoff`, from an empty build folder at commit 91
 - `trestle`: SIGNOFF PASS, 29 checks passed (setup +19.4 ps, hold +5.5 ps at FF).
 - `trestle_b` (the same top with revision B's partition): SIGNOFF PASS, 29 checks passed.
 
-The one fix against the second rebuild ([runs/rebuild_6.rst](runs/rebuild_6.rst), where the top missed hold by 0.6 ps on an ADC input) gives the ADC inputs 30 ps more hold margin in the top's global route repair (commit a7678dc). The project's flat timing check still fails, by 8.7 ps of hold at FF on a path from the top into a partition's reset pin, which sign-off with the partition's timing views passes; it is open in `signoff/pending` with the other open item, the half-band's stopband. Release 1.0 is commit 915c48a (see Release).
+The one fix against the second rebuild ([runs/rebuild_6.rst](runs/rebuild_6.rst), where the top missed hold by 0.6 ps on an ADC input) gives the ADC inputs 30 ps more hold margin in the top's global route repair (commit a7678dc). The project's flat timing check still fails, by 8.7 ps of hold at FF on a path from the top into a partition's reset pin, which sign-off with the partition's timing views passes; it is the one item left open in `signoff/pending`. Release 1.0 is commit 915c48a (see Release).
 
-The RTL of both levels was frozen at commit 34433b7. Two changes followed, each from a finding of the review of the signed-off design (doc/design_review.rst, C1 and C5): the code window link carries the 15 chips that a job reads instead of 128 (commit 9f4f652), and the IIR by 3 takes bb = -3/4, the one 4-bit coefficient set that meets the reference's Table 5.9 (commit 9b4c903). The benches, the model and the specification changed with them. Earlier layouts and their verdicts are in [runs/runs.rst](runs/runs.rst) and the history of `runs/signoff.csv`.
+The RTL of both levels was frozen at commit 34433b7. Two changes followed, each from a finding of the review of the signed-off design (doc/design_review.rst, C1 and C5): the code window link carries the 15 chips that a job reads instead of 128 (commit 9f4f652), and the IIR by 3 takes bb = -3/4, the one 4-bit coefficient set that meets the reference's Table 5.9 (commit 9b4c903). The benches, the model and the specification changed with them. After the release, a search of every 7-bit coefficient set of the half-band (`model/halfband_search.py`, commit 2f9e64e) found 658 that meet Table 5.9, and the half-band takes (1, 42) and (17, 58), the best that keeps every word, with 31.5 dB and 0.0031 dB (commit e36569b). The layouts and release 1.0 above hold the Appendix A.2 set, and none has been built from the new RTL yet. Earlier layouts and their verdicts are in [runs/runs.rst](runs/runs.rst) and the history of `runs/signoff.csv`.
 
 ## Targets and results
 
@@ -37,7 +37,7 @@ Figures come from the whole sign-off runs and the project's checks of the third 
 | Scan chains | 8 clk_core and 1 clk_ring chain a partition, 10 at the top, lockup latches | the shift simulation passes every chain of the final netlists of `band`, `band_b`, `trestle` and `trestle_b` (the tops with four copies of their partition) | `make scan-shift-final` | 915c48a | met |
 | No control output unknown after reset | none | none at either level | `checks/four_state.py` | 915c48a | met |
 | IIR by 3 against the reference's Table 5.9 | 25 dB stopband, 0.007 dB ripple | 25.4 dB, 0.0049 dB with bb = -3/4 (22.7 dB and 0.0105 dB with the Appendix A.2 set) | `tests/test_decimator.py`, `model/iir3_search.py` | 9b4c903 | met |
-| Half-band against Table 5.9 | 26 dB stopband | 25.6 dB | `tests/test_decimator.py` | 9b4c903 | open |
+| Half-band against Table 5.9 | 26 dB stopband, 0.007 dB ripple | 31.5 dB, 0.0031 dB with (1, 42) and (17, 58) (25.6 dB and 0.012 dB with the Appendix A.2 set of release 1.0) | `tests/test_decimator.py`, `model/halfband_search.py` | e36569b | met in the RTL, layout not rebuilt |
 | Cells | plan 118,000 for the whole design | 172,859 placed (4 x 37,340 + 23,499) and 18 SRAMs; the partition's planned size corrected to about 37,000 at four lanes (specification, Lane count) | `band_route_5`, `trestle_route_5` | c0abf9a | planned size corrected |
 | Metal-only respin for the two late changes | signed off, XOR clean | partition and top of revision B: SIGNOFF PASS; ECO route clean, layer XOR on V1 and above only, equivalence passes | revision B on `band_route_7` | 915c48a | met |
 | Flat timing across the hierarchy | slack not negative | hold -8.7 ps at FF in both modes (top register `band_core_rst_n[2]` into `u_band2`'s reset pin) and -4.8 ps at SS in functional mode (`u_band0/dump_data[36]` into the top's dump ingress); setup passes; sign-off with the partition's views reads these paths at +5.5 ps or more | `checks/flat_timing.tcl` on `trestle_route_7` with `band_route_7` | 915c48a | open |
@@ -86,4 +86,4 @@ Release 1.0 is commit 915c48a, tagged `v1.0`: its clean `make signoff` run (the 
 - `band_b`: SIGNOFF PASS, 30 checks passed.
 - `trestle_b`: SIGNOFF PASS, 30 checks passed.
 
-Open at the release, each with its row in `signoff/pending`: the project's flat timing check (hold -8.7 ps at FF across a partition's reset pin, where sign-off with the partition's views passes: the views carry none of the constraints' derates, which cost such a path about 13 ps) and the half-band's stopband (25.6 dB against 26 dB). Other known limits of the release are listed in the integration notes (Known limits).
+Open at the release, each with its row in `signoff/pending` then: the project's flat timing check (hold -8.7 ps at FF across a partition's reset pin, where sign-off with the partition's views passes: the views carry none of the constraints' derates, which cost such a path about 13 ps) and the half-band's stopband (25.6 dB against 26 dB), which the RTL meets since commit e36569b. Other known limits of the release are listed in the integration notes (Known limits).
