@@ -13,11 +13,12 @@ CHECKS_STA := sta -no_splash -exit
 TARGETS_SOURCE ?= 6_final
 
 .PHONY: checks checks-selftest four-state four-state-selftest flat-timing flat-timing-placed \
-        flat-timing-selftest targets targets-selftest scan-out-gate scan-out-gate-selftest
+        flat-timing-selftest targets targets-selftest scan-out-gate scan-out-gate-selftest \
+        view-margin view-margin-selftest
 
-checks: four-state flat-timing targets scan-out-gate
+checks: four-state flat-timing targets scan-out-gate view-margin
 
-checks-selftest: four-state-selftest flat-timing-selftest targets-selftest scan-out-gate-selftest
+checks-selftest: four-state-selftest flat-timing-selftest targets-selftest scan-out-gate-selftest view-margin-selftest
 
 # FOUR-STATE SIMULATION
 four-state:
@@ -135,3 +136,40 @@ scan-out-gate-selftest:
 	grep -q "^FAIL scan_out_gate scan_out\[0\]: scan_output_gate_0 .* takes no input from scan_en" \
 	  $(CHECKS_WORK)/scan_out_gate_selftest.log || { cat $(CHECKS_WORK)/scan_out_gate_selftest.log; exit 1; }
 	@echo "scan_out_gate.py reported a chain output gate cut from scan_en"
+
+# VIEW MARGIN
+# Each revision of the partition, timed alone with and without the derates
+# at each mode and corner, against the margin that the top's constraints give
+# its views (checks/view_margin.tcl), one session for each.
+VIEW_MARGIN_REPORTS ?= $(CHECKS_WORK)/view_margin
+VIEW_MARGIN_RUNS := $(foreach level,band band_b,$(foreach mode,func shift,$(foreach corner,ss ff,$(level)-$(mode)-$(corner))))
+
+define view_margin_run
+.PHONY: view-margin-$(1)
+view-margin-$(1):
+	@mkdir -p $$(VIEW_MARGIN_REPORTS)
+	cd $(CHECKS_ROOT) && LEVEL=band BUILD_DIR=build/$(word 1,$(subst -, ,$(1))) MODE=$(word 2,$(subst -, ,$(1))) \
+	  CORNER=$(word 3,$(subst -, ,$(1))) REPORT=$$(VIEW_MARGIN_REPORTS)/$(1).txt \
+	  MARGINS=$$(or $$(VIEW_MARGIN_SDC),flow/constraints/trestle_$(word 2,$(subst -, ,$(1))).sdc) \
+	  $(CHECKS_OPENROAD) checks/view_margin.tcl > $$(VIEW_MARGIN_REPORTS)/$(1).log 2>&1 \
+	  || { tail -3 $$(VIEW_MARGIN_REPORTS)/$(1).log; exit 1; }
+	@tail -1 $$(VIEW_MARGIN_REPORTS)/$(1).log
+endef
+
+$(foreach run,$(VIEW_MARGIN_RUNS),$(eval $(call view_margin_run,$(run))))
+
+view-margin: $(addprefix view-margin-,$(VIEW_MARGIN_RUNS))
+
+# Passes only if margins of zero are reported as too small.
+VIEW_MARGIN_SELFTEST := $(CHECKS_WORK)/view_margin_selftest
+view-margin-selftest:
+	@mkdir -p $(VIEW_MARGIN_SELFTEST)
+	sed -e 's/^set view_setup_margin .*/set view_setup_margin 0/' -e 's/^set view_hold_margin .*/set view_hold_margin 0/' \
+	  -e 's/^set view_early_derate .*/set view_early_derate 1.0/' $(CHECKS_ROOT)/flow/constraints/trestle_func.sdc \
+	  > $(VIEW_MARGIN_SELFTEST)/zero.sdc
+	if $(MAKE) -f $(CHECKS)/checks.mk view-margin-band-func-ff VIEW_MARGIN_REPORTS=$(VIEW_MARGIN_SELFTEST) \
+	  VIEW_MARGIN_SDC=$(VIEW_MARGIN_SELFTEST)/zero.sdc > $(VIEW_MARGIN_SELFTEST)/make.log 2>&1; then \
+	  echo "view_margin.tcl passed margins of zero"; exit 1; fi
+	grep -q "^FAIL view_margin band func ff: input setup .* over 0, input hold .* over 0, output early .* under 1.0" \
+	  $(VIEW_MARGIN_SELFTEST)/band-func-ff.log || { tail -5 $(VIEW_MARGIN_SELFTEST)/band-func-ff.log; exit 1; }
+	@echo "view_margin.tcl reported margins of zero as too small"

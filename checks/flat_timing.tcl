@@ -313,6 +313,43 @@ foreach check {max min} {
   report_checks -path_delay $check -group_path_count $path_count -format end -digits 1 >> $report
 }
 
+# CROSSING LIST
+# For the top's route ECO: each path across a partition's pins under
+# CROSSING_MARGIN, one line each, with the top's own cells on it.
+set crossing_list [setting CROSSING_LIST ""]
+if {$crossing_list ne ""} {
+  set crossing_margin [setting CROSSING_MARGIN 0]
+  set handle [open $crossing_list w]
+  foreach check {min max} {
+    foreach path [find_timing_paths -through $boundary -path_delay $check -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max $crossing_margin] {
+      set cells {}
+      foreach point [get_property $path points] {
+        set inst [[get_property $point pin] instance]
+        if {$inst eq "NULL"} {
+          continue
+        }
+        set name [get_full_name $inst]
+        set inside [expr {$name eq ""}]
+        foreach copy $copies {
+          if {[string match $copy/* $name]} {
+            set inside 1
+          }
+        }
+        if {$inside} {
+          continue
+        }
+        if {[lsearch -exact $cells $name] < 0} {
+          lappend cells $name
+        }
+      }
+      puts $handle [list [dict get {min hold max setup} $check] [format %.1f [get_property $path slack]] \
+        [get_full_name [get_property $path endpoint]] $cells]
+    }
+  }
+  close $handle
+}
+
 # VERDICT
 set handle [open $report]
 set lines [llength [split [read $handle] "\n"]]

@@ -36,15 +36,15 @@ The targets are ``LEVEL-cts``, ``LEVEL-route`` and ``LEVEL-final`` in ``flow/bac
 Clock tree
 ----------
 
-We build one tree per clock with LVT buffers only (``BUFx4``, ``BUFx8`` and ``BUFx12``, with a ``BUFx12`` root). The root net gets the kit's double-spacing rule. While the tree is built, clock wires are estimated with M5's resistance and capacitance. The platform's default clock estimate assumes about 51 ohm/um, where M5 has 19, and the tree is routed on M4 and above. With the default the builder spends buffers and insertion delay on a resistance that the routes will not have.
+We build one tree per clock with LVT buffers only (``BUFx4``, ``BUFx8`` and ``BUFx12``, with a ``BUFx12`` root). The root net gets the kit's double-spacing rule. While the partition's tree is built, clock wires are estimated with M5's resistance and capacitance. The platform's default clock estimate assumes about 51 ohm/um, where M5 has 19, and the tree is routed on M4 and above. With the default the builder spends buffers and insertion delay on a resistance that the routes will not have. The top's tree runs long over nearly empty upper layers, and there even M5 was too slow: in the routed top of ``trestle_route_7`` the registers of clk_core came 93 ps earlier at SS and 51 ps earlier at FF than the tree stage had estimated. The top's tree is therefore estimated at 20 ohm/um and 0.12 fF/um (``clock_wire_rc``), which read that routed tree at 656.5 ps at SS and 386.4 ps at FF against 635.9 and 377.5 ps extracted. ``make -C flow clock-calibration`` writes these figures for each candidate from a routed top.
 
 The SRAM clock pins are taken off the clock net before the tree is built, and so are the partitions' clock pins at the top. Left on, the builder puts them on a macro tree of its own. It clocked the memories well ahead of their flops, and at the top it delayed every register of the top to about 1 ns at SS to meet the partitions. Once the register tree exists, each SRAM gets a buffer of its own next to its clock pin. That buffer is fed from the net that feeds the driver of the nearest ungated register, so the SRAM sees as many stages as that register.
 
 The clock gates (``ICG`` cells behind the wrapper) stay on the tree. The builder treats them as sinks with an insertion delay of their own and delays the ungated registers to match, which costs about 110 ps of insertion delay at SS in the partition. An enable path into a clock gate is captured at the gate's early clock, so it has less of the period than a register-to-register path.
 
-At the top, each clock reaches the partition pins through a buffered tree of its own (``top_cts.tcl``): a trunk from the clock port down to the middle of the partition row, a branch to the middle of each half, and one to each pin, with a ``BUFx12`` at every node and about every 80 um between. The four paths have the same length, so the partitions meet each other within about 1 ps, which the chains and the ring need from one partition to the next. Fed from the port net as a whole, the pins had seen up to 530 ps at SS after the long-wire repair, and the four partitions spread over 45 ps. A partition's registers are clocked at its pin's arrival plus the insertion delay of its Liberty view (``max_clock_tree_path``), which is compared with the mean arrival of the top's own registers at SS. The earlier side gets a chain of ``BUFx4`` stages, measured once it is in. Each top memory is fed by a short run of ``BUFx12`` stages from the tree net whose arrival, plus the run's own delay, comes nearest to the registers' mean. A run that misses by more than 15 ps is built again. Hung beside the nearest leaf, as in the partition, a top memory was clocked up to 400 ps late, because the few leaves near the memories were shared by four of them. The insertion delay at the top is about 870 ps at SS, 440 ps to the partition pins over about 520 um and the view's own insertion delay. The result is written to ``reports/4_cts.txt``.
+At the top, each clock reaches the partition pins through a buffered tree of its own (``top_cts.tcl``): a trunk from the clock port down to the middle of the partition row, a branch to the middle of each half, and one to each pin, with a ``BUFx12`` at every node and about every 80 um between. The four paths have the same length, so the partitions meet each other within about 1 ps, which the chains and the ring need from one partition to the next. Fed from the port net as a whole, the pins had seen up to 530 ps at SS after the long-wire repair, and the four partitions spread over 45 ps. A partition's registers are clocked at its pin's arrival plus the insertion delay of its Liberty view (``max_clock_tree_path``), which is compared with the mean arrival of the top's own registers at SS and at FF. The earlier side gets a chain of ``BUFx4`` stages. A stage adds about 24.6 ps at SS and 14.2 ps at FF, while the partitions' extra delay scales less between the corners (250.9 ps at SS against 182.6 ps at FF on clk_core in a trial on the placed top of ``trestle_route_7``), because a larger share of it is wire. No count of stages can balance both corners, so the stage takes the count that leaves the smaller of the two corners' offsets, from stage delays measured on a first chain. In that trial, 11 stages left the partitions 19.6 ps early at SS and 26.4 ps late at FF, where a chain sized for SS alone had left them 13 ps late at FF on the estimate and, with the estimate's errors, 101 ps late at FF after routing. Each top memory is fed by a short run of ``BUFx12`` stages from the tree net whose arrival, plus the run's own delay, comes nearest to the registers' mean. A run that misses by more than 15 ps is built again. Hung beside the nearest leaf, as in the partition, a top memory was clocked up to 400 ps late, because the few leaves near the memories were shared by four of them. The insertion delay at the top is about 870 ps at SS, 440 ps to the partition pins over about 520 um and the view's own insertion delay. The result is written to ``reports/4_cts.txt``.
 
-The branch to the partitions and the balance chains are the top's own nets, and two faults of ``trestle_route_1`` came from them. First, each net had the name of the buffer that drives it. The SPEF then names a net's inner nodes like pins of that cell (``clkbuf_partition_clk_core_1:28``), which the reader drops with STA-1652, so the extracted timing saw those nets without their wires. The branch read about 90 ps faster than its wires are. The tree stage had also balanced on a placement estimate of the branch that was too slow, and together the two faults clocked the partitions about 190 ps before the top's registers, so every path from a partition into the top missed hold. The nets are now named ``clknet_*`` after their ``clkbuf_*`` drivers, and the route ECO stage stops when the SPEF names a node that the netlist lacks. Second, the estimates of these long nets miss extraction either way. Routed alone on the tree stage's database and extracted, the branch reached the partition pins at 293 to 307 ps on clk_core and 342 to 387 ps on clk_ring at SS, against 347 and 411 ps by the placement estimate and 365 and 434 ps by the global route's. After every estimate of the tree and global-route stages, those nets therefore get their own pi model and Elmore delays (``top_wires.tcl``) from 20 ohm/um and 0.12 fF/um, which came within 14 ps of extraction on average. The report of ``make -C flow wire-calibration`` gives these figures for each candidate. The spread between the partitions on clk_ring (44 ps) comes from detours in the routes, which no estimate shows. The global-route and route ECO stages write the balance as they see it to their reports.
+The branch to the partitions and the balance chains are the top's own nets, and two faults of ``trestle_route_1`` came from them. First, each net had the name of the buffer that drives it. The SPEF then names a net's inner nodes like pins of that cell (``clkbuf_partition_clk_core_1:28``), which the reader drops with STA-1652, so the extracted timing saw those nets without their wires. The branch read about 90 ps faster than its wires are. The tree stage had also balanced on a placement estimate of the branch that was too slow, and together the two faults clocked the partitions about 190 ps before the top's registers, so every path from a partition into the top missed hold. The nets are now named ``clknet_*`` after their ``clkbuf_*`` drivers, and the route ECO stage stops when the SPEF names a node that the netlist lacks. Second, the estimates of these long nets miss extraction either way. Routed alone on the tree stage's database and extracted, the branch reached the partition pins at 293 to 307 ps on clk_core and 342 to 387 ps on clk_ring at SS, against 347 and 411 ps by the placement estimate and 365 and 434 ps by the global route's. After every estimate of the tree and global-route stages, those nets therefore get their own pi model and Elmore delays (``top_wires.tcl``, ``lone_wire_rc``). Routed alone, the branch fitted 20 ohm/um and 0.12 fF/um within 14 ps (``make -C flow wire-calibration``). In the routed top of ``trestle_route_7``, however, it reached the partition pins at 397.1 ps at SS and 252.7 ps at FF on average, against 341.5 and 204.4 ps with those values, so the stage now takes 30 ohm/um and 0.15 fF/um, which read 397.3 and 249.2 ps there (``make -C flow clock-calibration``). The spread between the partitions on clk_ring (44 ps) comes from detours in the routes, which no estimate shows. The global-route and route ECO stages write the balance as they see it to their reports.
 
 The builder can leave a register on a net that also drives tree buffers, one stage ahead of its neighbours and at the end of a long branch wire. In ``trestle_route_2`` the clock pin of ``u_dump_buffer.read_pointer[7]`` hung on such a net 90 um from its driver and saw 100 ps of slew at TT, against the limit of 60 ps. At the top every such register now gets a ``BUFx4`` of its own beside it, driven from the same net, before the partition trees are built. The builder's dummy loads (``clkload*``) drive nothing and do not count as tree buffers. The stage prints each register that it treats, two in ``trestle_route_3``.
 
@@ -55,7 +55,7 @@ Routing
 
 Signal routing uses M2 to M6 in the partition and M2 to M7 at the top, and clocks use M4 and above. The global router keeps spare capacity of 50% on M2, 30% on M3 and 20% above. M2 and M3 carry most of the demand and all the pin access, while M5 and M6 were almost empty after placement. Crowded lower layers make detailed routing slow.
 
-After global routing, slew, capacitance and fanout are repaired, and then setup and hold again, all on global-route parasitics. The electrical repair keeps a slew margin of 20%, because extracted wires read up to 15% more slew than the global route's estimate (on ``band_route_2`` a net of about 100 loads read 300 ps here and 345 ps after routing, against 320 ps). When timing repair leaves a slew violation, a second electrical pass follows (at the top, a 195 um net to ``ring_out_data[11]`` at 380 ps); a level that timing repair leaves clean keeps its result. At the top, hold repair at global route allows for the step to extracted wires on the paths through the partitions' pins. In ``trestle_route_2`` the extracted top tree clocked the partitions up to 60 ps later, against the top's registers, at FF than this stage had estimated, so the 24 ADC inputs, which run from the ports straight into the partitions, missed hold by 11 ps at FF, and flat timing read paths into and out of a partition up to 10 ps worse than the views did. For this repair only, every path that a partition captures takes 60 ps of hold uncertainty (the SDC's 8 ps and 52 more, ``partition_hold_uncertainty``), and the partitions' own arcs take an early derate of 0.90 against the SDC's 0.95 (``partition_early_derate``), about 14 ps on a path that a partition launches. At 48 ps, ``trestle_route_3`` met hold in sign-off, but flat timing read a partition capture 11.5 ps worse (-6.7 ps at FF, ``band_core_rst_n[2]`` into ``u_band2/decimator_reset_n``); at 60 ps, ``trestle_route_4`` passes flat timing at both corners (func hold +3.8 ps at FF). The repair put in 302 hold buffers in ``trestle_route_3`` and 227 in ``trestle_route_4``. In ``trestle_route_6`` the ADC inputs still missed, by 0.6 ps at FF in sign-off and by 8.7 ps in flat timing: between this stage and extraction, the partitions' clock pins moved later and the top's registers earlier, by about 70 ps together at FF in ``trestle_route_7``. The 24 ADC ports therefore take 30 ps more in this repair, as a minimum input delay 30 ps lower against the SDC's own reference pin, set back after the repair (``partition_port_hold_margin``). In ``trestle_route_7`` the repair put in 252 hold buffers, the ADC inputs read +92.8 ps at FF at this stage, and none of them is among the misses of sign-off or flat timing. Flat timing still misses by 8.7 ps at FF on ``band_core_rst_n[2]`` into ``u_band2/decimator_reset_n``, a path that sign-off with the views passes, so the views can read a path across a partition's pins up to 14 ps better than flat timing. Most of the gap is the derates: ``write_timing_model`` writes the same view with and without them, so a hold constraint in the view leaves out 5% of the partition's own clock and data delays, about 13 ps on that path (``runs/rebuild_7.rst``).
+After global routing, slew, capacitance and fanout are repaired, and then setup and hold again, all on global-route parasitics. The electrical repair keeps a slew margin of 20%, because extracted wires read up to 15% more slew than the global route's estimate (on ``band_route_2`` a net of about 100 loads read 300 ps here and 345 ps after routing, against 320 ps). When timing repair leaves a slew violation, a second electrical pass follows (at the top, a 195 um net to ``ring_out_data[11]`` at 380 ps); a level that timing repair leaves clean keeps its result. At the top, hold repair at global route allows for the step to extracted wires on the paths through the partitions' pins. In ``trestle_route_2`` the extracted top tree clocked the partitions up to 60 ps later, against the top's registers, at FF than this stage had estimated, so the 24 ADC inputs, which run from the ports straight into the partitions, missed hold by 11 ps at FF, and flat timing read paths into and out of a partition up to 10 ps worse than the views did. For this repair only, every path that a partition captures takes 60 ps of hold uncertainty (against 38 ps in the SDC since the views carry a margin, see Partition views, ``partition_hold_uncertainty``), and the partitions' own arcs take an early derate of 0.80 against the SDC's 0.84 (``partition_early_derate``; it was 0.90 against 0.95 up to ``trestle_route_7``). At 48 ps, ``trestle_route_3`` met hold in sign-off, but flat timing read a partition capture 11.5 ps worse (-6.7 ps at FF, ``band_core_rst_n[2]`` into ``u_band2/decimator_reset_n``); at 60 ps, ``trestle_route_4`` passes flat timing at both corners (func hold +3.8 ps at FF). The repair put in 302 hold buffers in ``trestle_route_3`` and 227 in ``trestle_route_4``. In ``trestle_route_6`` the ADC inputs still missed, by 0.6 ps at FF in sign-off and by 8.7 ps in flat timing: between this stage and extraction, the partitions' clock pins moved later and the top's registers earlier, by about 70 ps together at FF in ``trestle_route_7``. The 24 ADC ports therefore take 30 ps more in this repair, as a minimum input delay 30 ps lower against the SDC's own reference pin, set back after the repair (``partition_port_hold_margin``). In ``trestle_route_7`` the repair put in 252 hold buffers, the ADC inputs read +92.8 ps at FF at this stage, and none of them is among the misses of sign-off or flat timing. Flat timing still misses by 8.7 ps at FF on ``band_core_rst_n[2]`` into ``u_band2/decimator_reset_n``, a path that sign-off with the views passes, so the views can read a path across a partition's pins up to 14 ps better than flat timing. Most of the gap is the derates: ``write_timing_model`` writes the same view with and without them, so a hold constraint in the view leaves out 5% of the partition's own clock and data delays, about 13 ps on that path (``runs/rebuild_7.rst``). The SDC now gives the views that margin (see Partition views).
 
 The kit's technology LEF has no antenna rules and the library has no diode. Antenna repair therefore has nothing to do, and ``check_antennas`` must find nothing.
 
@@ -68,7 +68,7 @@ Hold after routing
 
 Extracted wires cost some short paths a few picoseconds of hold that the global-route estimate did not show. On the first routed partition, 142 endpoints came under a 5 ps margin and the worst missed by 5.4 ps at FF, among them a scan input port and the sequencer's write-data muxes. Adding hold buffers meant a new detailed route of the whole block, which restarted from the guides and then stopped on a connectivity error. The stage therefore changes no wire. It reads the routed block's extracted parasitics at both corners and swaps the cells of each path under 2 ps of hold from LVT to RVT, starting at the endpoint. The flavours share their layout, so only the GDS changes. A swap that leaves a setup miss through the cell is undone. On that partition 32 swaps took hold to +0.6 ps at SS and +0.1 ps at FF, with setup unchanged at +38.0 ps. The list of swaps is written to ``reports/5_3_route_eco.txt``.
 
-At the top, the stage first checks the clock balance with extracted wires (``top_clock_swap.tcl``). In ``trestle_route_2`` the top's own tree came out about 100 ps faster than the estimates that the tree stage balanced on (662.5 ps at SS against 752.6 ps), so the partitions captured late. The stage swaps the top's balance chain from LVT to RVT, one stage at a time, and then the partition branch from LVT to SLVT, a level at a time, for as long as the partitions stay late at SS. The first delays the top's registers and memories alike, the second speeds up all four partitions alike, and no wire changes. A swap moves SS about three times as far as FF, so the partitions stay about 55 ps late at FF, which hold repair before routing must cover in the next run. When the chain and the branch are used up and the partitions are still late, the top's own tree goes from LVT to RVT a level at a time, from the root to the leaves, but only on levels that every register and memory of that clock passes the same number of times, so that all of them move alike. In ``trestle_route_3`` this took clk_ring from 49.1 ps late at SS to 10.6 ps. At the clk_core tree only the root and the leaves qualify, since the clock gates hang on the leaves of a shallower tree than the ungated registers. The stage also stops when the SPEF names a node that the netlist lacks (STA-1652), since such a net is timed without its wire.
+At the top, the stage first trims the clock balance with extracted wires (``top_clock_swap.tcl``). In ``trestle_route_2`` the top's own tree came out about 100 ps faster than the estimates that the tree stage balanced on (662.5 ps at SS against 752.6 ps), so the partitions captured late. The stage swaps the top's balance chain from LVT to RVT, one stage at a time, and then the partition branch from LVT to SLVT, a level at a time. The first delays the top's registers and memories alike, the second speeds up all four partitions alike, and no wire changes. A swap moves SS about three times as far as FF. Up to ``trestle_route_7`` the swaps ran for as long as the partitions stayed late at SS, and there they took clk_core from 123.4 ps late at SS to 9.0 ps, and left it 62.0 ps late at FF. Since the tree stage's estimates match extraction better and that stage balances both corners, a swap is now kept only while it lowers the worse of the two corners' offsets, and the swaps stop once the partitions are early at either corner. When the chain and the branch are used up and the partitions are still late, the top's own tree goes from LVT to RVT a level at a time, from the root to the leaves, but only on levels that every register and memory of that clock passes the same number of times, so that all of them move alike. In ``trestle_route_3`` this took clk_ring from 49.1 ps late at SS to 10.6 ps. At the clk_core tree only the root and the leaves qualify, since the clock gates hang on the leaves of a shallower tree than the ungated registers. The stage also stops when the SPEF names a node that the netlist lacks (STA-1652), since such a net is timed without its wire.
 
 At the top, a path that is still under the margin once its data cells are swapped takes an RVT launching register, whose clock-to-output is slower. In ``trestle_route_3`` the last miss was a ring register that drives the scan input of one clocked 64 ps later at FF, with no cell between. The partition has no such path, and keeps its result.
 
@@ -77,6 +77,8 @@ Last, at the top, the driver of each pin over the slew limit at SS takes its SLV
 The swap margin is now 6 ps, since flat timing can read a partition's inner hold paths a few picoseconds worse than the partition's own run. On ``band_route_3`` eight swaps were made. After the swaps, timing in the same session read a setup miss of 750 ps where a new session on the saved database read +27.9 ps, so the stage reports no slack after its swaps, and sign-off times the result.
 
 The same stage takes out supply via stacks that a routed signal crowds. On ``band_route_3`` the router left one M4 wire within the deck's end-of-line keep-out of a VDD stack from an M5 strap to an M2 rail, which its own final check did not report and sign-off's routing and DRC checks did. A new detailed route costs about 90 minutes, so the stack is taken out below M5 instead, and the rail stays fed by the stacks one strap pitch (4.32 um) away on either side. The stacks are listed by net and point in the level's settings, and a listed point with no stack stops the stage.
+
+Last at the top, the stage times the block flat, as the project's flat check does (``checks/flat_timing.tcl``): its own netlist with the swaps so far and its extracted wires, and each partition from its final netlist and SPEF, at both corners in the functional mode. Each path across a partition's pin under 3 ps of hold, or under 0 ps of setup, has the top's cells on it swapped from the pin back, LVT to RVT for hold and RVT to LVT for setup, each kept only if the view-based slack of the other check through it stays met, for up to three rounds. A path whose top side has no cell left to swap, such as a partition output that goes straight into a register of the top, stays for the flat check to report. The crossings and swaps of each round are written to ``reports/5_3_route_eco.txt``.
 
 Extraction rewrites the wires that it reads and drops the router's patches, so it runs in a session of its own that saves no database, both here and in the finish stage.
 
@@ -91,3 +93,31 @@ Partition views
 ---------------
 
 The LEF is written by ``write_abstract_lef`` with every layer from M1 to M6 covered, so the top routes over a partition only on M7. The Liberty views are written by ``write_timing_model``, one corner per OpenROAD session: with several corners loaded, every view takes the slow corner's clock-to-output, which hides hold misses at the top. The views are written from a copy of the functional constraints without ``set_driving_cell`` on the clocks, because ``write_timing_model`` counts the clock's driving cell into every arc (about 25 ps on this kit). A routed source is timed with its extracted parasitics. A source from before the tree gets a trial tree in the view's session only.
+
+The views leave three things out that the top's analysis needs. They carry none of the constraints' derates, since ``write_timing_model`` writes the same view with and without them. Each output has one clock-to-output table, indexed by load only, and it is the late one, so the top reads it for early paths too. And each clock-to-output table ignores the slew at the clock pin. We measure the gap on the partition itself with ``checks/view_margin.tcl``: one session a corner and mode on the final database and its SPEF, with the clocks ideal and without a driving cell as in the views' own session, and the port budgets counted from the ideal clock edge so that only the partition's own delays move. For each input it takes the worst setup and hold slack of the paths from the port with and without the derates; their difference is what the derates add to the check that the view puts on the pin. For each output it takes the earliest and latest arrival with the derates and divides them by the smallest and largest delay of the view's table at the constraints' load of 10 fF.
+
+.. list-table:: ``band_route_7``, functional mode (shift gives the same figures within 0.1 ps)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Margin in the top's SDC
+   * - Largest input setup difference
+     - 39.5 ps (``band_id[0]``)
+     - 21.8 ps
+     - 45 ps more setup uncertainty on the views' clock pins (75 ps)
+   * - Largest input hold difference
+     - 26.4 ps (``band_id[0]``)
+     - 15.9 ps
+     - 30 ps more hold uncertainty on the views' clock pins (38 ps)
+   * - Smallest early arrival over the view's delay
+     - 0.850 (``ring_out_data[13]``)
+     - 0.857
+     - early cell derate 0.84 on the partition instances
+   * - Largest late arrival over the view's delay
+     - 0.998
+     - 1.009
+     - the top's late cell derate, 1.05
+
+The uncertainty is per clock pin and the derate per instance, so the margin is the largest figure of each kind over every pin, and it makes every check through a view stricter, never kinder. The early derate takes ``u_band0/dump_data[36]``, whose early arrival at SS is 415.1 ps against the view's 472.3 ps, from the 0.95 that gave the top 448.7 ps down to 396.7 ps. A clock pin's own uncertainty replaces the clock's for both checks, so the SDC sets setup and hold there. The chain outputs leave through a lockup latch on the falling edge and are left out of the ratio; the flat check covers them. Each figure has some room for a rebuilt partition, and ``make checks`` runs the measurement on the final partition of both revisions and fails when a figure exceeds the SDC's margin. The margin applies to the views only: in the flat check, where the partitions are hierarchical, the SDC sets none of it.

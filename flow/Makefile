@@ -11,7 +11,7 @@ ABSTRACT_SOURCE ?= 3_place
 
 LEVELS := band trestle
 
-.PHONY: FORCE all wire-calibration $(foreach name,$(LEVELS),$(name)-synth $(name)-floorplan $(name)-place $(name)-report $(name)-check $(name)-early $(name)-clean) band-abstract check-floorplan-selftest
+.PHONY: FORCE all wire-calibration clock-calibration $(foreach name,$(LEVELS),$(name)-synth $(name)-floorplan $(name)-place $(name)-report $(name)-check $(name)-early $(name)-clean) band-abstract check-floorplan-selftest
 .DELETE_ON_ERROR:
 
 all: band-report band-check trestle-report trestle-check
@@ -139,3 +139,15 @@ wire-calibration: $(ROOT)/build/trestle/reports/wire_calibration.txt
 $(ROOT)/build/trestle/reports/wire_calibration.txt: $(ROOT)/build/trestle/4_cts.odb.md5 $(SCRIPTS)/wire_calibration.tcl $(SCRIPTS)/top_wires.tcl $(common_trestle)
 	cd $(ROOT) && LEVEL=trestle BUILD_DIR=build/trestle SOURCE=4_cts REPORT=$@ $(OPENROAD) $(SCRIPTS)/wire_calibration.tcl > build/trestle/logs/wire_calibration.log 2>&1 \
 	  || { tail -20 build/trestle/logs/wire_calibration.log; exit 1; }
+
+# CLOCK CALIBRATION
+# The clock wire values of settings/trestle.tcl (clock_wire_rc and
+# lone_wire_rc) are chosen from this report: the routed top's clock arrivals
+# before the route ECO's swaps, with the wires that the route ECO extracts,
+# against the tree stage's estimates for each candidate.
+clock-calibration: $(ROOT)/build/trestle/reports/clock_calibration.txt
+	@cat $<
+
+$(ROOT)/build/trestle/reports/clock_calibration.txt: $(ROOT)/build/trestle/5_3_route_eco.odb.md5 $(SCRIPTS)/clock_calibration.tcl $(SCRIPTS)/top_wires.tcl $(common_trestle)
+	cd $(ROOT) && LEVEL=trestle BUILD_DIR=build/trestle REPORT=$@ $(OPENROAD) $(SCRIPTS)/clock_calibration.tcl > build/trestle/logs/clock_calibration.log 2>&1 \
+	  || { tail -20 build/trestle/logs/clock_calibration.log; exit 1; }

@@ -24,6 +24,27 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
+# PARTITION VIEWS
+# The partitions' timing views carry none of the derates above, and each
+# holds one clock-to-output table, the late one, which also serves early
+# paths. The partition's own analysis with and without the derates (the
+# back-end note, Partition views) makes a check at its inputs up to 39.5 ps
+# stricter for setup and 26.4 ps for hold, and puts its earliest outputs at
+# no less than 0.850 of the view's delay. The views take that margin, with
+# some to spare for a rebuilt partition, on their clock pins and their arcs.
+# A clock pin's own uncertainty replaces the clock's for both checks, so both
+# are set. The flat analysis reads the partitions' netlists and takes none.
+set view_setup_margin 45
+set view_hold_margin 30
+set view_early_derate 0.84
+set partitions [get_cells {u_band0 u_band1 u_band2 u_band3}]
+if {![get_property [lindex $partitions 0] is_hierarchical]} {
+  set partition_clock_pins [get_pins {u_band0/clk_* u_band1/clk_* u_band2/clk_* u_band3/clk_*}]
+  set_clock_uncertainty -setup [expr {30 + $view_setup_margin}] $partition_clock_pins
+  set_clock_uncertainty -hold [expr {8 + $view_hold_margin}] $partition_clock_pins
+  set_timing_derate -early $view_early_derate -cell_delay $partitions
+}
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]

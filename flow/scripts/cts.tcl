@@ -9,8 +9,13 @@ file delete $report
 # CLOCK WIRES
 # The platform estimates clock wires at 51 ohm/um, where M5 has 19. The tree
 # is routed on M4 and above, so M5 keeps the builder from spending buffers
-# and insertion delay on a resistance that the routes will not have.
-set_wire_rc -clock -layer M5
+# and insertion delay on a resistance that the routes will not have. A level
+# may give values of its own from its routed tree (clock_wire_rc).
+if {[info exists clock_wire_rc]} {
+  set_wire_rc -clock -resistance [lindex $clock_wire_rc 0] -capacitance [lindex $clock_wire_rc 1]
+} else {
+  set_wire_rc -clock -layer M5
+}
 
 # MACRO CLOCK PINS
 # The builder would put memories and partitions on a macro tree of its own.

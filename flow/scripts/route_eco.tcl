@@ -46,11 +46,11 @@ if {[llength $hard_blocks]} {
 # The margin is 6 ps: flat timing across the hierarchy can read a partition's
 # inner hold paths a few ps worse than the partition's own run does.
 set hold_margin 6.0
-# At the top, paths that a partition captures take a margin of 25 ps: flat
-# timing of trestle_route_5 with band_route_5 read the reset input of u_band2
-# at -12.3 ps at FF where the top's run with the partition's views read
-# +2.4 ps at its worst, so the views read such paths up to 15 ps better.
-set partition_hold_margin 25.0
+# At the top, paths that a partition captures took a margin of 25 ps while
+# the views read such paths up to 15 ps better than flat timing. The top's
+# constraints now give the views that margin themselves (Partition views in
+# the SDC), so these paths take the common margin.
+set partition_hold_margin $hold_margin
 set partition_inputs {}
 foreach name $hard_blocks {
   foreach cell [get_cells -quiet -filter "ref_name == $name" *] {
@@ -267,6 +267,101 @@ if {[llength $hard_blocks]} {
     incr slew_swaps
   }
   lappend summary "slew: [llength $over] pins over the limit at SS, [llength $drivers] drivers, $slew_swaps swapped to SLVT, [llength [slew_violators]] pins over after"
+}
+
+# FLAT TIMING ACROSS THE PARTITIONS' PINS
+# Everything above times the partitions by their views. Here the netlist
+# with the swaps so far, the routed wires and each partition's own netlist
+# and SPEF are timed flat (checks/flat_timing.tcl) at both corners in the
+# functional mode, and each path across a partition's pin under
+# flat_hold_margin (hold) or 0 ps (setup) has the top's cells on it swapped
+# from the pin back: LVT to RVT for hold, RVT to LVT for setup, each kept
+# only if the view-based slack of the other check through it stays met,
+# over up to three rounds. A path with nothing left to swap stays for the
+# flat check to report.
+proc faster_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} faster] || [regexp {^(DFF|SDF|DHL|DLL|ICG)} $name]} {
+    return NULL
+  }
+  return [$::db findMaster $faster]
+}
+
+proc db_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst [string map {"\[" "\\\[" "\]" "\\\]"} $name]]
+  }
+  return $inst
+}
+
+if {[llength $hard_blocks]} {
+  set flat_hold_margin 3.0
+  set flat_dir $build_dir/flat_eco
+  file mkdir $flat_dir
+  set physical_only {}
+  foreach lib [$db getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+        lappend physical_only [$master getName]
+      }
+    }
+  }
+  for {set round 1} {$round <= 3} {incr round} {
+    write_verilog -remove_cells $physical_only $flat_dir/trestle.v
+    set crossings {}
+    foreach corner {slow fast} {
+      set list $flat_dir/crossing_${corner}_$round.txt
+      file delete $list
+      catch {exec env MODE=func CORNER=$corner TOP_NETLIST=$flat_dir/trestle.v \
+        TOP_SPEF=$build_dir/5_2_detail_route.spef REPORT_DIR=$flat_dir CROSSING_LIST=$list \
+        CROSSING_MARGIN=$flat_hold_margin sta -no_splash -exit $flow_dir/../checks/flat_timing.tcl \
+        >& $flat_dir/flat_${corner}_$round.log}
+      if {![file exists $list]} {
+        error "flat timing at $corner wrote no crossing list (see $flat_dir/flat_${corner}_$round.log)"
+      }
+      set handle [open $list]
+      foreach line [split [string trim [read $handle]] "\n"] {
+        if {$line ne ""} {
+          lappend crossings [linsert $line 0 $corner]
+        }
+      }
+      close $handle
+    }
+    set changed 0
+    foreach crossing $crossings {
+      lassign $crossing corner check slack endpoint cells
+      if {$check eq "setup" && $slack >= 0} {
+        continue
+      }
+      foreach name [lreverse $cells] {
+        set inst [db_inst $name]
+        if {$inst eq "NULL"} {
+          continue
+        }
+        set other [expr {$check eq "hold" ? [slower_master $inst] : [faster_master $inst]}]
+        if {$other eq "NULL"} {
+          continue
+        }
+        set master [$inst getMaster]
+        $inst swapMaster $other
+        set output [get_pins [$inst getName]/[[[$inst getFirstOutput] getMTerm] getName]]
+        if {[get_property $output [expr {$check eq "hold" ? "slack_max" : "slack_min"}]] < 0} {
+          $inst swapMaster $master
+          continue
+        }
+        lappend swaps [$inst getName] [$master getName] [$other getName]
+        incr changed
+      }
+    }
+    lappend summary "flat round $round: [llength $crossings] paths across the partitions' pins under the margin, $changed cells swapped"
+    foreach crossing [lrange $crossings 0 9] {
+      lappend summary "  [lrange $crossing 0 3]"
+    }
+    if {!$changed} {
+      break
+    }
+  }
 }
 
 # No slack summary follows the swaps: in this session the swapped cells'

@@ -9,9 +9,9 @@
 # speeds up all four partitions alike. Last, the top's own tree goes from LVT
 # to RVT a level at a time, from the root to the leaves, which delays every
 # register below it alike (trestle_route_3: clk_ring was still 49 ps late at
-# SS once the chain and the branch were swapped). A step is kept only while
-# the partitions stay late at SS, since a partition clocked early loses its
-# paths into the top.
+# SS once the chain and the branch were swapped). The steps stop once the
+# partitions are early at either corner, since a partition clocked early
+# loses its paths into the top.
 proc clock_offset {clock_name port corner} {
   set sum 0.0
   set count 0
@@ -138,13 +138,22 @@ proc flavour_master {inst vt} {
   return [$::db findMaster $other]
 }
 
+# The tree stage balances both corners on estimated wires, and the swaps
+# only trim what extraction moved: a step is kept while it lowers the worse
+# of the two corners' offsets. Judged at SS alone, the swaps of
+# trestle_route_7 took clk_core from 123.4 to 9.0 ps there and left 62.0 ps
+# at FF, because RVT slows a stage far more at SS than at FF.
+proc worst_offset {clock_name port} {
+  return [expr {max(abs([clock_offset $clock_name $port ss]), abs([clock_offset $clock_name $port ff]))}]
+}
+
 set clock_swaps {}
 foreach {clock_name port} {clk_core clk_core clk_ring clk_ring} {
-  set offset [clock_offset $clock_name $port ss]
   lappend summary [format "%s: partitions %.1f ps after the top's registers at SS, %.1f ps at FF" \
-    $clock_name $offset [clock_offset $clock_name $port ff]]
+    $clock_name [clock_offset $clock_name $port ss] [clock_offset $clock_name $port ff]]
+  set worst [worst_offset $clock_name $port]
   foreach step [balance_steps $port] {
-    if {$offset <= 0} {
+    if {[clock_offset $clock_name $port ss] <= 0 || [clock_offset $clock_name $port ff] <= 0} {
       break
     }
     set undo {}
@@ -156,8 +165,8 @@ foreach {clock_name port} {clk_core clk_core clk_ring clk_ring} {
       lappend undo $inst [$inst getMaster]
       $inst swapMaster $other
     }
-    set after [clock_offset $clock_name $port ss]
-    if {$after < 0} {
+    set after [worst_offset $clock_name $port]
+    if {$after >= $worst} {
       foreach {inst master} $undo {
         $inst swapMaster $master
       }
@@ -166,10 +175,10 @@ foreach {clock_name port} {clk_core clk_core clk_ring clk_ring} {
     foreach {inst master} $undo {
       lappend clock_swaps [$inst getName] [$master getName] [[$inst getMaster] getName]
     }
-    set offset $after
+    set worst $after
   }
   lappend summary [format "%s: after the swaps %.1f ps at SS, %.1f ps at FF" \
-    $clock_name $offset [clock_offset $clock_name $port ff]]
+    $clock_name [clock_offset $clock_name $port ss] [clock_offset $clock_name $port ff]]
 }
 foreach {name from to} $clock_swaps {
   lappend summary "  $name: $from to $to"

@@ -187,9 +187,14 @@ estimate_parasitics -placement
 # PARTITION BALANCE
 # A partition's registers are clocked at its pin's arrival plus the insertion
 # delay of its Liberty view, which is compared with the mean arrival of the
-# top's own registers at SS. The earlier side gets a chain of BUFx4 stages:
-# the top's chain goes in front of the CTS roots, the partitions' chain in
-# front of their tree, so that the partitions stay matched to each other.
+# top's own registers at SS and at FF. The earlier side gets a chain of BUFx4
+# stages: the top's chain goes in front of the CTS roots, the partitions'
+# chain in front of their tree, so that the partitions stay matched to each
+# other. A stage adds less at FF than at SS, and the partitions' own trees
+# scale less between the corners than the top's, so a chain that balances SS
+# leaves the partitions late at FF (trestle_route_7: 13 ps at this stage).
+# The chain is sized for the smaller of the two corners' worst offsets, from
+# the stage delays that a first chain measures at each corner.
 proc clock_of {net} {
   set port [[lindex [$net getBTerms] 0] getName]
   foreach clock [all_clocks] {
@@ -214,6 +219,17 @@ proc delay_chain {name input loads count x y} {
   }
 }
 
+proc remove_chain {name input loads count} {
+  foreach load $loads {
+    $load disconnect
+    $load connect $input
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    odb::dbInst_destroy [$::block findInst ${name}_$i]
+    odb::dbNet_destroy [$::block findNet [wire_name ${name}_$i]]
+  }
+}
+
 proc partition_mean {net corner} {
   set sum 0.0
   set pins [dict get $::partition_groups $net]
@@ -223,36 +239,80 @@ proc partition_mean {net corner} {
   return [expr {$sum / [llength $pins]}]
 }
 
-# A BUFx4 stage adds about 25 ps at SS, and each chain is measured once it
-# is in.
-set stage_delay 25.0
+# partitions after the top's registers: {ss ps ff ps}
+proc clock_offsets {source clock_name} {
+  set offsets {}
+  foreach corner {ss ff} {
+    dict set offsets $corner [expr {[partition_mean $source $corner] - [mean_clock_arrival $clock_name $corner]}]
+  }
+  return $offsets
+}
+
+# The count of stages, positive on the top's side, that leaves the smaller
+# worst offset, for stage delays of step_ss and step_ff.
+proc best_count {offsets step_ss step_ff} {
+  set best 0
+  set best_worst 1e30
+  set limit [expr {int(ceil(abs([dict get $offsets ss]) / $step_ss)) + 2}]
+  for {set count -$limit} {$count <= $limit} {incr count} {
+    set worst [expr {max(abs([dict get $offsets ss] - $count * $step_ss), abs([dict get $offsets ff] - $count * $step_ff))}]
+    if {$worst < $best_worst - 0.01} {
+      set best $count
+      set best_worst $worst
+    }
+  }
+  return $best
+}
+
+proc build_balance {clock_name source roots count} {
+  if {$count > 0} {
+    lassign [[lindex $roots 0] getAvgXY] - x y
+    delay_chain clkbuf_top_delay_$clock_name $source $roots $count $x $y
+    return [list clkbuf_top_delay_$clock_name $roots]
+  }
+  set trunk [lindex [$source getITerms] end]
+  foreach load [$source getITerms] {
+    if {[string match clkbuf_partition_* [[$load getInst] getName]]} {
+      set trunk $load
+    }
+  }
+  lassign [$trunk getAvgXY] - x y
+  delay_chain clkbuf_partition_delay_$clock_name $source [list $trunk] [expr {-$count}] $x $y
+  return [list clkbuf_partition_delay_$clock_name [list $trunk]]
+}
+
+# A BUFx4 stage adds about 25 ps at SS and 14 ps at FF, until measured.
 set balanced {}
 dict for {source roots} $tree_roots {
   set clock_name [clock_of $source]
-  set top_mean [mean_clock_arrival $clock_name ss]
-  set partitions [partition_mean $source ss]
-  set count [expr {int(round(abs($partitions - $top_mean) / $stage_delay))}]
-  if {$count > 0 && $partitions > $top_mean} {
-    lassign [[lindex $roots 0] getAvgXY] - x y
-    delay_chain clkbuf_top_delay_$clock_name $source $roots $count $x $y
-  } elseif {$count > 0} {
-    set trunk [lindex [$source getITerms] end]
-    foreach load [$source getITerms] {
-      if {[string match clkbuf_partition_* [[$load getInst] getName]]} {
-        set trunk $load
+  set start [clock_offsets $source $clock_name]
+  set count [best_count $start 25.0 14.0]
+  if {$count != 0} {
+    lassign [build_balance $clock_name $source $roots $count] chain loads
+    detailed_placement
+    estimate_parasitics -placement
+    set first [clock_offsets $source $clock_name]
+    set step_ss [expr {([dict get $start ss] - [dict get $first ss]) / $count}]
+    set step_ff [expr {([dict get $start ff] - [dict get $first ff]) / $count}]
+    puts [format "%s: %d stages, measured %.1f ps at SS and %.1f ps at FF a stage" $clock_name $count $step_ss $step_ff]
+    set measured [best_count $start $step_ss $step_ff]
+    if {$measured != $count && $step_ss > 0 && $step_ff > 0} {
+      remove_chain $chain $source $loads [expr {abs($count)}]
+      set count $measured
+      if {$count != 0} {
+        build_balance $clock_name $source $roots $count
       }
     }
-    lassign [$trunk getAvgXY] - x y
-    delay_chain clkbuf_partition_delay_$clock_name $source [list $trunk] $count $x $y
   }
-  lappend balanced $clock_name $source $count
+  lappend balanced $clock_name $source $count $start
 }
 if {[llength $balanced]} {
   detailed_placement
   estimate_parasitics -placement
   set summary [open $report a]
-  foreach {clock_name source count} $balanced {
-    puts $summary "$clock_name: $count BUFx4 stages of balance"
+  foreach {clock_name source count start} $balanced {
+    puts $summary [format "%s: %d BUFx4 stages of balance (positive on the top's side), partitions %.1f ps after the top's registers at SS and %.1f ps at FF before" \
+      $clock_name $count [dict get $start ss] [dict get $start ff]]
     foreach corner {ss ff} {
       puts $summary [format "  %s top registers %.1f ps, partitions %.1f ps" $corner [mean_clock_arrival $clock_name $corner] [partition_mean $source $corner]]
       foreach entry [dict get $partition_groups $source] {

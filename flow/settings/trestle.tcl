@@ -60,14 +60,14 @@ set timing_repair_vts {LVT SLVT}
 set setup_margin 0
 
 # GLOBAL ROUTE
-# Hold repair at global route on the paths through the partitions' pins: the
-# SDC's 8 ps of uncertainty plus 52, and an early derate of 0.90 against the
-# SDC's 0.95 on the partitions' own arcs (global_route.tcl). With 40 ps more,
-# trestle_route_3 met hold at every corner in sign-off, but flat timing read
-# a partition capture 11.5 ps worse than the top's own run (-6.7 ps at FF,
-# band_core_rst_n[2] into u_band2's decimator_reset_n); 12 ps more covers it.
+# Hold repair at global route on the paths through the partitions' pins: 60
+# ps of uncertainty against the SDC's 38 on the views' clock pins, and an
+# early derate of 0.80 against the SDC's 0.84 on their arcs (global_route.tcl),
+# for the step from this stage's estimates to extraction. With 40 ps of
+# uncertainty, trestle_route_3 met hold at every corner in sign-off, but flat
+# timing read a partition capture 11.5 ps worse than the top's own run.
 set partition_hold_uncertainty 60
-set partition_early_derate 0.90
+set partition_early_derate 0.80
 # The ADC inputs take 30 ps more hold margin in that repair: the flat
 # figure of trestle_route_6 (-8.7 ps at FF) and its sign-off figure (-0.6 ps),
 # with 20 ps to spare. Their minimum input delay in the SDC of both modes is
@@ -78,10 +78,22 @@ set partition_port_hold_sdc_min 0
 set partition_port_hold_margin 30
 
 # CLOCK WIRES
-# Resistance in ohm/um and capacitance in F/um of the top's own clock nets,
-# from the wire calibration report (make -C flow wire-calibration), where
-# they came within 14 ps of extraction on average at the partition pins.
-set lone_wire_rc {20.0 0.12e-15}
+# Resistance in ohm/um and capacitance in F/um of the top's own branch to
+# the partitions and its balance chains (top_wires.tcl). Routed alone (make
+# -C flow wire-calibration) they fit 20.0 and 0.12e-15, but in the routed
+# top of trestle_route_7 they reached the partition pins at 397.1 ps at SS
+# and 252.7 ps at FF on average, against 341.5 and 204.4 with those values.
+# These values read 397.3 and 249.2 there (make -C flow clock-calibration).
+set lone_wire_rc {30.0 0.15e-15}
+
+# Resistance in kohm/um and capacitance in fF/um of the wires of the top's
+# register tree for the tree stage. With the platform's M5 values the
+# registers of clk_core came out 93 ps earlier at SS and 51 ps earlier at FF
+# in the routed top than the tree stage had estimated, so that the partitions
+# were balanced against a top that routing did not build. With these values
+# the same tree reads 656.5 and 386.4 ps against 635.9 and 377.5 extracted,
+# and clk_ring 460.6 and 277.5 ps against 455.7 and 280.0 (the same report).
+set clock_wire_rc {0.020 0.12}
 
 # ROUTING
 # Threads of the detailed router, pinned so that a run repeats. The top
