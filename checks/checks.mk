@@ -173,3 +173,22 @@ view-margin-selftest:
 	grep -q "^FAIL view_margin band func ff: input setup .* over 0, input hold .* over 0, output early .* under 1.0" \
 	  $(VIEW_MARGIN_SELFTEST)/band-func-ff.log || { tail -5 $(VIEW_MARGIN_SELFTEST)/band-func-ff.log; exit 1; }
 	@echo "view_margin.tcl reported margins of zero as too small"
+
+# HAND-OFF MARGIN
+# The top's own hand-off views leave out what the partition's do. This
+# measures, at the top's pins, the margin that the chip's analysis must add
+# to them (make handoff first), one session for each corner.
+HANDOFF_MARGIN_REPORTS ?= $(CHECKS_WORK)/handoff_margin
+.PHONY: handoff-margin handoff-margin-ss handoff-margin-ff
+handoff-margin: handoff-margin-ss handoff-margin-ff
+
+handoff-margin-ss handoff-margin-ff: handoff-margin-%:
+	@mkdir -p $(HANDOFF_MARGIN_REPORTS)
+	@test -f build/handoff/A/trestle/trestle_$(call upper,$*).lib || { echo "handoff margin: run make handoff first"; exit 1; }
+	cd $(CHECKS_ROOT) && LEVEL=trestle BUILD_DIR=build/trestle MODE=func CORNER=$* \
+	  VIEW_FILE=build/handoff/A/trestle/trestle_$(call upper,$*).lib REPORT=$(HANDOFF_MARGIN_REPORTS)/trestle-func-$*.txt \
+	  $(CHECKS_OPENROAD) checks/view_margin.tcl > $(HANDOFF_MARGIN_REPORTS)/trestle-func-$*.log 2>&1 \
+	  || { tail -3 $(HANDOFF_MARGIN_REPORTS)/trestle-func-$*.log; exit 1; }
+	@tail -1 $(HANDOFF_MARGIN_REPORTS)/trestle-func-$*.log
+
+upper = $(subst s,S,$(subst f,F,$(1)))

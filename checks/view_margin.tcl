@@ -13,6 +13,9 @@ foreach lib [stdcell_libs $corner {LVT RVT SLVT}] {
 foreach name $macros {
   read_liberty [macro_lib $name]
 }
+foreach name $hard_blocks {
+  read_liberty [hard_block_view $name lib $corner]
+}
 read_db $build_dir/6_final.odb
 read_spef $build_dir/6_final.spef
 set ::clock_tree_built 1
@@ -25,7 +28,7 @@ set handle [open $flow_dir/constraints/${design_top}_$mode.sdc]
 set lines {}
 foreach line [split [read $handle] "\n"] {
   if {![regexp {^set_driving_cell .*clk_} $line]} {
-    lappend lines [string map [list "\{*\}\$core" "-clock clk_core" "\{*\}\$ring" "-clock clk_ring"] $line]
+    lappend lines [string map [list "\{*\}\$core" "-clock clk_core" "\{*\}\$ring" "-clock clk_ring" "\{*\}\$nav" "-clock clk_nav"] $line]
   }
 }
 close $handle
@@ -80,6 +83,9 @@ set without [figures]
 # without the derates, and the top reads it for early paths too. Each table
 # is taken at the constraints' output load.
 set view_file $build_dir/${design_top}_[dict get {ss slow ff fast} $corner].lib
+if {[info exists ::env(VIEW_FILE)]} {
+  set view_file $::env(VIEW_FILE)
+}
 set handle [open $view_file]
 set view_text [read $handle]
 close $handle
@@ -176,7 +182,14 @@ close $handle
 
 # MARGIN
 # The figures must stay within the margin that the top's constraints give
-# the views, and the late ratio within the top's late cell derate.
+# the views, and the late ratio within the top's late cell derate. The top's
+# own hand-off views are measured for the chip's analysis, with no margin to
+# meet here.
+if {![info exists ::env(MARGINS)]} {
+  puts "view_margin [file tail $build_dir] $mode $corner: [format "input setup %.1f ps, input hold %.1f ps, output early %.3f, output late %.3f" \
+    [dict get $worst input_setup] [dict get $worst input_hold] [dict get $worst output_early] [dict get $worst output_late]]"
+  exit 0
+}
 set handle [open $::env(MARGINS)]
 set margins [read $handle]
 close $handle
