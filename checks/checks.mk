@@ -192,3 +192,52 @@ handoff-margin-ss handoff-margin-ff: handoff-margin-%:
 	@tail -1 $(HANDOFF_MARGIN_REPORTS)/trestle-func-$*.log
 
 upper = $(subst s,S,$(subst f,F,$(1)))
+
+# BOUNDARY TABLE
+# The worst slack through each partition pin by flat timing and by the top's
+# analysis with the partitions' views, with the views' margin (the SDC) and
+# without it (the SDC with the margin set to nothing), at each mode and
+# corner. A view may read no pin more than 1 ps better than flat timing.
+BOUNDARY_REPORTS ?= $(CHECKS_WORK)/boundary_table
+BOUNDARY_RUNS := func-ss func-ff shift-ss shift-ff
+boundary_mode = $(word 1,$(subst -, ,$(1)))
+boundary_corner = $(word 2,$(subst -, ,$(1)))
+
+define boundary_run
+.PHONY: boundary-table-$(1)
+boundary-table-$(1):
+	@mkdir -p $$(BOUNDARY_REPORTS)/flat
+	sed -e 's/^set view_setup_margin .*/set view_setup_margin 0/' -e 's/^set view_hold_margin .*/set view_hold_margin 0/' \
+	  -e 's/^set view_early_derate .*/set view_early_derate 0.95/' \
+	  $(CHECKS_ROOT)/flow/constraints/trestle_$(call boundary_mode,$(1)).sdc > $$(BOUNDARY_REPORTS)/before_$(call boundary_mode,$(1)).sdc
+	cd $(CHECKS_ROOT) && MODE=$(call boundary_mode,$(1)) CORNER=$(if $(filter ss,$(call boundary_corner,$(1))),slow,fast) \
+	  REPORT_DIR=$$(BOUNDARY_REPORTS)/flat BOUNDARY_SLACKS=$$(BOUNDARY_REPORTS)/flat_$(1).txt \
+	  $(CHECKS_STA) checks/flat_timing.tcl > $$(BOUNDARY_REPORTS)/flat_$(1).log 2>&1 || true
+	@test -s $$(BOUNDARY_REPORTS)/flat_$(1).txt || { tail -3 $$(BOUNDARY_REPORTS)/flat_$(1).log; exit 1; }
+	cd $(CHECKS_ROOT) && LEVEL=trestle BUILD_DIR=build/trestle CORNER=$(call boundary_corner,$(1)) \
+	  SDC=flow/constraints/trestle_$(call boundary_mode,$(1)).sdc OUTPUT=$$(BOUNDARY_REPORTS)/after_$(1).txt \
+	  $(CHECKS_OPENROAD) checks/view_slack.tcl > $$(BOUNDARY_REPORTS)/after_$(1).log 2>&1 \
+	  || { tail -3 $$(BOUNDARY_REPORTS)/after_$(1).log; exit 1; }
+	cd $(CHECKS_ROOT) && LEVEL=trestle BUILD_DIR=build/trestle CORNER=$(call boundary_corner,$(1)) \
+	  SDC=$$(BOUNDARY_REPORTS)/before_$(call boundary_mode,$(1)).sdc OUTPUT=$$(BOUNDARY_REPORTS)/before_$(1).txt \
+	  $(CHECKS_OPENROAD) checks/view_slack.tcl > $$(BOUNDARY_REPORTS)/before_$(1).log 2>&1 \
+	  || { tail -3 $$(BOUNDARY_REPORTS)/before_$(1).log; exit 1; }
+	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) checks/boundary_table.py --label "$(1)" --flat $$(BOUNDARY_REPORTS)/flat_$(1).txt \
+	  --before $$(BOUNDARY_REPORTS)/before_$(1).txt --after $$(BOUNDARY_REPORTS)/after_$(1).txt > $$(BOUNDARY_REPORTS)/table_$(1).txt; \
+	  status=$$$$?; tail -1 $$(BOUNDARY_REPORTS)/table_$(1).txt; exit $$$$status
+endef
+
+$(foreach run,$(BOUNDARY_RUNS),$(eval $(call boundary_run,$(run))))
+
+.PHONY: boundary-table boundary-table-selftest
+boundary-table: $(addprefix boundary-table-,$(BOUNDARY_RUNS))
+
+# Passes only if the views without their margin, given as the views with
+# it, are reported as reading pins better than flat timing.
+boundary-table-selftest: boundary-table-func-ff
+	if $(CHECKS_PYTHON) $(CHECKS_ROOT)/checks/boundary_table.py --label selftest --flat $(BOUNDARY_REPORTS)/flat_func-ff.txt \
+	  --before $(BOUNDARY_REPORTS)/before_func-ff.txt --after $(BOUNDARY_REPORTS)/before_func-ff.txt > $(BOUNDARY_REPORTS)/selftest.txt; then \
+	  echo "boundary_table.py passed views that read better than flat timing"; exit 1; fi
+	grep -q "^FAIL boundary_table selftest: .* of the 20 worst pin checks read more than 1.0 ps better with the views than flat" $(BOUNDARY_REPORTS)/selftest.txt \
+	  || { tail -2 $(BOUNDARY_REPORTS)/selftest.txt; exit 1; }
+	@echo "boundary_table.py reported views that read better than flat timing"

@@ -350,6 +350,44 @@ if {$crossing_list ne ""} {
   close $handle
 }
 
+# BOUNDARY SLACKS
+# For the comparison with the views (checks/boundary_table.py): the worst
+# setup and hold slack through each partition pin, taken at the leaf pins on
+# the port's net inside the copy (its input buffer or its output driver).
+set boundary_slacks [setting BOUNDARY_SLACKS ""]
+if {$boundary_slacks ne ""} {
+  set handle [open $boundary_slacks w]
+  foreach copy $copies {
+    foreach pin [get_pins $copy/*] {
+      set port [get_property $pin lib_pin_name]
+      if {[string match clk_* $port]} {
+        continue
+      }
+      set direction [get_property $pin direction]
+      set term [$pin term]
+      set inner_net [expr {$term eq "NULL" ? "" : [$term net]}]
+      set leaves {}
+      foreach leaf [expr {$inner_net eq "" || $inner_net eq "NULL" ? {} : [get_pins -quiet -of_objects $inner_net]}] {
+        if {![get_property $leaf is_hierarchical] && [get_property $leaf direction] eq $direction} {
+          lappend leaves $leaf
+        }
+      }
+      set pin_setup 1e30
+      set pin_hold 1e30
+      foreach leaf $leaves {
+        foreach kind {pin_setup pin_hold} property {slack_max slack_min} {
+          set value [get_property $leaf $property]
+          if {[string is double -strict $value] && $value < [set $kind]} {
+            set $kind $value
+          }
+        }
+      }
+      puts $handle [list [get_full_name $pin] $direction $pin_setup $pin_hold [llength $leaves]]
+    }
+  }
+  close $handle
+}
+
 # VERDICT
 set handle [open $report]
 set lines [llength [split [read $handle] "\n"]]
