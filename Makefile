@@ -5,7 +5,7 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: test model-test cases function function-band function-trestle \
         place-band check-floorplan early early-band early-trestle \
         synth-trestle abstract-band clean signoff signoff-band signoff-trestle \
-        layout-band views-band layout-trestle bump-sites-check signoff-band_b signoff-trestle_b scan-shift-final \
+        layout-band views-band layout-trestle bump-sites-check tool-versions signoff-band_b signoff-trestle_b scan-shift-final \
         release $(addprefix release-,band trestle band_b trestle_b)
 
 # CI
@@ -58,7 +58,17 @@ early-trestle: synth-trestle
 # pinned so that the runs beside each other stay within 15.
 SIGNOFF_FLAGS ?= --record
 
-layout-band:
+# A layout repeats exactly only with the same programs, so the layout stops
+# where the tools on PATH differ from those of flow/tool_versions.txt.
+tool-versions:
+	@mkdir -p build
+	@sh flow/scripts/tool_versions.sh > build/tool_versions.txt
+	@grep -v '^#' flow/tool_versions.txt > build/tool_versions_expected.txt
+	@cmp -s build/tool_versions_expected.txt build/tool_versions.txt \
+	  || { echo "tools differ from flow/tool_versions.txt:"; diff build/tool_versions_expected.txt build/tool_versions.txt; exit 1; }
+	@echo "tools match flow/tool_versions.txt"
+
+layout-band: tool-versions
 	$(MAKE) -C flow band-final
 
 views-band: layout-band
