@@ -135,8 +135,11 @@ def outside_vias(net):
 # patched u_sequencer.job_config[15] ended an M4 run at (98.627, 38.6) um
 # within the keep-out of the held _19005_ (three Lef58EolKeepOut/M4 markers
 # in sign-off's routing check). Such a neighbour stays in view with its wires
-# and pins, like a port net, so that the router sees both.
-beside_patch = {"_19005_"}
+# and pins, like a port net, so that the router sees both. The same holds for
+# M2 corner spacing: in eco_b on band_route_8 the patched net2764 came within
+# the corner spacing of the held _00944_ and _00946_ at y = 28.521 um (two
+# Corner_Spacing/M2 markers in sign-off's routing check).
+beside_patch = {"_19005_", "_00944_", "_00946_"}
 missing = sorted(name for name in beside_patch if block.findNet(name) is None)
 if missing:
     raise RuntimeError(f"eco route: no net {missing} to keep in view beside the patch")
