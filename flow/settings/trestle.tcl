@@ -70,9 +70,14 @@ set partition_hold_uncertainty 60
 set partition_early_derate 0.80
 # The ADC inputs take 30 ps more hold margin in that repair: the flat
 # figure of trestle_route_6 (-8.7 ps at FF) and its sign-off figure (-0.6 ps),
-# with 20 ps to spare. Their minimum input delay in the SDC of both modes is
-# 0, to which the repair sets them back.
-set partition_port_hold_ports {adc0_* adc1_* adc2_* adc3_*}
+# with 20 ps to spare. So do the clk_core chain inputs, which reach the first
+# register of a chain through an input buffer and a wire or two: in the
+# first build of trestle_route_8 three of them missed hold at FF after the
+# route ECO (scan_in[2] into u_code_memory.read_high_select[1] by 6.6 ps),
+# their registers clocked about 73 ps after the mean arrival. Their minimum
+# input delay in the SDC of both modes is 0, to which the repair sets them
+# back.
+set partition_port_hold_ports {adc0_* adc1_* adc2_* adc3_* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}
 set partition_port_hold_clock clk_core
 set partition_port_hold_sdc_min 0
 set partition_port_hold_margin 30
