@@ -99,9 +99,13 @@ $(BAND_B)/6_final.odb: $(BAND_B)/5_3_route_eco.odb $(ECO_SCRIPTS)/finish.tcl $(E
 $(BAND_B)/6_final.gds $(BAND_B)/6_final.def $(BAND_B)/6_final.v $(BAND_B)/6_final.spef: $(BAND_B)/6_final.odb
 	@test -f $@
 
-# The flow's final report appends the route summary by its stage name.
-$(BAND_B)/reports/final_%.txt: $(BAND_B)/6_final.spef $(ECO_SCRIPTS)/final_report.tcl
-	cp $(BAND_B)/reports/eco_route.txt $(BAND_B)/reports/5_2_detail_route.txt
+# The flow's final report appends the route summary by its stage name. The
+# copy is a target of its own: made inside each report's recipe, the two
+# reports' copies raced under make -j and one failed (cp: File exists).
+$(BAND_B)/reports/5_2_detail_route.txt: $(BAND_B)/6_final.spef
+	cp $(BAND_B)/reports/eco_route.txt $@
+
+$(BAND_B)/reports/final_%.txt: $(BAND_B)/6_final.spef $(BAND_B)/reports/5_2_detail_route.txt $(ECO_SCRIPTS)/final_report.tcl
 	cd $(ECO_ROOT) && $(ECO_ENV) MODE=$* $(ECO_OPENROAD) $(ECO_SCRIPTS)/final_report.tcl > $(BAND_B)/logs/final_$*.log 2>&1 \
 	  || { tail -20 $(BAND_B)/logs/final_$*.log; exit 1; }
 
