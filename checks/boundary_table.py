@@ -1,4 +1,5 @@
 import argparse
+import fnmatch
 import sys
 
 # The worst slack through each partition pin from the flat analysis and from
@@ -34,6 +35,8 @@ def main():
     parser.add_argument("--before", required=True)
     parser.add_argument("--after", required=True)
     parser.add_argument("--rows", type=int, default=20)
+    parser.add_argument("--exclude", action="append", default=[],
+                        help="pins, by pattern, whose flat slack is not comparable with the views'")
     args = parser.parse_args()
 
     flat = read(args.flat)
@@ -46,15 +49,20 @@ def main():
     if missing:
         sys.exit(f"FAIL boundary_table {args.label}: {len(missing)} pins in one analysis only, such as {missing[0]}")
 
+    excluded = sorted(name for name in flat if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.exclude))
+    if args.exclude and not excluded:
+        sys.exit(f"FAIL boundary_table {args.label}: no pin matches {args.exclude}")
     rows = []
     for name, (direction, setup, hold, leaves) in flat.items():
+        if name in excluded:
+            continue
         for check, index, value in (("setup", 1, setup), ("hold", 2, hold)):
             if value > UNCONSTRAINED or after[name][index] > UNCONSTRAINED:
                 continue
             rows.append((value, name, direction, check, before[name][index], after[name][index]))
     rows.sort()
 
-    print(f"{args.label}: the {args.rows} worst pins by flat slack (ps)")
+    print(f"{args.label}: the {args.rows} worst pins by flat slack (ps), {len(excluded)} pins left out ({', '.join(args.exclude)})")
     print(f"{'pin':32} {'side':6} {'check':5} {'view before':>11} {'view after':>10} {'flat':>8}")
     for value, name, direction, check, old, new in rows[:args.rows]:
         print(f"{name:32} {direction:6} {check:5} {old:11.1f} {new:10.1f} {value:8.1f}")
