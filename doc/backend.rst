@@ -120,4 +120,4 @@ The views leave three things out that the top's analysis needs. They carry none 
      - 1.009
      - the top's late cell derate, 1.05
 
-The uncertainty is per clock pin and the derate per instance, so the margin is the largest figure of each kind over every pin, and it makes every check through a view stricter, never kinder. The early derate takes ``u_band0/dump_data[36]``, whose early arrival at SS is 415.1 ps against the view's 472.3 ps, from the 0.95 that gave the top 448.7 ps down to 396.7 ps. A clock pin's own uncertainty replaces the clock's for both checks, so the SDC sets setup and hold there. The chain outputs leave through a lockup latch on the falling edge and are left out of the ratio; the flat check covers them. Each figure has some room for a rebuilt partition, and ``make checks`` runs the measurement on the final partition of both revisions and fails when a figure exceeds the SDC's margin. The margin applies to the views only: in the flat check, where the partitions are hierarchical, the SDC sets none of it.
+The uncertainty is per clock pin and the derate per instance, so the margin is the largest figure of each kind over every pin, and it makes every check through a view stricter, never kinder. The early derate takes ``u_band0/dump_data[36]``, whose early arrival at SS is 415.1 ps against the view's 472.3 ps, from the 0.95 that gave the top 448.7 ps down to 396.7 ps. A clock pin's own uncertainty replaces the clock's for both checks, so the SDC sets setup and hold there. The chain outputs leave through a lockup latch on the falling edge and are left out of the ratio; the flat check covers them. Each figure has some room for a rebuilt partition, and ``make checks`` runs the measurement on the final partition of both revisions and fails when a figure exceeds the SDC's margin. On ``band_route_8``, with the new half-band, the figures are 39.9 ps, 24.3 ps, 0.855 and 1.000 at SS and 22.9 ps, 14.4 ps, 0.863 and 1.010 at FF. The margin applies to the views only: in the flat check, where the partitions are hierarchical, the SDC sets none of it.

@@ -148,3 +148,58 @@ Once both levels had signed off (``band_route_4``, ``trestle_route_4``), the des
      - A layer XOR of the two tops' GDS with the partitions in them stands in, and the partition's own ECO configuration holds the [frozen] table.
      - ``make gds-xor-top`` (passed on ``trestle_route_4`` and its revision B)
 
+
+Review of release 1.0
+---------------------
+
+Release 1.0 (commit 915c48a) ended SIGNOFF PASS at both levels in both revisions, while the project's flat timing check failed. The review of that release found D1 to D8. Their outcomes in the fourth clean rebuild are in ``runs/rebuild_8.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The partition's timing views carry no derates, and the top was repaired and signed off against them. A check at a partition pin read up to about 14 ps kinder than the flat analysis.
+     - high
+     - ``checks/view_margin.tcl`` measures on the partition, for every pin, what the derates add to the check of an input and how early an output can be against the view's table. The top's SDC gives the views the largest figure of each kind with some room (Partition views in the back-end note): 45 ps more setup and 30 ps more hold uncertainty on their clock pins, and an early cell derate of 0.84 on their arcs. Flow repair and sign-off both read it.
+     - ``make checks`` (view margin on both revisions of the partition); ``make -f checks/checks.mk boundary-table`` (the 20 worst pins at each mode and corner, view slack before and after against flat, ``runs/boundary_table_8.txt``; the ADC pins are left out, because the flat analysis counts the top's port budgets from another reference); the flat check
+   * - D2
+     - ``u_band0/dump_data[36]`` into the dump ingress missed hold at SS by 4.8 ps flat where the view read +26.8 ps.
+     - medium
+     - Cause: the view's one clock-to-output table per output is the partition's late one (472.3 ps at SS and 10 fF against an earliest arrival of 415.1 ps with the derates), and it takes no account of the clock pin's slew, so the top read early paths with the late delay. The capture at the top is a register behind a clock gate, whose arrival moves with the top's tree, so the slack moves with the layout. Fixed by the early derate of D1 on the partitions' arcs.
+     - as D1; the output rows of the boundary table
+   * - D3
+     - The route ECO balanced the partitions' clock pins against the top's registers at SS by threshold swaps and left them 62.0 ps apart at FF.
+     - medium
+     - The tree stage estimates the top's tree and branch with wire values taken from a routed top (``make -C flow clock-calibration``), sizes the balance chain for the smaller worst offset of the two corners, and the route ECO keeps a swap only while it lowers the worse corner.
+     - the tree stage report and the route ECO report of ``trestle_route_8`` (offsets at SS and FF)
+   * - D4
+     - A miss across a partition's pins left after the route ECO was found only by the flat check.
+     - medium
+     - The top's route ECO ends with a flat analysis of the block (the partitions from their netlists and SPEF) at both corners and swaps the top's cells on each crossing path under the margin.
+     - the route ECO report of ``trestle_route_8``
+   * - D5
+     - The README and the integration notes called release 1.0 signed off, and gave the chip no margin for the top's own views, which are written the same way.
+     - medium
+     - Both say that release 1.0 is not signed off under the specification's rule, and the integration notes give the margin at the block's pins from ``make -f checks/checks.mk handoff-margin``.
+     - README; integration notes (Views)
+   * - D6
+     - The half-band missed both Table 5.9 figures and no search stood behind the row.
+     - medium
+     - A search of every stable 7-bit set (``model/halfband_search.py``) found 658 that meet both; the RTL takes (1, 42) and (17, 58), 31.5 dB and 0.0031 dB, the best that keeps every word.
+     - ``tests/test_decimator.py``; benches against the model
+   * - D7
+     - A clean build elsewhere did not repeat the top of the third rebuild.
+     - medium
+     - Two clean builds of the top on this machine, one in a bare environment with an empty HOME, gave the same database at every stage. The builds can then part only on the programs, so ``flow/tool_versions.txt`` holds each tool's version and checksum and the layout stops on a difference.
+     - ``make tool-versions``; the two builds of ``runs/rebuild_8.rst``
+   * - D8
+     - The README's partition slacks were said to differ from the whole run's.
+     - low
+     - The table took them from this machine's whole run (``runs/signoff.csv`` at commit abd3cab: setup 0.02824 ns, hold 0.00604 ns). The other figures came from a build elsewhere (D7). Every figure of the new table names its run.
+     - README

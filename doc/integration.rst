@@ -220,6 +220,34 @@ Views
 
 The LEF obstructs every layer up to M7 over the die less the keep-out, which stays open for the PLL (the top's own abstract for its flow blocks the whole die). The Liberty views keep the scan arcs with no condition on ``scan_en``, so the chip's functional mode holds ``scan_en`` at 0 by case analysis, as the block's own constraints do. The SDC files are written out resolved on the routed layout, so that each port budget refers to the register clock pin nearest the mean arrival at each corner. The kit has one set of extraction rules, so the three SPEF files carry the same parasitics.
 
+The Liberty views are written by ``write_timing_model``, which leaves out the block's derates of 0.95 and 1.05 on every cell and net (0.90 and 1.10 on the SRAMs), and each output has one clock-to-output table, the late one, indexed by load only. A chip analysis that reads the views must add at the block's pins what the derates and the early paths add inside the block. ``make -f checks/checks.mk handoff-margin`` measures it on the top's hand-off views of revision A, with the block's own analysis with and without its derates. The largest input differences are on the ring inputs for setup (``ring_in_valid``) and on the chain inputs for hold (``scan_in[4]``), and the earliest output is ``axis_tvalid``. The figures below were measured on the hand-off of the third rebuild; the margin to add is rounded up with room for a new layout, and the measurement should be repeated on the hand-off that the chip takes:
+
+.. list-table:: Margin at the block's pins, measured on the hand-off of ``trestle_route_7`` (functional mode)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - To add in the chip's analysis
+   * - Largest input setup difference
+     - 56.2 ps
+     - 33.1 ps
+     - 60 ps more setup uncertainty on the block's clock pins
+   * - Largest input hold difference
+     - 45.1 ps
+     - 26.9 ps
+     - 50 ps more hold uncertainty on the block's clock pins
+   * - Smallest early arrival over the view's delay
+     - 0.787
+     - 0.817
+     - an early cell derate of 0.78 on the block's arcs
+   * - Largest late arrival over the view's delay
+     - 1.027
+     - 1.033
+     - the chip's own late cell derate of 1.05 covers it
+
+A clock pin's own uncertainty replaces the clock's in OpenSTA for both checks, so both must be set there. The block's own SDC does the same for its partitions' views (the back-end note, Partition views).
+
 Revision B adds the functional patch log of the ECO, the equivalence result of the patched layout against the resynthesized revision B netlist, and the layer XOR reports of the partition's GDS against revision A. The top of revision B keeps the routed top of revision A and holds the revised partition (Late changes and spare cells, Top of revision B).
 
 Known limits
@@ -239,13 +267,16 @@ Known limits
      - ``band_route_5``, ``trestle_route_5``
    * - DRC by the sign-off command runs on a sample of windows
      - 341 of 1,701 at the top, 36 of 180 in the partition
-     - ``trestle_route_7``, ``band_route_7``
+     - ``trestle_route_7``, ``band_route_8``
    * - LVS traces metal and vias to the cells' pins, since the kit has no LVS deck. The kit has no antenna rules
      - clean
      - ``trestle_route_7``, ``band_route_7``
-   * - Flat timing across the partitions' pins misses hold, where the top's sign-off with the partition's timing views passes (+5.5 ps at FF). The views read such paths up to 14 ps better than flat timing: they carry none of the constraints' derates of 0.95 and 1.05, which the chip's own analysis should apply inside the partition
-     - hold -8.7 ps at FF in both modes (the top's ``band_core_rst_n[2]`` register into the partition's ``rst_core_n`` pin) and -4.8 ps at SS in functional mode (a partition's ``dump_data[36]`` into the top's dump ingress)
-     - ``trestle_route_7`` with ``band_route_7``
+   * - The project's flat check reads the top's port budgets against the mean clock arrival of every register, the partitions' included, not of the top's own as the SDC defines them, so it misses hold on the top's chain inputs where the top's sign-off passes. Every path across the partitions' pins passes flat timing
+     - hold -26.2 ps at SS in functional mode (``scan_in[5]`` into the first register of its chain; +19.7 ps in the top's own analysis)
+     - ``trestle_route_8`` with ``band_route_8``
+   * - The metal-only ECO of revision B leaves one M2 corner-spacing marker that its router does not report
+     - one marker, between ``net2764`` and ``_00946_`` at (79.767, 28.521) um in the partition
+     - eco_b on ``band_route_8``
    * - Supply analysis is static only, and current density is not judged
      - largest current in one VDD segment 1.64 mA
      - ``trestle_route_4``
@@ -259,7 +290,7 @@ Known limits
 Run figures
 -----------
 
-Revision A is ``trestle_route_7`` around ``band_route_7``, built by ``make signoff`` from a clean clone at commit 915c48a, and revision B is the ECO on ``band_route_7`` with the same top. The whole sign-off runs of all four end SIGNOFF PASS. Timing figures are measured on extracted parasitics. Outline, keep-out and bump sites are the same as in ``trestle_route_4``, since the partition's outline is fixed.
+Revision A is ``trestle_route_8`` around ``band_route_8``, built by ``make signoff`` from a clean clone (the fourth rebuild, ``runs/rebuild_8.rst``, commit 877856e for the top from its global route on), and revision B is the ECO on ``band_route_8`` with the same top. The verdicts of the whole sign-off runs are in the README; the partition of revision B fails on one routing marker. Figures not measured again on these layouts name their run. Timing figures are measured on extracted parasitics. Outline, keep-out and bump sites are the same as in ``trestle_route_4``, since the partition's outline is fixed.
 
 .. list-table::
    :header-rows: 1
@@ -290,16 +321,16 @@ Revision A is ``trestle_route_7`` around ``band_route_7``, built by ``make signo
      - SS
      - FF
    * - ``clk_core``
-     - 696.6 ps
-     - 397.3 ps
+     - 765.5 ps
+     - 444.5 ps
    * - ``clk_nav``
-     - 175.3 ps
-     - 96.6 ps
+     - 174.6 ps
+     - 96.4 ps
    * - ``clk_ring``
-     - 509.9 ps
-     - 299.7 ps
+     - 601.7 ps
+     - 361.0 ps
 
-These are the flow's final report of ``trestle_route_7`` in functional mode (extracted parasitics). In shift mode ``clk_core`` reads 702.1 and 410.8 ps and ``clk_nav`` 166.1 and 92.9 ps.
+These are the flow's final report of ``trestle_route_8`` in functional mode (extracted parasitics). In shift mode ``clk_core`` reads 794.3 and 478.0 ps and ``clk_nav`` 165.7 and 92.9 ps.
 
 .. list-table::
    :header-rows: 1
@@ -308,20 +339,20 @@ These are the flow's final report of ``trestle_route_7`` in functional mode (ext
      - Figure
      - Run
    * - Setup, hold, worst of SS, TT and FF in both modes
-     - +19.4 ps at SS, +5.5 ps at FF
-     - ``trestle_route_7``
+     - +14.0 ps, +0.3 ps
+     - ``trestle_route_8``
    * - Flat timing across the hierarchy
-     - functional setup +19.4 ps at SS; hold -4.8 ps at SS and -8.7 ps at FF (Known limits); shift hold +15.3 ps at SS and -8.7 ps at FF
-     - ``trestle_route_7`` with ``band_route_7``
+     - across the partitions' pins: functional setup +231.0 ps and hold +65.1 ps at SS, hold +21.4 ps at FF; shift hold +71.4 ps at SS and +26.4 ps at FF. Whole block: functional hold -26.2 ps at SS on the top's chain inputs (Known limits), +5.0 ps at FF; shift +6.6 ps at SS and +6.8 ps at FF
+     - ``trestle_route_8`` with ``band_route_8``
    * - Power in the workload at TT
-     - 178.5 mW for the whole block, 26.0 mW for the partition in its own run. About 255 mA a net and 4.6 mA a bump site (derived)
-     - ``trestle_route_7``, ``band_route_7``
+     - 178.7 mW for the whole block, 26.1 mW for the partition in its own run. About 255 mA a net and 4.6 mA a bump site (derived)
+     - ``trestle_route_8``, ``band_route_8``
    * - Static drop, top
-     - VDD 2.00% (14.0 mV), VSS 1.84% (12.9 mV) against 2.5%
-     - ``trestle_route_7``
+     - VDD 2.00% (14.0 mV), VSS 1.84% (12.9 mV) against 2.5%. In ``trestle_route_8`` the check passes, and its voltage map puts the lowest VDD pin at 11.4 mV (1.62%)
+     - ``trestle_route_7``, ``trestle_route_8``
    * - Static drop, partition
      - 0.31% (2.2 mV) against 0.5%. With the top's, at most 2.31% on VDD (sum of the two analyses, estimate)
-     - ``band_route_7``
+     - ``band_route_8``
    * - Scan chain lengths at the top
      - chains 0 to 7, 752 flops at the top and 890 or 891 in each partition (4,312 or 4,316). Chain 8, 577 and 573 (2,869). Chain 9, 73
      - ``trestle_route_7``, ``band_route_7``

@@ -17,6 +17,39 @@ Each row is one run of the flow that decided something. Slack is at SS in functi
      - Area
      - Commit
      - Record
+   * - band_route_8
+     - band
+     - GDS by make signoff from a clean clone (fourth rebuild, new half-band), whole sign-off run: SIGNOFF PASS
+     - +52.6 ps (worst corner)
+     - 0
+     - +6.2 ps (worst corner)
+     - 0
+     - clean
+     - core 16,528 um2 (fixed), cells 6,395 um2
+     - e25c8db
+     - ``rebuild_8.rst``
+   * - eco_b on band_route_8
+     - band_b
+     - metal-only ECO and whole sign-off run: SIGNOFF FAIL on one M2 corner-spacing marker (two in the first build)
+     - +52.6 ps (worst corner)
+     - 0
+     - +6.3 ps (worst corner)
+     - 0
+     - 1 marker
+     - as band_route_8
+     - e25c8db, on band_route_8
+     - ``rebuild_8.rst``
+   * - trestle_route_8
+     - trestle
+     - GDS by make signoff from a clean clone (fourth rebuild; resumed once), whole sign-off run: SIGNOFF FAIL on port skew at one port register (clocks); flat timing passes across every partition pin
+     - +14.0 ps (worst corner)
+     - 0
+     - +0.3 ps (worst corner)
+     - 0
+     - clean
+     - die 167,896 um2
+     - 877856e (from global route), e25c8db before
+     - ``rebuild_8.rst``
    * - band_route_7
      - band
      - GDS by make signoff from a clean clone (third rebuild), whole sign-off run: SIGNOFF PASS, and PASS with --release

@@ -2,48 +2,55 @@
 
 TRESTLE-BB is the baseband tracking array of a four-band GNSS receiver, in ASAP7 at 900 MHz. Four copies of the hardened partition `band` each take a 3-bit I/Q sigma-delta ADC pair at 900 Msps, mix it to baseband, decimate it by 12 to 75 Msps (comb by 2, minimum-phase IIR by 3, half-band by 2) and correlate it for 48 channels with four correlator lanes, using 2 x 64x256 state SRAMs. The top, `trestle`, holds the shared memory codes (8 x 256x128 SRAMs behind a four-way arbiter), corrects every dump for the decimator's group delay, and streams records from a 512-record dump buffer (2 x 256x256 SRAMs) over 64-bit AXI4-Stream. A 16-bit register ring on its own clock reaches every level.
 
-![trestle, routed (trestle_route_7), with the four partitions along the south edge](runs/trestle_route.png)
+![trestle, routed (trestle_route_8), with the four partitions along the south edge](runs/trestle_route.png)
 
-A third clean rebuild by `make signoff`, from an empty build folder at commit 915c48a (`band_route_7`, revision B on it, `trestle_route_7`; record in [runs/rebuild_7.rst](runs/rebuild_7.rst)), signed off both levels in both revisions:
+A fourth rebuild by `make signoff` from a clean clone (`band_route_8`, revision B on it, `trestle_route_8`; record in [runs/rebuild_8.rst](runs/rebuild_8.rst)) did not sign the design off, and no release was cut from it:
 
-- `band`: SIGNOFF PASS, 28 checks passed (setup +28.2 ps, hold +6.0 ps).
-- `band_b` (revision B of the partition): SIGNOFF PASS, 29 checks passed; the ECO routes clean and its layer XOR differs on V1 and above only.
-- `trestle`: SIGNOFF PASS, 29 checks passed (setup +19.4 ps, hold +5.5 ps at FF).
-- `trestle_b` (the same top with revision B's partition): SIGNOFF PASS, 29 checks passed.
+- `band`: SIGNOFF PASS, 28 checks passed (setup +52.6 ps, hold +6.2 ps).
+- `band_b` (revision B of the partition): SIGNOFF FAIL on routing alone, one M2 corner-spacing marker that the ECO's router does not report; every other check passes.
+- `trestle`: SIGNOFF FAIL on clocks alone: one port register, the first of chain 4 (`u_dump_buffer.write_pointer[0]`), is clocked 94.1 ps after the mean arrival at SS against 55.6 ps allowed. Setup +14.0 ps and hold +0.3 ps at the worst corners, and the other 28 checks pass.
+- `trestle_b` (the same top with revision B's partition): SIGNOFF FAIL on the same port skew, and on levels, since its partition (revision B) has no passing run of its own.
+- The project's flat timing check passes across every partition pin at both corners in both modes, and fails on the top's chain inputs (hold -26.2 ps at SS), because it counts the top's port budgets from a different reference than the SDC (see `signoff/pending`).
 
-The one fix against the second rebuild ([runs/rebuild_6.rst](runs/rebuild_6.rst), where the top missed hold by 0.6 ps on an ADC input) gives the ADC inputs 30 ps more hold margin in the top's global route repair (commit a7678dc). The project's flat timing check still fails, by 8.7 ps of hold at FF on a path from the top into a partition's reset pin, which sign-off with the partition's timing views passes; it is the one item left open in `signoff/pending`. Release 1.0 is commit 915c48a (see Release).
+The build did not run end to end on one commit: the first clean run (commit 0540fb0) showed revision B's marker and three hold misses at the top's chain inputs; the second (commit e25c8db) took the chain inputs' fix (commit 877856e) into its clone at the top's tree stage, was stopped once by mistake and resumed by make, and its project checks were started by their make targets because `make signoff` stops before them when a level fails. The record gives each step. Release 1.0 stays the last release.
 
-The RTL of both levels was frozen at commit 34433b7. Two changes followed, each from a finding of the review of the signed-off design (doc/design_review.rst, C1 and C5): the code window link carries the 15 chips that a job reads instead of 128 (commit 9f4f652), and the IIR by 3 takes bb = -3/4, the one 4-bit coefficient set that meets the reference's Table 5.9 (commit 9b4c903). The benches, the model and the specification changed with them. After the release, a search of every 7-bit coefficient set of the half-band (`model/halfband_search.py`, commit 2f9e64e) found 658 that meet Table 5.9, and the half-band takes (1, 42) and (17, 58), the best that keeps every word, with 31.5 dB and 0.0031 dB (commit e36569b). The layouts and release 1.0 above hold the Appendix A.2 set, and none has been built from the new RTL yet. Earlier layouts and their verdicts are in [runs/runs.rst](runs/runs.rst) and the history of `runs/signoff.csv`.
+Release 1.0 (commit 915c48a, tag `v1.0`) is not signed off under the specification's rule (Verification and sign-off), which needs one clean `make signoff` with SIGNOFF PASS at every level and every project script passing. Its run ended SIGNOFF PASS at all four levels, but the project's flat timing check failed: hold -8.7 ps at FF from the top's `band_core_rst_n[2]` into `u_band2`, and -4.8 ps at SS from `u_band0/dump_data[36]` into the top's dump ingress. The partition's timing views carry none of the constraints' derates and hold only the late clock-to-output table, so the top was repaired and judged against views that read the paths that flat timing finds worst about 30 ps kinder (`u_band0/dump_data[36]`: +26.8 ps against -4.8 ps at SS). The fourth rebuild answers that review (doc/design_review.rst, D1 to D8): the top's SDC now gives the views that margin, measured on the partition by `checks/view_margin.tcl`; the top's clock tree is estimated with wire values from a routed top and balanced at SS and FF; the route ECO ends with a flat analysis across the partitions' pins; and the half-band takes (1, 42) and (17, 58), which meet Table 5.9 (31.5 dB and 0.0031 dB, from a search of every stable 7-bit set, `model/halfband_search.py`).
+
+The RTL of both levels was frozen at commit 34433b7. Three changes followed, each from a finding of a review (doc/design_review.rst, C1, C5 and D6): the code window link carries the 15 chips that a job reads instead of 128 (commit 9f4f652), the IIR by 3 takes bb = -3/4 (commit 9b4c903), and the half-band takes the coefficients above (commit e36569b). The benches, the model and the specification changed with them. Earlier layouts and their verdicts are in [runs/runs.rst](runs/runs.rst) and the history of `runs/signoff.csv`.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs and the project's checks of the third clean rebuild (`band_route_7`, `trestle_route_7` and revision B on them, commit 915c48a), unless a row names another run.
+Figures come from the whole sign-off runs (`runs/signoff.csv`) and the project's checks of the fourth rebuild (`band_route_8`, `trestle_route_8` and revision B on them; commit 877856e, see [runs/rebuild_8.rst](runs/rebuild_8.rst) for how the build ran), unless a row names another run.
 
 | Target | Required | Measured | Run | Commit | Status |
 |---|---|---|---|---|---|
-| Partition bench, all 48 channels busy | 16 clocks a job at most | 16.00 (`bench_chunk_cycles`) | band bench `workload`, `band_route_7` | 915c48a | met |
+| Partition bench, all 48 channels busy | 16 clocks a job at most | 16.00 (`bench_chunk_cycles`) | band bench `workload`, `band_route_8` | 877856e | met |
 | Code round trip, four partitions asking in one cycle | 7 clocks at most | 7 with four requests in one cycle, 6 or 7 with one a clock late, 4 uncontended | top bench `contention`, `workload` | c0abf9a | met |
-| Bench runs against the reference model | all pass | band 7 of 7, top 6 of 6 on the RTL, and on the synthesized and final netlists from four seeds each | `signoff`, bench and gatesim, `band_route_7`, `trestle_route_7` | 915c48a | met |
-| Mutants caught, all / control | 85% / 70% | band 90% / 95%, top 100% / 80% | `signoff`, mutants, `band_route_7`, `trestle_route_7` | 915c48a | met |
-| Coverage, lines / branches | 90% / 90% | band 98.8% / 96.5%, top 96.3% / 92.8%; both also in the test command | `signoff`, coverage, `band_route_7`, `trestle_route_7` | 915c48a | met |
-| clk_core 900 MHz at SS after routing, hold at FF | slack not negative | partition setup +28.2 ps, hold +6.0 ps; top setup +19.4 ps, hold +5.5 ps (worst of SS, TT and FF in both modes) | `band_route_7`, `trestle_route_7` | 915c48a | met |
-| Transition, capacitance, fanout, clock slew | within Liberty, SDC and 60 ps on clock pins | none over at either level | `band_route_7`, `trestle_route_7` | 915c48a | met |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.31% (2.2 mV); top 2.00% on VDD (14.0 mV), 1.84% on VSS | `band_route_7`, `trestle_route_7` | 915c48a | met |
-| DRC, LVS, antennas, routing | clean | clean at both levels and in revision B of the partition (the command's DRC ran on 36 of 180 windows of the partition and 341 of 1,701 of the top; its LVS traces metal and vias to the cells' pins, since the kit has no LVS deck; the kit has no antenna rules) | `band_route_7`, `trestle_route_7`, revision B | 915c48a | met |
-| Power | reported | partition 26.0 mW, whole die 178.5 mW in the workload at TT | `band_route_7`, `trestle_route_7` | 915c48a | reported |
-| Outline | partition 17,100 um2, top 168,000 um2 at most | 17,091 um2 (core fixed in the settings, utilization 0.519), 167,896 um2 | `band_route_7`, `trestle_route_7` | 915c48a | met |
-| Hold buffers after the tree | as few as the causes allow | partition 1,446 (3,183 in `band_route_4`); top 2,192 at the tree stage (5,185 in `trestle_route_4`) and 252 at global route, after stitching each chain one clock gate at a time | tree and global route logs | 915c48a | reported |
-| Spare cells | 2% of cell area, in every tile, spare flops on clock leaves and in chains | partition 2.23%, 12 of 12 tiles with logic; top 2.41%, 16 of 16 tiles (the gaps between the code memories included); all 96 and 72 spare flops on clk_core leaves and in chains | `checks/targets.py` on `band_route_7`, `trestle_route_7` | 915c48a | met |
-| Scan chains | 8 clk_core and 1 clk_ring chain a partition, 10 at the top, lockup latches | the shift simulation passes every chain of the final netlists of `band`, `band_b`, `trestle` and `trestle_b` (the tops with four copies of their partition) | `make scan-shift-final` | 915c48a | met |
-| No control output unknown after reset | none | none at either level | `checks/four_state.py` | 915c48a | met |
+| Bench runs against the reference model | all pass | bench 11 of 11 items at both levels; gate-level runs band 14 of 14, top 12 of 12 items | `signoff`, bench and gatesim, `band_route_8`, `trestle_route_8` | 877856e | met |
+| Mutants caught, all / control | 85% / 70% | band 90% / 95%; top passed its two items (its survivors are listed in the run) | `signoff`, mutants, `band_route_8`, `trestle_route_8` | 877856e | met |
+| Coverage, lines / branches | 90% / 90% | band 98.8% / 96.5%; top passed its three items | `signoff`, coverage, `band_route_8`, `trestle_route_8` | 877856e | met |
+| clk_core 900 MHz at SS after routing, hold at FF | slack not negative | partition setup +52.6 ps, hold +6.2 ps; top setup +14.0 ps, hold +0.3 ps (worst of SS, TT and FF in both modes, `runs/signoff.csv`) | `band_route_8`, `trestle_route_8` | 877856e | met |
+| Partition views against flat timing | no view slack more than 1 ps better than flat among the 20 worst pins | none of the 20 worst pins by flat slack, at SS and FF in both modes, reads more than 1 ps better with the views (without the margin up to 31 ps did, such as `u_band0/dump_data[36]`); the 24 ADC pins are left out, since the flat analysis counts their budgets from another reference ([runs/boundary_table_8.txt](runs/boundary_table_8.txt)) | `make -f checks/checks.mk boundary-table` on `trestle_route_8` | 7cdacc9 | met |
+| Partition views' margin | each figure within the SDC's margin | partition of both revisions within 45 ps setup, 30 ps hold, early derate 0.84 (`band_route_8`: 39.9 ps, 24.3 ps, 0.855 at SS) | `make checks`, view margin | 877856e | met |
+| Clock balance of partitions against the top's registers | small at both corners | clk_core: partitions 23.8 ps early at SS and 20.9 ps late at FF at the tree stage; after routing 25.9 ps early at SS and 19.8 ps late at FF, with no swap (62.0 ps late at FF after the swaps of `trestle_route_7`); clk_ring 0.1 ps early and 29.1 ps late | tree stage and route ECO reports of `trestle_route_8` | 877856e | reported |
+| Transition, capacitance, fanout, clock slew | within Liberty, SDC and 60 ps on clock pins | none over at either level | `band_route_8`, `trestle_route_8` | 877856e | met |
+| Skew at port registers | 5% of the period (55.6 ps) | partition met; top: one port register, `u_dump_buffer.write_pointer[0]` (first of chain 4), 94.1 ps after the mean at SS, 85.5 at TT, 80.1 at FF | `trestle_route_8` | 877856e | open |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.31% (2.2 mV); top passes (the command's voltage map puts the lowest VDD pin at 11.4 mV, 1.62%) | `band_route_8`, `trestle_route_8` | 877856e | met |
+| DRC, LVS, antennas, routing | clean | partition clean; revision B's partition one M2 corner-spacing marker (pending); top clean (the command's DRC ran on 341 of 1,701 windows; its LVS traces metal and vias to the cells' pins, since the kit has no LVS deck; the kit has no antenna rules) | `band_route_8`, `trestle_route_8`, revision B | 877856e | open in revision B |
+| Power | reported | partition 26.1 mW, whole die 178.7 mW in the workload at TT | `band_route_8`, `trestle_route_8` | 877856e | reported |
+| Outline | partition 17,100 um2, top 168,000 um2 at most | 17,091 um2 (core fixed in the settings), 167,896 um2 | `band_route_8`, `trestle_route_8` | 877856e | met |
+| Hold buffers | as few as the causes allow | partition 1,807 at the tree stage and 97 at global route; top 1,741 at the tree stage and 660 at global route (2,192 and 252 in `trestle_route_7`; the views' margin adds the rest) | tree and global route logs | 877856e | reported |
+| Spare cells | 2% of cell area, in every tile, spare flops on clock leaves and in chains | all targets met, every spare flop on a clk_core leaf and in a chain | `checks/targets.py` on `band_route_8`, `trestle_route_8` | 877856e | met |
+| Scan chains | 8 clk_core and 1 clk_ring chain a partition, 10 at the top, lockup latches | the shift simulation passes every chain of the final netlists of `band`, `band_b`, `trestle` and `trestle_b` | `make scan-shift-final` | 877856e | met |
+| No control output unknown after reset | none | none at either level | `checks/four_state.py` | 877856e | met |
 | IIR by 3 against the reference's Table 5.9 | 25 dB stopband, 0.007 dB ripple | 25.4 dB, 0.0049 dB with bb = -3/4 (22.7 dB and 0.0105 dB with the Appendix A.2 set) | `tests/test_decimator.py`, `model/iir3_search.py` | 9b4c903 | met |
-| Half-band against Table 5.9 | 26 dB stopband, 0.007 dB ripple | 31.5 dB, 0.0031 dB with (1, 42) and (17, 58) (25.6 dB and 0.012 dB with the Appendix A.2 set of release 1.0) | `tests/test_decimator.py`, `model/halfband_search.py` | e36569b | met in the RTL, layout not rebuilt |
+| Half-band against Table 5.9 | 26 dB stopband, 0.007 dB ripple | 31.5 dB, 0.0031 dB with (1, 42) and (17, 58) (25.6 dB and 0.012 dB with the Appendix A.2 set of release 1.0) | `tests/test_decimator.py`, `model/halfband_search.py` | e36569b | met |
 | Cells | plan 118,000 for the whole design | 172,859 placed (4 x 37,340 + 23,499) and 18 SRAMs; the partition's planned size corrected to about 37,000 at four lanes (specification, Lane count) | `band_route_5`, `trestle_route_5` | c0abf9a | planned size corrected |
-| Metal-only respin for the two late changes | signed off, XOR clean | partition and top of revision B: SIGNOFF PASS; ECO route clean, layer XOR on V1 and above only, equivalence passes | revision B on `band_route_7` | 915c48a | met |
-| Flat timing across the hierarchy | slack not negative | hold -8.7 ps at FF in both modes (top register `band_core_rst_n[2]` into `u_band2`'s reset pin) and -4.8 ps at SS in functional mode (`u_band0/dump_data[36]` into the top's dump ingress); setup passes; sign-off with the partition's views reads these paths at +5.5 ps or more | `checks/flat_timing.tcl` on `trestle_route_7` with `band_route_7` | 915c48a | open |
-| Layer XOR of the two revisions | V1 and above only | partition and top (with the partitions in it): differences on M2 to M6 and V1 to V5 only | `make gds-xor`, `make gds-xor-top` on revision B of `band_route_7` and `trestle_route_7` | 915c48a | met |
+| Metal-only respin for the two late changes | signed off, XOR clean | partition of revision B: SIGNOFF FAIL on one M2 corner-spacing marker of the ECO route (pending), every other check passes; top of revision B SIGNOFF FAIL on the same port skew, and on levels, since its partition (revision B) has no passing run of its own | revision B on `band_route_8` | 877856e | open |
+| Flat timing across the hierarchy | slack not negative | across the partitions' pins: passes at both corners in both modes (functional setup +231.0 ps and hold +65.1 ps at SS, hold +21.4 ps at FF; shift hold +71.4 ps at SS and +26.4 ps at FF). Whole block: functional hold -26.2 ps at SS on the top's chain inputs, where the check takes the port budgets' reference from the partitions' registers too (the top's own analysis reads that path at +19.7 ps); the other three runs pass | `checks/flat_timing.tcl` on `trestle_route_8` with `band_route_8` | 877856e | open |
+| Layer XOR of the two revisions | V1 and above only | partition and top (with the partitions in it): differences on M2 to M6 and V1 to V5 only | `make gds-xor`, `make gds-xor-top` | 877856e | met |
 
-The project's own checks ran as the last step of `make signoff` (`make checks scan-shift-final gds-xor-top`); their lines are in the record. `make signoff` exits with an error for the flat timing check alone.
+The project's checks were started by their make targets after the whole runs, because `make signoff` stops before them once a level fails; their lines are in the record.
 
 ## Layout of the repository
 
@@ -69,21 +76,21 @@ The project needs the `signoff` command, which is its sign-off and is configured
 make test
 ```
 
-runs the model's tests, the four-state simulation of both levels with its self-test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement with its floorplan check (and the check's own self-test), and `signoff run --early` on the placed partition and on the top's synthesized netlist. `.ci/run` installs what is missing and calls it. On a clean checkout, with an empty environment, it passed at commit 04d83e6 in 15 minutes (898 s) alone on the machine, and took 18 minutes alone at commit 482d757, most of it in the mutant runs and the partition's placement; at commit 60c5b54 the partition's grid and spare stages wrote the same databases there, byte for byte, as the build of `band_route_4`. Other targets: `make place-band`, `make synth-trestle`, `make -C flow trestle-place` (which first writes the partition's abstract views), and `make cases`, which regenerates the bench vectors from the model.
+runs the model's tests, the four-state simulation of both levels with its self-test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement with its floorplan check (and the check's own self-test), and `signoff run --early` on the placed partition and on the top's synthesized netlist. `.ci/run` installs what is missing and calls it. On a clean checkout, with an empty environment, it passed at commit c87d151 in 20 minutes (1,189 s) beside two layout runs, and at commit 04d83e6 in 15 minutes (898 s) alone on the machine, and took 18 minutes alone at commit 482d757, most of it in the mutant runs and the partition's placement; at commit 60c5b54 the partition's grid and spare stages wrote the same databases there, byte for byte, as the build of `band_route_4`. Other targets: `make place-band`, `make synth-trestle`, `make -C flow trestle-place` (which first writes the partition's abstract views), and `make cases`, which regenerates the bench vectors from the model.
 
-`make signoff` builds both levels from the RTL to GDS, writes the partition's views from its routed database, runs the sign-off command on each level with `--record`, builds revision B of the partition and the top around it (`make band_b trestle_b`, from `eco/eco.mk`) and judges both, and then runs the project's own checks: four-state simulation, flat timing at both corners in both modes, the targets, the chain output gates, the shift simulation through every chain of all four final netlists (`make scan-shift-final`) and the layer XOR of the two tops (`make gds-xor-top`). Each whole run is a target of its own report, so after a fix make judges again only what the fix touched; `make -k -j4 signoff` shows every result and runs the partition's sign-off and revision B beside the top's layout. Thread counts are pinned in the settings and the Makefile. In the third clean rebuild the partition took 30 minutes to GDS (20 minutes of detailed route on twelve threads) and the top 65 minutes (47 minutes of detailed route on twelve threads); a whole run takes 15 to 25 minutes for a partition and 50 minutes for a top. `make -C flow wire-calibration` writes the report from which the top's lone-wire values are chosen.
+`make signoff` builds both levels from the RTL to GDS, writes the partition's views from its routed database, runs the sign-off command on each level with `--record`, builds revision B of the partition and the top around it (`make band_b trestle_b`, from `eco/eco.mk`) and judges both, and then runs the project's own checks: four-state simulation, flat timing at both corners in both modes, the targets, the chain output gates, the shift simulation through every chain of all four final netlists (`make scan-shift-final`) and the layer XOR of the two tops (`make gds-xor-top`). Each whole run is a target of its own report, so after a fix make judges again only what the fix touched; `make -k -j4 signoff` shows every result and runs the partition's sign-off and revision B beside the top's layout. Thread counts are pinned in the settings and the Makefile, and `make tool-versions` stops the layout when a tool on PATH differs from `flow/tool_versions.txt`, since a layout repeats only with the same programs. In the fourth rebuild the top took 55 minutes of detailed route on twelve threads; a whole run takes 15 to 25 minutes for a partition and 40 to 50 minutes for a top. The checks include the views' margin (`checks/view_margin.tcl` on both revisions of the partition). Other reports: `make -f checks/checks.mk boundary-table` compares the views' slack with flat timing at every partition pin, `make -f checks/checks.mk handoff-margin` measures on the hand-off the margin that the chip's analysis must add at the block's pins, and `make -C flow clock-calibration` and `make -C flow wire-calibration` write the reports from which the top's clock wire values are chosen.
 
 ## Hand-off
 
-`make handoff` writes the views of both revisions from the final databases into `build/handoff/A` and `build/handoff/B`, each with `trestle/` and `band/`: GDS with the partitions, LEF abstract (the top's with the keep-out open for the PLL), Liberty at SS, TT and FF (one OpenROAD session a corner), final netlists with and without physical-only cells, SPEF at sign-off's corners, the SDC of both modes, and a manifest with each file's size and checksum. Revision B adds the ECO's patch log, its equivalence result from the sign-off run of `band_b`, and the layer XOR reports of the partition and the top. It ran on the databases of the third rebuild at commit 915c48a and wrote 24 files for revision A and 28 for revision B. Nothing built is committed; [runs/handoff.rst](runs/handoff.rst) keeps an excerpt of the manifests and reports. The chip team's notes are in `doc/integration.rst`.
+`make handoff` writes the views of both revisions from the final databases into `build/handoff/A` and `build/handoff/B`, each with `trestle/` and `band/`: GDS with the partitions, LEF abstract (the top's with the keep-out open for the PLL), Liberty at SS, TT and FF (one OpenROAD session a corner), final netlists with and without physical-only cells, SPEF at sign-off's corners, the SDC of both modes, and a manifest with each file's size and checksum. Revision B adds the ECO's patch log, its equivalence result from the sign-off run of `band_b`, and the layer XOR reports of the partition and the top. It ran on the databases of the third rebuild at commit 915c48a and wrote 24 files for revision A and 28 for revision B; it has not run on the fourth rebuild. The Liberty views carry none of the block's derates, and the integration notes (Views) give the margin that the chip's analysis must add at the block's pins. Nothing built is committed; [runs/handoff.rst](runs/handoff.rst) keeps an excerpt of the manifests and reports. The chip team's notes are in `doc/integration.rst`.
 
 ## Release
 
-Release 1.0 is commit 915c48a, tagged `v1.0`: its clean `make signoff` run (the third rebuild, [runs/rebuild_7.rst](runs/rebuild_7.rst)) ended SIGNOFF PASS at both levels in both revisions, and `make handoff` ran on its databases. `make release` then ran the release bars on each level (`signoff run --release`, one folder a level under `build/release/`), on the same build folder:
+Release 1.0 is commit 915c48a, tagged `v1.0`. It is not signed off under the specification's rule: its clean `make signoff` run (the third rebuild, [runs/rebuild_7.rst](runs/rebuild_7.rst)) ended SIGNOFF PASS at both levels in both revisions, but the project's flat timing check failed. `make handoff` ran on its databases. `make release` then ran the release bars on each level (`signoff run --release`, one folder a level under `build/release/`), on the same build folder:
 
 - `band`: SIGNOFF PASS, 29 checks passed.
 - `trestle`: SIGNOFF PASS, 30 checks passed.
 - `band_b`: SIGNOFF PASS, 30 checks passed.
 - `trestle_b`: SIGNOFF PASS, 30 checks passed.
 
-Open at the release, each with its row in `signoff/pending` then: the project's flat timing check (hold -8.7 ps at FF across a partition's reset pin, where sign-off with the partition's views passes: the views carry none of the constraints' derates, which cost such a path about 13 ps) and the half-band's stopband (25.6 dB against 26 dB), which the RTL meets since commit e36569b. Other known limits of the release are listed in the integration notes (Known limits).
+Open at the release, each with its row in `signoff/pending` then: the project's flat timing check (hold -8.7 ps at FF across a partition's reset pin and -4.8 ps at SS across a partition output, where sign-off with the partition's views passed: the views carry none of the constraints' derates and only the late clock-to-output table) and the half-band's stopband (25.6 dB against 26 dB). The fourth rebuild closes both across the partitions' pins and in the RTL, and is not released (see the top of this page). Open now, each with its row in `signoff/pending`: the flat check's reference for the top's own port paths, and revision B's routing marker; the top's port skew at one register is open too. Other known limits are listed in the integration notes (Known limits).
