@@ -220,9 +220,9 @@ Views
 
 The LEF obstructs every layer up to M7 over the die less the keep-out, which stays open for the PLL (the top's own abstract for its flow blocks the whole die). The Liberty views keep the scan arcs with no condition on ``scan_en``, so the chip's functional mode holds ``scan_en`` at 0 by case analysis, as the block's own constraints do. The SDC files are written out resolved on the routed layout, so that each port budget refers to the register clock pin nearest the mean arrival at each corner. The kit has one set of extraction rules, so the three SPEF files carry the same parasitics.
 
-The Liberty views are written by ``write_timing_model``, which leaves out the block's derates of 0.95 and 1.05 on every cell and net (0.90 and 1.10 on the SRAMs), and each output has one clock-to-output table, the late one, indexed by load only. A chip analysis that reads the views must add at the block's pins what the derates and the early paths add inside the block. ``make -f checks/checks.mk handoff-margin`` measures it on the top's hand-off views of revision A, with the block's own analysis with and without its derates. The largest input differences are on the ring inputs for setup (``ring_in_valid``) and on the chain inputs for hold (``scan_in[4]``), and the earliest output is ``axis_tvalid``. The figures below were measured on the hand-off of the third rebuild; the margin to add is rounded up with room for a new layout, and the measurement should be repeated on the hand-off that the chip takes:
+The Liberty views are written by ``write_timing_model``, which leaves out the block's derates of 0.95 and 1.05 on every cell and net (0.90 and 1.10 on the SRAMs), and each output has one clock-to-output table, the late one, indexed by load only. A chip analysis that reads the views must add at the block's pins what the derates and the early paths add inside the block. ``make -f checks/checks.mk handoff-margin`` measures it on the top's hand-off views of revision A, with the block's own analysis with and without its derates. The largest input differences are on the ring inputs for setup (``ring_in_valid``) and on the chain inputs for hold (``scan_in[4]``), and the earliest output is ``axis_tvalid``. On the hand-off of the third rebuild the figures were 56.2 ps, 45.1 ps and 0.787 at SS. The margin to add is rounded up with some room, and the measurement should be repeated on the hand-off that the chip takes:
 
-.. list-table:: Margin at the block's pins, measured on the hand-off of ``trestle_route_7`` (functional mode)
+.. list-table:: Margin at the block's pins, measured on the hand-off of ``trestle_route_8`` (functional mode)
    :header-rows: 1
 
    * - Figure
@@ -230,20 +230,20 @@ The Liberty views are written by ``write_timing_model``, which leaves out the bl
      - FF
      - To add in the chip's analysis
    * - Largest input setup difference
-     - 56.2 ps
-     - 33.1 ps
-     - 60 ps more setup uncertainty on the block's clock pins
+     - 62.6 ps
+     - 36.6 ps
+     - 70 ps more setup uncertainty on the block's clock pins
    * - Largest input hold difference
-     - 45.1 ps
-     - 26.9 ps
-     - 50 ps more hold uncertainty on the block's clock pins
+     - 57.8 ps
+     - 34.6 ps
+     - 65 ps more hold uncertainty on the block's clock pins
    * - Smallest early arrival over the view's delay
-     - 0.787
-     - 0.817
+     - 0.788
+     - 0.819
      - an early cell derate of 0.78 on the block's arcs
    * - Largest late arrival over the view's delay
      - 1.027
-     - 1.033
+     - 1.034
      - the chip's own late cell derate of 1.05 covers it
 
 A clock pin's own uncertainty replaces the clock's in OpenSTA for both checks, so both must be set there. The block's own SDC does the same for its partitions' views (the back-end note, Partition views).

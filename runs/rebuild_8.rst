@@ -164,5 +164,5 @@ Before and after
 What was not run
 ----------------
 
-- ``make handoff`` and ``make release`` were not run on this build, so no release came from it; the integration notes' margin at the block's pins is measured on the hand-off of the third rebuild.
+- ``make release`` was not run on this build, and ``make handoff`` only for revision A (24 files, started by its make target after the whole runs), so no release came from it. ``make -f checks/checks.mk handoff-margin`` on that hand-off read input setup 62.6 ps, input hold 57.8 ps and an earliest output of 0.788 of the view's delay at SS (36.6 ps, 34.6 ps and 0.819 at FF).
 - The first build's top was not judged by the sign-off command; its whole run was stopped to give the second build the machine.

@@ -82,7 +82,7 @@ runs the model's tests, the four-state simulation of both levels with its self-t
 
 ## Hand-off
 
-`make handoff` writes the views of both revisions from the final databases into `build/handoff/A` and `build/handoff/B`, each with `trestle/` and `band/`: GDS with the partitions, LEF abstract (the top's with the keep-out open for the PLL), Liberty at SS, TT and FF (one OpenROAD session a corner), final netlists with and without physical-only cells, SPEF at sign-off's corners, the SDC of both modes, and a manifest with each file's size and checksum. Revision B adds the ECO's patch log, its equivalence result from the sign-off run of `band_b`, and the layer XOR reports of the partition and the top. It ran on the databases of the third rebuild at commit 915c48a and wrote 24 files for revision A and 28 for revision B; it has not run on the fourth rebuild. The Liberty views carry none of the block's derates, and the integration notes (Views) give the margin that the chip's analysis must add at the block's pins. Nothing built is committed; [runs/handoff.rst](runs/handoff.rst) keeps an excerpt of the manifests and reports. The chip team's notes are in `doc/integration.rst`.
+`make handoff` writes the views of both revisions from the final databases into `build/handoff/A` and `build/handoff/B`, each with `trestle/` and `band/`: GDS with the partitions, LEF abstract (the top's with the keep-out open for the PLL), Liberty at SS, TT and FF (one OpenROAD session a corner), final netlists with and without physical-only cells, SPEF at sign-off's corners, the SDC of both modes, and a manifest with each file's size and checksum. Revision B adds the ECO's patch log, its equivalence result from the sign-off run of `band_b`, and the layer XOR reports of the partition and the top. It ran on the databases of the third rebuild at commit 915c48a and wrote 24 files for revision A and 28 for revision B; on the fourth rebuild it ran for revision A only (24 files). The Liberty views carry none of the block's derates, and the integration notes (Views) give the margin that the chip's analysis must add at the block's pins. Nothing built is committed; [runs/handoff.rst](runs/handoff.rst) keeps an excerpt of the manifests and reports. The chip team's notes are in `doc/integration.rst`.
 
 ## Release
 
