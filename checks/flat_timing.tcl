@@ -55,6 +55,7 @@ foreach file $inputs {
 }
 file mkdir $report_dir
 set report $report_dir/flat_timing_${mode}_$corner.txt
+set flat_name $report_dir/${top}_flat_${mode}_$corner
 sta::set_thread_count 2
 
 # LIBRARIES
@@ -146,13 +147,13 @@ append flat [string range $text $position end]
 if {[llength $copies] == 0} {
   stop "$top_netlist instantiates no $partition"
 }
-set handle [open $report_dir/${top}_flat.v w]
+set handle [open $flat_name.v w]
 puts -nonewline $handle $flat
 close $handle
 unset text flat
 
 read_verilog $partition_netlist
-read_verilog $report_dir/${top}_flat.v
+read_verilog $flat_name.v
 if {![link_design $top]} {
   stop "$top does not link"
 }
@@ -185,12 +186,12 @@ if {$parasitics eq "spef" && !$scalar_bits} {
   if {$renamed == 0} {
     stop "$top_spef names no pin of [join $copies {, }]"
   }
-  set handle [open $report_dir/${top}_flat.spef w]
+  set handle [open $flat_name.spef w]
   puts -nonewline $handle $text
   close $handle
   unset text
 
-  read_spef $report_dir/${top}_flat.spef
+  read_spef $flat_name.spef
   foreach copy $copies {
     read_spef -path $copy $partition_spef
   }
