@@ -31,18 +31,23 @@ four-state-selftest:
 
 # FLAT TIMING
 # The top and every copy of the partition from their final netlists and
-# SPEF, one session for each mode and corner.
+# SPEF, two sessions for each mode and corner: the first names the top's
+# own registers that the port budgets count from, the second times.
 FLAT_RUNS := func-slow func-fast shift-slow shift-fast
 FLAT_REPORTS ?= $(CHECKS_WORK)/flat_timing
 FLAT_SETTINGS ?=
+flat_settings = MODE=$(word 1,$(subst -, ,$(1))) CORNER=$(word 2,$(subst -, ,$(1)))
 
 define flat_run
 .PHONY: flat-timing-$(1)
 flat-timing-$(1):
 	@mkdir -p $$(FLAT_REPORTS)
-	cd $(CHECKS_ROOT) && MODE=$(word 1,$(subst -, ,$(1))) CORNER=$(word 2,$(subst -, ,$(1))) \
-	  REPORT_DIR=$$(FLAT_REPORTS) $$(FLAT_SETTINGS) $(CHECKS_STA) checks/flat_timing.tcl \
-	  > $$(FLAT_REPORTS)/$(1).log 2>&1 || { tail -3 $$(FLAT_REPORTS)/$(1).log; exit 1; }
+	cd $(CHECKS_ROOT) && $(call flat_settings,$(1)) STEP=reference REPORT_DIR=$$(FLAT_REPORTS) $$(FLAT_SETTINGS) \
+	  $(CHECKS_STA) checks/flat_timing.tcl > $$(FLAT_REPORTS)/$(1)-reference.log 2>&1 \
+	  || { tail -3 $$(FLAT_REPORTS)/$(1)-reference.log; exit 1; }
+	cd $(CHECKS_ROOT) && $(call flat_settings,$(1)) REPORT_DIR=$$(FLAT_REPORTS) \
+	  PORT_REFERENCE=$$(FLAT_REPORTS)/port_reference_$(subst -,_,$(1)).txt $$(FLAT_SETTINGS) \
+	  $(CHECKS_STA) checks/flat_timing.tcl > $$(FLAT_REPORTS)/$(1).log 2>&1 || { tail -3 $$(FLAT_REPORTS)/$(1).log; exit 1; }
 	@tail -1 $$(FLAT_REPORTS)/$(1).log
 endef
 
@@ -207,6 +212,7 @@ BOUNDARY_REPORTS ?= $(CHECKS_WORK)/boundary_table
 BOUNDARY_RUNS := func-ss func-ff shift-ss shift-ff
 boundary_mode = $(word 1,$(subst -, ,$(1)))
 boundary_corner = $(word 2,$(subst -, ,$(1)))
+boundary_flat_corner = $(if $(filter ss,$(call boundary_corner,$(1))),slow,fast)
 
 define boundary_run
 .PHONY: boundary-table-$(1)
@@ -215,8 +221,12 @@ boundary-table-$(1):
 	sed -e 's/^set view_setup_margin .*/set view_setup_margin 0/' -e 's/^set view_hold_margin .*/set view_hold_margin 0/' \
 	  -e 's/^set view_early_derate .*/set view_early_derate 0.95/' \
 	  $(CHECKS_ROOT)/flow/constraints/trestle_$(call boundary_mode,$(1)).sdc > $$(BOUNDARY_REPORTS)/before_$(call boundary_mode,$(1)).sdc
-	cd $(CHECKS_ROOT) && MODE=$(call boundary_mode,$(1)) CORNER=$(if $(filter ss,$(call boundary_corner,$(1))),slow,fast) \
+	cd $(CHECKS_ROOT) && MODE=$(call boundary_mode,$(1)) CORNER=$(call boundary_flat_corner,$(1)) STEP=reference \
+	  REPORT_DIR=$$(BOUNDARY_REPORTS)/flat $(CHECKS_STA) checks/flat_timing.tcl > $$(BOUNDARY_REPORTS)/flat_$(1)_reference.log 2>&1 \
+	  || { tail -3 $$(BOUNDARY_REPORTS)/flat_$(1)_reference.log; exit 1; }
+	cd $(CHECKS_ROOT) && MODE=$(call boundary_mode,$(1)) CORNER=$(call boundary_flat_corner,$(1)) \
 	  REPORT_DIR=$$(BOUNDARY_REPORTS)/flat BOUNDARY_SLACKS=$$(BOUNDARY_REPORTS)/flat_$(1).txt \
+	  PORT_REFERENCE=$$(BOUNDARY_REPORTS)/flat/port_reference_$(call boundary_mode,$(1))_$(call boundary_flat_corner,$(1)).txt \
 	  $(CHECKS_STA) checks/flat_timing.tcl > $$(BOUNDARY_REPORTS)/flat_$(1).log 2>&1 || true
 	@test -s $$(BOUNDARY_REPORTS)/flat_$(1).txt || { tail -3 $$(BOUNDARY_REPORTS)/flat_$(1).log; exit 1; }
 	cd $(CHECKS_ROOT) && LEVEL=trestle BUILD_DIR=build/trestle CORNER=$(call boundary_corner,$(1)) \

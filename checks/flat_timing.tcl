@@ -24,6 +24,8 @@ set top_spef [setting TOP_SPEF $root/build/trestle/6_final.spef]
 set partition_spef [setting PARTITION_SPEF $root/build/band/6_final.spef]
 set report_dir [setting REPORT_DIR $root/build/checks/flat_timing]
 set path_count [setting PATH_COUNT 5]
+set step [setting STEP check]
+set port_reference_file [setting PORT_REFERENCE ""]
 
 if {![dict exists {slow ss fast ff} $corner]} {
   stop "CORNER is $corner, not slow or fast"
@@ -34,6 +36,9 @@ if {$parasitics ni {spef none}} {
 if {$clocks ni {propagated ideal}} {
   stop "CLOCKS is $clocks, not propagated or ideal"
 }
+if {$step ni {reference check}} {
+  stop "STEP is $step, not reference or check"
+}
 
 source $root/flow/scripts/platform.tcl
 source $root/flow/settings/band.tcl
@@ -41,12 +46,16 @@ set partition $design_top
 set macro_names $macros
 source $root/flow/settings/trestle.tcl
 set top $design_top
+set top_macros $macros
 lappend macro_names {*}$macros
 set constraints $root/flow/constraints/${top}_$mode.sdc
 
 set inputs [list $top_netlist $partition_netlist $constraints]
 if {$parasitics eq "spef"} {
   lappend inputs $top_spef $partition_spef
+}
+if {$step eq "check" && $port_reference_file ne ""} {
+  lappend inputs $port_reference_file
 }
 foreach file $inputs {
   if {![file readable $file]} {
@@ -197,15 +206,109 @@ if {$parasitics eq "spef" && !$scalar_bits} {
   }
 }
 
+# PORT REFERENCES
+# The SDC counts a clock's port budgets from the register nearest the mean
+# arrival of the registers that the session sees, which here would include
+# the partitions'. The reference step names the top's own register in a
+# file, and the SDC takes it from port_reference. Without PORT_REFERENCE
+# (the route ECO) the budgets count from every register.
+if {$step eq "check" && $port_reference_file ne ""} {
+  set handle [open $port_reference_file]
+  set lines [split [string trim [read $handle]] "\n"]
+  close $handle
+  foreach line $lines {
+    if {[catch {llength $line} words] || $words != 2 || [llength [get_pins -quiet [lindex $line 1]]] != 1} {
+      stop "$port_reference_file: cannot read '$line'"
+    }
+    set ::port_reference([lindex $line 0]) [lindex $line 1]
+  }
+  if {![array exists ::port_reference]} {
+    stop "$port_reference_file names no register"
+  }
+}
+
 # CONSTRAINTS
 # The top's constraints time the whole hierarchy. Port budgets count from the
 # built tree's mean arrival, so the tree is declared before they are read.
 if {$clocks eq "propagated"} {
   set ::clock_tree_built 1
 }
-read_sdc $constraints
+if {[catch {read_sdc $constraints} message]} {
+  stop "$constraints: $message"
+}
 if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
+}
+
+# The latency of the edge at a register's clock pin, midway between early
+# and late.
+proc clock_arrival {pin edge} {
+  set early [get_property $pin arrival_min_$edge]
+  set late [get_property $pin arrival_max_$edge]
+  if {![string is double -strict $early] || ![string is double -strict $late]} {
+    stop "[get_full_name $pin] has no clock arrival on its $edge edge"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# REFERENCE STEP
+# For each clock, the mean latency of the top's own registers on their
+# active edge, the partitions' and the memories' left out as the top's
+# analysis with their views leaves them, and the register nearest it among
+# those on the rising edge.
+if {$step eq "reference"} {
+  set output $report_dir/port_reference_${mode}_$corner.txt
+  file delete $output
+  set entries {}
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set latencies {}
+    set rising {}
+    foreach edge {rise fall} {
+      set edge_time [sta::time_sta_ui [$clock time $edge]]
+      foreach pin [all_registers -clock_pins -${edge}_clock $clock] {
+        set pin_name [get_full_name $pin]
+        if {[regexp "^([join $copies |])/" $pin_name]
+            || [get_property [get_cells -of_objects $pin] ref_name] in $top_macros} {
+          continue
+        }
+        set latency [expr {[clock_arrival $pin $edge] - $edge_time}]
+        lappend latencies $latency
+        if {$edge eq "rise"} {
+          lappend rising [list $pin_name $latency]
+        }
+      }
+    }
+    if {![llength $rising]} {
+      stop "$name clocks no register of the top on its rising edge"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    set ranked [lmap entry [lsort -index 0 $rising] {list [expr {abs([lindex $entry 1] - $mean)}] {*}$entry}]
+    lassign [lindex [lsort -real -index 0 $ranked] 0] offset pin_name latency
+    lappend entries [list $name $pin_name]
+    puts [format "%s: mean latency %.1f ps over %d registers of the top, reference %s at %.1f ps" \
+      $name $mean [llength $latencies] $pin_name $latency]
+  }
+  set handle [open $output w]
+  puts $handle [join $entries "\n"]
+  close $handle
+  puts "flat_timing reference $mode $corner: [llength $entries] clocks ($output)"
+  exit 0
+}
+
+# Every clock needs its reference, and every reference its clock.
+if {[array exists ::port_reference]} {
+  set clock_names [lmap clock [all_clocks] {get_name $clock}]
+  foreach name $clock_names {
+    if {![info exists ::port_reference($name)]} {
+      stop "$port_reference_file names no register for $name"
+    }
+  }
+  foreach name [array names ::port_reference] {
+    if {$name ni $clock_names} {
+      stop "$port_reference_file names $name, which the SDC does not create"
+    }
+  }
 }
 
 # SUMMARY
@@ -225,6 +328,14 @@ if {$parasitics eq "spef"} {
   puts $handle "no parasitics"
 }
 puts $handle "clocks $clocks"
+if {[array exists ::port_reference]} {
+  foreach name [lsort [array names ::port_reference]] {
+    set pin [get_pins $::port_reference($name)]
+    puts $handle [format "port budgets of %s from %s, latency %.1f ps" $name $::port_reference($name) [clock_arrival $pin rise]]
+  }
+} else {
+  puts $handle "port budgets from the mean arrival of every register, the partitions' included"
+}
 puts $handle ""
 puts $handle [format "worst setup slack %.1f ps, total %.1f ps" $setup [total_negative_slack -max]]
 puts $handle [format "worst hold slack %.1f ps, total %.1f ps" $hold [total_negative_slack -min]]

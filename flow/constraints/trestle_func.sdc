@@ -46,10 +46,19 @@ if {![get_property [lindex $partitions 0] is_hierarchical]} {
 }
 
 # PORT BUDGETS
+# The flat check links the partitions' netlists, whose registers would move
+# the mean arrival, so it names the top's own reference registers in
+# port_reference instead.
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk_core]
-set nav [at_mean_arrival clk_nav]
-set ring [at_mean_arrival clk_ring]
+if {[info exists ::port_reference]} {
+  set core [list -clock clk_core -reference_pin [get_pins $::port_reference(clk_core)]]
+  set nav [list -clock clk_nav -reference_pin [get_pins $::port_reference(clk_nav)]]
+  set ring [list -clock clk_ring -reference_pin [get_pins $::port_reference(clk_ring)]]
+} else {
+  set core [at_mean_arrival clk_core]
+  set nav [at_mean_arrival clk_nav]
+  set ring [at_mean_arrival clk_ring]
+}
 
 # ADC
 set adc_inputs [get_ports {adc0_* adc1_* adc2_* adc3_*}]
