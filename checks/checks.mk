@@ -43,11 +43,10 @@ define flat_run
 flat-timing-$(1):
 	@mkdir -p $$(FLAT_REPORTS)
 	cd $(CHECKS_ROOT) && $(call flat_settings,$(1)) STEP=reference REPORT_DIR=$$(FLAT_REPORTS) $$(FLAT_SETTINGS) \
-	  $(CHECKS_STA) checks/flat_timing.tcl > $$(FLAT_REPORTS)/$(1)-reference.log 2>&1 \
-	  || { tail -3 $$(FLAT_REPORTS)/$(1)-reference.log; exit 1; }
+	  $(CHECKS_STA) checks/flat_timing.tcl > $$(FLAT_REPORTS)/$(1).log 2>&1 || { tail -3 $$(FLAT_REPORTS)/$(1).log; exit 1; }
 	cd $(CHECKS_ROOT) && $(call flat_settings,$(1)) REPORT_DIR=$$(FLAT_REPORTS) \
 	  PORT_REFERENCE=$$(FLAT_REPORTS)/port_reference_$(subst -,_,$(1)).txt $$(FLAT_SETTINGS) \
-	  $(CHECKS_STA) checks/flat_timing.tcl > $$(FLAT_REPORTS)/$(1).log 2>&1 || { tail -3 $$(FLAT_REPORTS)/$(1).log; exit 1; }
+	  $(CHECKS_STA) checks/flat_timing.tcl >> $$(FLAT_REPORTS)/$(1).log 2>&1 || { tail -3 $$(FLAT_REPORTS)/$(1).log; exit 1; }
 	@tail -1 $$(FLAT_REPORTS)/$(1).log
 endef
 
@@ -72,8 +71,9 @@ flat-timing-placed: $(FLAT_VIEWS)/band_3_place.v $(FLAT_VIEWS)/trestle_3_place.v
 	  FLAT_SETTINGS="$(PLACED_SETTINGS)"
 
 # Passes only if the script stops on a missing SPEF, on a partition
-# netlist that has lost a port, and on a partition SPEF that has lost a net
-# (once for each copy). The placed views serve as the good input.
+# netlist that has lost a port, on a partition SPEF that has lost a net
+# (once for each copy), and on a reference file that it cannot read. The
+# placed views serve as the good input.
 FLAT_SELFTEST := $(CHECKS_WORK)/flat_timing_selftest
 
 flat-timing-selftest: $(FLAT_VIEWS)/band_3_place.v $(FLAT_VIEWS)/trestle_3_place.v
@@ -97,7 +97,13 @@ flat-timing-selftest: $(FLAT_VIEWS)/band_3_place.v $(FLAT_VIEWS)/trestle_3_place
 	  echo "flat_timing.tcl passed a partition SPEF without one of its nets"; exit 1; fi
 	grep -q "^FAIL flat_timing: 4 drivers with loads have no parasitics" $(FLAT_SELFTEST)/func-slow.log \
 	  || { tail -5 $(FLAT_SELFTEST)/func-slow.log; exit 1; }
-	@echo "flat_timing.tcl stopped on a missing SPEF, on a partition port that the top cannot link, and on a net without parasitics"
+	echo clk_core > $(FLAT_SELFTEST)/port_reference_cut.txt
+	cd $(CHECKS_ROOT) && if $(MAKE) -f $(CHECKS)/checks.mk flat-timing-func-slow FLAT_REPORTS=$(FLAT_SELFTEST) \
+	  FLAT_SETTINGS="$(PLACED_SETTINGS) PORT_REFERENCE=$(FLAT_SELFTEST)/port_reference_cut.txt" > /dev/null 2>&1; then \
+	  echo "flat_timing.tcl passed a reference file without a register"; exit 1; fi
+	grep -q "^FAIL flat_timing: .*port_reference_cut.txt: cannot read 'clk_core'" $(FLAT_SELFTEST)/func-slow.log \
+	  || { tail -5 $(FLAT_SELFTEST)/func-slow.log; exit 1; }
+	@echo "flat_timing.tcl stopped on a missing SPEF, on a partition port that the top cannot link, on a net without parasitics and on a reference file without a register"
 
 # TARGETS
 targets:
@@ -222,12 +228,12 @@ boundary-table-$(1):
 	  -e 's/^set view_early_derate .*/set view_early_derate 0.95/' \
 	  $(CHECKS_ROOT)/flow/constraints/trestle_$(call boundary_mode,$(1)).sdc > $$(BOUNDARY_REPORTS)/before_$(call boundary_mode,$(1)).sdc
 	cd $(CHECKS_ROOT) && MODE=$(call boundary_mode,$(1)) CORNER=$(call boundary_flat_corner,$(1)) STEP=reference \
-	  REPORT_DIR=$$(BOUNDARY_REPORTS)/flat $(CHECKS_STA) checks/flat_timing.tcl > $$(BOUNDARY_REPORTS)/flat_$(1)_reference.log 2>&1 \
-	  || { tail -3 $$(BOUNDARY_REPORTS)/flat_$(1)_reference.log; exit 1; }
+	  REPORT_DIR=$$(BOUNDARY_REPORTS)/flat $(CHECKS_STA) checks/flat_timing.tcl > $$(BOUNDARY_REPORTS)/flat_$(1).log 2>&1 \
+	  || { tail -3 $$(BOUNDARY_REPORTS)/flat_$(1).log; exit 1; }
 	cd $(CHECKS_ROOT) && MODE=$(call boundary_mode,$(1)) CORNER=$(call boundary_flat_corner,$(1)) \
 	  REPORT_DIR=$$(BOUNDARY_REPORTS)/flat BOUNDARY_SLACKS=$$(BOUNDARY_REPORTS)/flat_$(1).txt \
 	  PORT_REFERENCE=$$(BOUNDARY_REPORTS)/flat/port_reference_$(call boundary_mode,$(1))_$(call boundary_flat_corner,$(1)).txt \
-	  $(CHECKS_STA) checks/flat_timing.tcl > $$(BOUNDARY_REPORTS)/flat_$(1).log 2>&1 || true
+	  $(CHECKS_STA) checks/flat_timing.tcl >> $$(BOUNDARY_REPORTS)/flat_$(1).log 2>&1 || true
 	@test -s $$(BOUNDARY_REPORTS)/flat_$(1).txt || { tail -3 $$(BOUNDARY_REPORTS)/flat_$(1).log; exit 1; }
 	cd $(CHECKS_ROOT) && LEVEL=trestle BUILD_DIR=build/trestle CORNER=$(call boundary_corner,$(1)) \
 	  SDC=flow/constraints/trestle_$(call boundary_mode,$(1)).sdc OUTPUT=$$(BOUNDARY_REPORTS)/after_$(1).txt \
