@@ -240,13 +240,14 @@ if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
 
-# The latency of the edge at a register's clock pin, midway between early
-# and late.
+# The arrival of the edge at a register's clock pin, midway between early
+# and late, or nothing where the edge does not arrive (an infinite time).
 proc clock_arrival {pin edge} {
   set early [get_property $pin arrival_min_$edge]
   set late [get_property $pin arrival_max_$edge]
-  if {![string is double -strict $early] || ![string is double -strict $late]} {
-    stop "[get_full_name $pin] has no clock arrival on its $edge edge"
+  if {![string is double -strict $early] || ![string is double -strict $late]
+      || abs($early) > 1e20 || abs($late) > 1e20} {
+    return ""
   }
   return [expr {($early + $late) / 2}]
 }
@@ -264,6 +265,7 @@ if {$step eq "reference"} {
     set name [get_name $clock]
     set latencies {}
     set rising {}
+    set unclocked 0
     foreach edge {rise fall} {
       set edge_time [sta::time_sta_ui [$clock time $edge]]
       foreach pin [all_registers -clock_pins -${edge}_clock $clock] {
@@ -272,7 +274,12 @@ if {$step eq "reference"} {
             || [get_property [get_cells -of_objects $pin] ref_name] in $top_macros} {
           continue
         }
-        set latency [expr {[clock_arrival $pin $edge] - $edge_time}]
+        set arrival [clock_arrival $pin $edge]
+        if {$arrival eq ""} {
+          incr unclocked
+          continue
+        }
+        set latency [expr {$arrival - $edge_time}]
         lappend latencies $latency
         if {$edge eq "rise"} {
           lappend rising [list $pin_name $latency]
@@ -286,8 +293,8 @@ if {$step eq "reference"} {
     set ranked [lmap entry [lsort -index 0 $rising] {list [expr {abs([lindex $entry 1] - $mean)}] {*}$entry}]
     lassign [lindex [lsort -real -index 0 $ranked] 0] offset pin_name latency
     lappend entries [list $name $pin_name]
-    puts [format "%s: mean latency %.1f ps over %d registers of the top, reference %s at %.1f ps" \
-      $name $mean [llength $latencies] $pin_name $latency]
+    puts [format "%s: mean latency %.1f ps over %d registers of the top (%d more without the edge), reference %s at %.1f ps" \
+      $name $mean [llength $latencies] $unclocked $pin_name $latency]
   }
   set handle [open $output w]
   puts $handle [join $entries "\n"]
@@ -330,8 +337,11 @@ if {$parasitics eq "spef"} {
 puts $handle "clocks $clocks"
 if {[array exists ::port_reference]} {
   foreach name [lsort [array names ::port_reference]] {
-    set pin [get_pins $::port_reference($name)]
-    puts $handle [format "port budgets of %s from %s, latency %.1f ps" $name $::port_reference($name) [clock_arrival $pin rise]]
+    set latency [clock_arrival [get_pins $::port_reference($name)] rise]
+    if {$latency eq ""} {
+      stop "$::port_reference($name) takes no rising edge of $name"
+    }
+    puts $handle [format "port budgets of %s from %s, latency %.1f ps" $name $::port_reference($name) $latency]
   }
 } else {
   puts $handle "port budgets from the mean arrival of every register, the partitions' included"
