@@ -62,7 +62,8 @@ def main():
             rows.append((value, name, direction, check, before[name][index], after[name][index]))
     rows.sort()
 
-    print(f"{args.label}: the {args.rows} worst pins by flat slack (ps), {len(excluded)} pins left out ({', '.join(args.exclude)})")
+    left_out = f", {len(excluded)} pins left out ({', '.join(args.exclude)})" if args.exclude else ""
+    print(f"{args.label}: the {args.rows} worst pins by flat slack (ps){left_out}")
     print(f"{'pin':32} {'side':6} {'check':5} {'view before':>11} {'view after':>10} {'flat':>8}")
     for value, name, direction, check, old, new in rows[:args.rows]:
         print(f"{name:32} {direction:6} {check:5} {old:11.1f} {new:10.1f} {value:8.1f}")

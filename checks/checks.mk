@@ -209,11 +209,6 @@ upper = $(subst s,S,$(subst f,F,$(1)))
 # analysis with the partitions' views, with the views' margin (the SDC) and
 # without it (the SDC with the margin set to nothing), at each mode and
 # corner. A view may read no pin more than 1 ps better than flat timing.
-# The ADC pins are left out: the top's ports drive them, and the flat
-# analysis counts the ports' budgets from the mean clock arrival of every
-# register, the partitions' included, where the SDC and the views' analysis
-# count from the top's own registers (45.9 ps later at SS in trestle_route_8),
-# so their flat slack is not comparable.
 BOUNDARY_REPORTS ?= $(CHECKS_WORK)/boundary_table
 BOUNDARY_RUNS := func-ss func-ff shift-ss shift-ff
 boundary_mode = $(word 1,$(subst -, ,$(1)))
@@ -243,7 +238,7 @@ boundary-table-$(1):
 	  SDC=$$(BOUNDARY_REPORTS)/before_$(call boundary_mode,$(1)).sdc OUTPUT=$$(BOUNDARY_REPORTS)/before_$(1).txt \
 	  $(CHECKS_OPENROAD) checks/view_slack.tcl > $$(BOUNDARY_REPORTS)/before_$(1).log 2>&1 \
 	  || { tail -3 $$(BOUNDARY_REPORTS)/before_$(1).log; exit 1; }
-	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) checks/boundary_table.py --label "$(1)" --exclude 'u_band*/adc_*' --flat $$(BOUNDARY_REPORTS)/flat_$(1).txt \
+	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) checks/boundary_table.py --label "$(1)" --flat $$(BOUNDARY_REPORTS)/flat_$(1).txt \
 	  --before $$(BOUNDARY_REPORTS)/before_$(1).txt --after $$(BOUNDARY_REPORTS)/after_$(1).txt > $$(BOUNDARY_REPORTS)/table_$(1).txt; \
 	  status=$$$$?; tail -1 $$(BOUNDARY_REPORTS)/table_$(1).txt; exit $$$$status
 endef
