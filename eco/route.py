@@ -44,6 +44,30 @@ def wire_shapes(wire):
             yield piece.shape
 
 
+# The path iterator leaves out a wire's patches, the rectangles that the
+# router adds at pads and line ends (RECT in DEF). The decoder gives each
+# patch's layer and point, and the wire's operands after its opcode give
+# the offsets.
+patch_opcode = 14
+
+
+def wire_patches(wire):
+    offsets = [[wire.getData(index + step) for step in range(4)] for index in range(wire.length())
+               if wire.getOpcode(index) & 0x1F == patch_opcode]
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    x, y = 0, 0
+    while True:
+        kind = decoder.next()
+        if kind == odb.dbWireDecoder.END_DECODE:
+            break
+        if kind in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            x, y = decoder.getPoint()
+        elif kind == odb.dbWireDecoder.RECT:
+            left, bottom, right, top = offsets.pop(0)
+            yield decoder.getLayer().getName(), (x + left, y + bottom, x + right, y + top)
+
+
 def via_origin(shape):
     via = shape.getTechVia() or shape.getVia()
     box = via.getBBox()
@@ -59,6 +83,12 @@ def shape_boxes(shape):
     if shape.isVia():
         return via_boxes(*via_origin(shape))
     return [(shape.getTechLayer().getName(), (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))]
+
+
+def wire_boxes(wire):
+    for shape in wire_shapes(wire):
+        yield from shape_boxes(shape)
+    yield from wire_patches(wire)
 
 
 def special_boxes(net):
@@ -191,7 +221,7 @@ for net in block.getNets():
     if net.isSpecial():
         boxes = special_boxes(net)
     elif net.getWire() is not None and net.getName() not in touched:
-        boxes = (item for shape in wire_shapes(net.getWire()) for item in shape_boxes(shape))
+        boxes = wire_boxes(net.getWire())
     else:
         continue
     for layer, box in boxes:
@@ -224,6 +254,12 @@ for inst in block.getInsts():
 # therefore keeps the V1 vias that it had in the base, with the run of base
 # M2 that holds each one, and the router wires the nets from M2 between
 # those runs, which stand in for the pins as the nets' terminals.
+#
+# A run takes in the base wire's patches as well. Without them the pieces of
+# net2764 and _00946_ lost the two patches by which their pads overlapped
+# at (79.767, 28.521) um, and the pads' corners stood 8 nm apart; the
+# router reported nothing, since it does not check one terminal against
+# another (one Corner_Spacing/M2 marker in sign-off's routing check).
 base_cache = {}
 
 
@@ -232,10 +268,8 @@ def base_wiring(net):
     if name not in base_cache:
         vias, m2_boxes = [], []
         if net.getWire() is not None:
+            m2_boxes = [box for layer, box in wire_boxes(net.getWire()) if layer == "M2"]
             for shape in wire_shapes(net.getWire()):
-                for layer, box in shape_boxes(shape):
-                    if layer == "M2":
-                        m2_boxes.append(box)
                 if shape.isVia():
                     via, x, y = via_origin(shape)
                     boxes = dict(via_boxes(via, x, y))
@@ -577,7 +611,7 @@ for net in block.getNets():
     wire = net.getWire()
     if net.isSpecial() or net.getName() in touched or net.getName() in ports or wire is None:
         continue
-    for layer, box in merged([item for shape in wire_shapes(wire) for item in shape_boxes(shape)]):
+    for layer, box in merged(list(wire_boxes(wire))):
         if within(box, reach):
             obstructions.append(odb.dbObstruction_create(block, layers.findLayer(layer), *box))
     guides = [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested(), guide.isJumper(),
