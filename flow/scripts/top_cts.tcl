@@ -353,13 +353,13 @@ proc iterm_arrival {iterm corner} {
 # misses by more than 15 ps is built again from a tap chosen for the target
 # less that error, which takes up the shared loads and stage delays that the
 # estimate leaves out.
-proc hang_memory {pin net target} {
+proc hang_sink {pin net target stem} {
   global memory_stage repeater_step
   set point [pin_point $pin]
   set best 1e30
   foreach candidate [tree_nets $net] {
     set driver [$candidate getFirstOutput]
-    if {$driver eq "NULL" || [regexp {^clkbuf_(partition|memory)_} [[$driver getInst] getName]]} {
+    if {$driver eq "NULL" || [regexp {^clkbuf_(partition|memory|port)_} [[$driver getInst] getName]]} {
       continue
     }
     set arrival [iterm_arrival $driver ss]
@@ -383,18 +383,18 @@ proc hang_memory {pin net target} {
       set feed_tap $tap
     }
   }
-  set output [buffer_run [memory_stem $pin] $feed $feed_tap $point]
+  $pin disconnect
+  set output [buffer_run $stem $feed $feed_tap $point]
   $pin connect $output
   return [$feed getName]
 }
 
-proc memory_stem {pin} {
+proc sink_stem {kind pin} {
   regsub -all {[^A-Za-z0-9_]} [[$pin getInst] getName] _ stem
-  return clkbuf_memory_$stem
+  return clkbuf_${kind}_$stem
 }
 
-proc unhang_memory {pin} {
-  set stem [memory_stem $pin]
+proc unhang_sink {pin stem} {
   $pin disconnect
   for {set i 1} {[set inst [$::block findInst ${stem}_$i]] ne "NULL"} {incr i} {
     odb::dbInst_destroy $inst
@@ -410,7 +410,7 @@ set memory_stage 45.0
 set target [mean_clock_arrival clk_core ss]
 set memory_feeds {}
 foreach {pin net} $memory_pins {
-  dict set memory_feeds $pin [hang_memory $pin $net $target]
+  dict set memory_feeds $pin [hang_sink $pin $net $target [sink_stem memory $pin]]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -418,8 +418,8 @@ foreach {pin net} $memory_pins {
   set error [expr {[memory_arrival $pin ss] - $target}]
   puts [format "memory clock: %s fed from %s, %.1f ps from the registers at SS" [[$pin getInst] getName] [dict get $memory_feeds $pin] $error]
   if {abs($error) > 15.0} {
-    unhang_memory $pin
-    dict set memory_feeds $pin [hang_memory $pin $net [expr {$target - $error}]]
+    unhang_sink $pin [sink_stem memory $pin]
+    dict set memory_feeds $pin [hang_sink $pin $net [expr {$target - $error}] [sink_stem memory $pin]]
   }
 }
 set hung [llength [dict keys $memory_feeds]]
@@ -433,5 +433,91 @@ foreach {pin net} $memory_pins {
     append line [format " %s %.1f ps (registers %.1f)" $corner [memory_arrival $pin $corner] [mean_clock_arrival clk_core $corner]]
   }
   puts $summary $line
+}
+close $summary
+
+# PORT REGISTERS
+# Sign-off holds the registers on port paths within 5% of the period of the
+# mean arrival at every corner. The builder's long-wire repair can leave a
+# whole leaf two stages late: in trestle_route_8 the first register of chain
+# 4, u_dump_buffer.write_pointer[0], came 98 ps after the mean at SS here
+# and 94 ps after routing. A port register more than 30 ps off at SS or FF
+# is hung on a run of its own from the tree, as the memories are.
+proc port_offsets {pin} {
+  global register_means
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] vertices] 0]
+  set offsets {}
+  foreach {clock corners} [::clock_arrival::at_vertex $vertex rise 1] {
+    if {![dict exists $register_means $clock]} {
+      foreach corner {ss ff} {
+        dict set register_means $clock $corner [mean_clock_arrival $clock $corner]
+      }
+    }
+    foreach corner {ss ff} {
+      dict set offsets $corner [expr {[sta::time_sta_ui [dict get $corners $corner]] - [dict get $register_means $clock $corner]}]
+    }
+    return [list $clock $offsets]
+  }
+  return {}
+}
+
+set port_pins {}
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  lappend port_pins [get_property $path endpoint]
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  lappend port_pins [get_property $path startpoint]
+}
+set port_registers {}
+foreach pin $port_pins {
+  if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst $cell]
+  if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]
+      || [set clock_pin [$inst findITerm CLK]] eq "NULL"} {
+    continue
+  }
+  dict set port_registers [$inst getName] $clock_pin
+}
+
+set port_limit 30.0
+set register_means {}
+set moved {}
+dict for {name pin} $port_registers {
+  set measured [port_offsets $pin]
+  if {![llength $measured]} {
+    continue
+  }
+  lassign $measured clock offsets
+  if {abs([dict get $offsets ss]) <= $port_limit && abs([dict get $offsets ff]) <= $port_limit} {
+    continue
+  }
+  set root [[$block findBTerm [get_property [lindex [get_property [get_clocks $clock] sources] 0] name]] getNet]
+  hang_sink $pin $root [dict get $register_means $clock ss] [sink_stem port $pin]
+  lappend moved $name $pin $root $clock $offsets
+}
+detailed_placement
+estimate_parasitics -placement
+set register_means {}
+foreach {name pin root clock offsets} $moved {
+  set error [dict get [lindex [port_offsets $pin] 1] ss]
+  if {abs($error) > 15.0} {
+    unhang_sink $pin [sink_stem port $pin]
+    hang_sink $pin $root [expr {[dict get $register_means $clock ss] - $error}] [sink_stem port $pin]
+  }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+set register_means {}
+set summary [open $report a]
+puts $summary "port registers: [dict size $port_registers], hung on a run of their own: [expr {[llength $moved] / 5}]"
+foreach {name pin root clock offsets} $moved {
+  set after [lindex [port_offsets $pin] 1]
+  puts $summary [format "  %s: %s, SS %+.1f ps and FF %+.1f ps from the mean before, %+.1f and %+.1f after" $name $clock \
+    [dict get $offsets ss] [dict get $offsets ff] [dict get $after ss] [dict get $after ff]]
 }
 close $summary
