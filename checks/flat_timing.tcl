@@ -211,7 +211,7 @@ if {$parasitics eq "spef" && !$scalar_bits} {
 # arrival of the registers that the session sees, which here would include
 # the partitions'. The reference step names the top's own register in a
 # file, and the SDC takes it from port_reference. Without PORT_REFERENCE
-# (the route ECO) the budgets count from every register.
+# the budgets count from every register.
 if {$step eq "check" && $port_reference_file ne ""} {
   set handle [open $port_reference_file]
   set lines [split [string trim [read $handle]] "\n"]

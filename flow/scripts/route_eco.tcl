@@ -307,6 +307,17 @@ if {[llength $hard_blocks]} {
       }
     }
   }
+  # The swaps touch no clock, so the port budgets' reference registers are
+  # named once, as the flat check names them.
+  write_verilog -remove_cells $physical_only $flat_dir/trestle.v
+  foreach corner {slow fast} {
+    catch {exec env MODE=func CORNER=$corner STEP=reference TOP_NETLIST=$flat_dir/trestle.v \
+      TOP_SPEF=$build_dir/5_2_detail_route.spef REPORT_DIR=$flat_dir sta -no_splash -exit $flow_dir/../checks/flat_timing.tcl \
+      >& $flat_dir/reference_$corner.log}
+    if {![file exists $flat_dir/port_reference_func_$corner.txt]} {
+      error "flat timing at $corner named no port reference (see $flat_dir/reference_$corner.log)"
+    }
+  }
   for {set round 1} {$round <= 3} {incr round} {
     write_verilog -remove_cells $physical_only $flat_dir/trestle.v
     set crossings {}
@@ -315,6 +326,7 @@ if {[llength $hard_blocks]} {
       file delete $list
       catch {exec env MODE=func CORNER=$corner TOP_NETLIST=$flat_dir/trestle.v \
         TOP_SPEF=$build_dir/5_2_detail_route.spef REPORT_DIR=$flat_dir CROSSING_LIST=$list \
+        PORT_REFERENCE=$flat_dir/port_reference_func_$corner.txt \
         CROSSING_MARGIN=$flat_hold_margin sta -no_splash -exit $flow_dir/../checks/flat_timing.tcl \
         >& $flat_dir/flat_${corner}_$round.log}
       if {![file exists $list]} {
