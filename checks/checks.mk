@@ -72,8 +72,9 @@ flat-timing-placed: $(FLAT_VIEWS)/band_3_place.v $(FLAT_VIEWS)/trestle_3_place.v
 
 # Passes only if the script stops on a missing SPEF, on a partition
 # netlist that has lost a port, on a partition SPEF that has lost a net
-# (once for each copy), and on a reference file that it cannot read. The
-# placed views serve as the good input.
+# (once for each copy), on a reference file that it cannot read, and in
+# shift on a clock gate whose SE is tied high. The placed views serve as the
+# good input.
 FLAT_SELFTEST := $(CHECKS_WORK)/flat_timing_selftest
 
 flat-timing-selftest: $(FLAT_VIEWS)/band_3_place.v $(FLAT_VIEWS)/trestle_3_place.v
@@ -103,7 +104,14 @@ flat-timing-selftest: $(FLAT_VIEWS)/band_3_place.v $(FLAT_VIEWS)/trestle_3_place
 	  echo "flat_timing.tcl passed a reference file without a register"; exit 1; fi
 	grep -q "^FAIL flat_timing: .*port_reference_cut.txt: cannot read 'clk_core'" $(FLAT_SELFTEST)/func-slow.log \
 	  || { tail -5 $(FLAT_SELFTEST)/func-slow.log; exit 1; }
-	@echo "flat_timing.tcl stopped on a missing SPEF, on a partition port that the top cannot link, on a net without parasitics and on a reference file without a register"
+	awk '/^ *ICGx/ {gate = 1} gate && /\.SE\(/ && !tied {sub(/\.SE\([^)]*\)/, ".SE(1'"'"'b1)"); tied = 1} {print}' \
+	  $(FLAT_VIEWS)/band_3_place.v > $(FLAT_SELFTEST)/band_gate_tied.v
+	cd $(CHECKS_ROOT) && if $(MAKE) -f $(CHECKS)/checks.mk flat-timing-shift-slow FLAT_REPORTS=$(FLAT_SELFTEST) \
+	  FLAT_SETTINGS="$(PLACED_SETTINGS) PARTITION_NETLIST=$(FLAT_SELFTEST)/band_gate_tied.v" > /dev/null 2>&1; then \
+	  echo "flat_timing.tcl passed a clock gate that takes no clock in shift"; exit 1; fi
+	grep -q "^FAIL flat_timing: [0-9]* register clock pins take no rising edge in shift" $(FLAT_SELFTEST)/shift-slow.log \
+	  || { tail -5 $(FLAT_SELFTEST)/shift-slow.log; exit 1; }
+	@echo "flat_timing.tcl stopped on a missing SPEF, on a partition port that the top cannot link, on a net without parasitics, on a reference file without a register and on a clock gate held shut in shift"
 
 # TARGETS
 targets:
