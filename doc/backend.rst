@@ -48,6 +48,8 @@ The branch to the partitions and the balance chains are the top's own nets, and 
 
 The builder can leave a register on a net that also drives tree buffers, one stage ahead of its neighbours and at the end of a long branch wire. In ``trestle_route_2`` the clock pin of ``u_dump_buffer.read_pointer[7]`` hung on such a net 90 um from its driver and saw 100 ps of slew at TT, against the limit of 60 ps. At the top every such register now gets a ``BUFx4`` of its own beside it, driven from the same net, before the partition trees are built. The builder's dummy loads (``clkload*``) drive nothing and do not count as tree buffers. The stage prints each register that it treats, two in ``trestle_route_3``.
 
+Sign-off holds every register on a port path within 5% of the period (55.6 ps) of its clock's mean arrival, at every corner. The builder's long-wire repair can leave a whole leaf two stages deep: in ``trestle_route_8`` the first register of chain 4 (``u_dump_buffer.write_pointer[0]``) sat behind two ``max_length`` buffers below ``clkbuf_3_2_0_clk_core_regs`` and was clocked 97.6 ps after the mean at SS at the tree stage and 94.1 ps after routing. Once the memories are hung, the top's tree stage therefore finds the registers on port paths (from the input ports, with scan enable free, and into the output ports), and hangs each one that lies more than 30 ps from the mean at SS or FF on a run of its own, as the memories are, built again once when it misses the mean at SS by more than 15 ps. On the placed top of ``trestle_route_8`` it moved six of 559 port registers, the chain register to +12.9 ps at SS and +24.1 ps at FF. The reset synchronizers are among them, although their inputs are timed without clock latency and sign-off leaves them out. Clock gates are never moved.
+
 After the tree, the constraints are read again with ``clock_tree_built`` set, so that every port budget refers to the mean clock arrival of the built tree. Setup is then repaired with LVT and SLVT, and hold with LVT buffers and delay cells and a margin of 10 ps. The platform bars the delay cells (``HB1xp67`` to ``HB4xp67``) with its ``*xp*`` pattern, and hold repair takes them back. They halved the partition's hold buffers after the tree, from 6,403 to 3,182, and cost 1 ps of setup. The margin covers the 4 to 6 ps that flat timing at the top costs inside a block, and part of the step from estimated to extracted parasitics. With the scan chains stitched, a margin of 20 ps put a hold buffer on every scan input of the partition, 12,391 buffers against 6,077 at 10 ps, so we kept the smaller margin. The 6,403 buffers of the run before the delay cells drove 2,165 scan inputs, 449 memory write-data inputs and 174 flop data inputs, besides 838 inverters and 151 buffers. A chain that links flops under different leaf buffers sees most of the tree's skew, which is why the scan inputs dominate.
 
 Routing
