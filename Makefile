@@ -83,6 +83,10 @@ layout-trestle: views-band
 SIGNOFF_SOURCES := $(shell find rtl tb tests/cases -type f 2>/dev/null)
 REPORTS := build/signoff
 
+# The included makefiles delete a failed target, which would take a failed
+# run's report with it.
+.PRECIOUS: $(foreach name,band trestle band_b trestle_b,$(REPORTS)/$(name)/report.json)
+
 # signoff_run NAME, CORES, INPUTS
 define signoff_run
 $(REPORTS)/$(1)/report.json: $(3) signoff/$(1).toml $(SIGNOFF_SOURCES)
