@@ -68,22 +68,21 @@ set setup_margin 0
 # timing read a partition capture 11.5 ps worse than the top's own run.
 set partition_hold_uncertainty 60
 set partition_early_derate 0.80
-# The ADC inputs take 60 ps more hold margin in that repair. With 30 ps,
-# trestle_route_9 missed hold at FF by 11.9 ps in sign-off from adc2_q[0]
-# into u_band2: the router took the east half of the partitions' clock
-# branch on M4 and the west half on M6, so u_band2 and u_band3 were clocked
-# about 28 ps after u_band0 and u_band1 at FF, where the tree stage had them
-# within 2 ps. So do the clk_core chain inputs, which reach the first
-# register of a chain through an input buffer and a wire or two: in the
-# first build of trestle_route_8 three of them missed hold at FF after the
-# route ECO (scan_in[2] into u_code_memory.read_high_select[1] by 6.6 ps),
-# their registers clocked about 73 ps after the mean arrival. Their minimum
-# input delay in the SDC of both modes is 0, to which the repair sets them
-# back.
+# The ADC inputs take 30 ps more hold margin in that repair: the flat figure
+# of trestle_route_6 (-8.7 ps at FF) and its sign-off figure (-0.6 ps), with
+# 20 ps to spare. So do the clk_core chain inputs, which reach the first
+# register of a chain through an input buffer and a wire or two: in the first
+# build of trestle_route_8 three of them missed hold at FF after the route ECO
+# (scan_in[2] into u_code_memory.read_high_select[1] by 6.6 ps), their
+# registers clocked about 73 ps after the mean arrival. Their minimum input
+# delay in the SDC of both modes is 0, to which the repair sets them back.
+# More margin does not help where the extracted top clocks its registers
+# earlier than this stage estimates: in trestle_route_9 they came 65 ps
+# earlier at FF, and 60 ps changed no ADC path.
 set partition_port_hold_ports {adc0_* adc1_* adc2_* adc3_* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}
 set partition_port_hold_clock clk_core
 set partition_port_hold_sdc_min 0
-set partition_port_hold_margin 60
+set partition_port_hold_margin 30
 
 # CLOCK WIRES
 # Resistance in ohm/um and capacitance in F/um of the top's own branch to
