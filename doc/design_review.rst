@@ -167,7 +167,7 @@ Release 1.0 (commit 915c48a) ended SIGNOFF PASS at both levels in both revisions
      - The partition's timing views carry no derates, and the top was repaired and signed off against them. A check at a partition pin read up to about 14 ps kinder than the flat analysis.
      - high
      - ``checks/view_margin.tcl`` measures on the partition, for every pin, what the derates add to the check of an input and how early an output can be against the view's table. The top's SDC gives the views the largest figure of each kind with some room (Partition views in the back-end note): 45 ps more setup and 30 ps more hold uncertainty on their clock pins, and an early cell derate of 0.84 on their arcs. Flow repair and sign-off both read it.
-     - ``make checks`` (view margin on both revisions of the partition); ``make -f checks/checks.mk boundary-table`` (the 20 worst pins at each mode and corner, view slack before and after against flat, ``runs/boundary_table_8.txt``; the ADC pins are left out, because the flat analysis counts the top's port budgets from another reference); the flat check
+     - ``make checks`` (view margin on both revisions of the partition); ``make -f checks/checks.mk boundary-table`` (the 20 worst pins at each mode and corner, view slack before and after against flat, ``runs/boundary_table_8.txt``, where the ADC pins were left out until the flat analysis counted the top's port budgets from the top's own registers, ``runs/boundary_table_9.txt`` with them); the flat check
    * - D2
      - ``u_band0/dump_data[36]`` into the dump ingress missed hold at SS by 4.8 ps flat where the view read +26.8 ps.
      - medium
@@ -203,3 +203,49 @@ Release 1.0 (commit 915c48a) ended SIGNOFF PASS at both levels in both revisions
      - low
      - The table took them from this machine's whole run (``runs/signoff.csv`` at commit abd3cab: setup 0.02824 ns, hold 0.00604 ns). The other figures came from a build elsewhere (D7). Every figure of the new table names its run.
      - README
+
+
+Findings of the fourth and fifth rebuilds
+-----------------------------------------
+
+The fourth rebuild (``runs/rebuild_8.rst``) left three items open, and the fifth (``runs/rebuild_9.rst``) found one more. Their outcomes are in ``runs/rebuild_9.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A port register of the top, the first of chain 4, sat on a leaf two long-wire buffers deep and was clocked 94.1 ps after the mean at SS, against 55.6 ps.
+     - high
+     - The tree stage hangs each port register more than 30 ps from the mean at SS or FF on a run of its own.
+     - the tree stage report and the clocks check of ``trestle_route_9``
+   * - E2
+     - Revision B's ECO left one M2 corner-spacing marker that its router does not report.
+     - medium
+     - The ECO's router read the base wires without their patch rectangles, so two landing pads lost the patches by which they overlapped. It now keeps them.
+     - the routing check of revision B on ``band_route_9``
+   * - E3
+     - The flat check counted the top's port budgets from the mean of every register, the partitions' included, and failed the top's chain inputs where the top's sign-off passed.
+     - medium
+     - The flat check names the top's own reference registers in a first session, and the SDC takes them when they are named. The route ECO's flat analysis does the same.
+     - ``make -f checks/checks.mk flat-timing`` and its self-test
+   * - E4
+     - In shift mode OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, so the flat check timed the shift paths of the ungated registers only (10,618 of 34,578 clk_core registers).
+     - medium
+     - In shift mode the flat check moves the scan enable's value from the port to the scan flops and other loads, and leaves the clock gates' enable free. It stops when a register sees no rising edge or a scan flop is not held in shift.
+     - ``make -f checks/checks.mk flat-timing`` and its self-test
+   * - E5
+     - The router took the east half of the partitions' clk_core branch on M4 and the west half on M6, so ``u_band2`` and ``u_band3`` were clocked 28 ps after the others at FF. Their ADC inputs missed hold at FF by 11.8 ps in sign-off.
+     - high
+     - Not fixed. More hold margin on these inputs at global route (60 ps against 30) did not move the miss, since that stage estimates the top's registers 65 ps later at FF than extraction. To be tried: the branch kept on the upper layers, the global route's register tree estimated from a routed top, or delay added on these inputs in the route ECO.
+     - open: ``signoff/pending``; ``runs/rebuild_9.rst`` (``trestle_route_9b``)
+   * - E6
+     - ``make`` deleted a failed sign-off run's report, since the included makefiles set ``.DELETE_ON_ERROR``.
+     - low
+     - The reports are marked precious.
+     - ``Makefile``

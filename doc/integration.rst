@@ -271,12 +271,9 @@ Known limits
    * - LVS traces metal and vias to the cells' pins, since the kit has no LVS deck. The kit has no antenna rules
      - clean
      - ``trestle_route_7``, ``band_route_7``
-   * - The project's flat check reads the top's port budgets against the mean clock arrival of every register, the partitions' included, not of the top's own as the SDC defines them, so it misses hold on the top's chain inputs where the top's sign-off passes. Every path across the partitions' pins passes flat timing
-     - hold -26.2 ps at SS in functional mode (``scan_in[5]`` into the first register of its chain; +19.7 ps in the top's own analysis)
-     - ``trestle_route_8`` with ``band_route_8``
-   * - The metal-only ECO of revision B leaves one M2 corner-spacing marker that its router does not report
-     - one marker, between ``net2764`` and ``_00946_`` at (79.767, 28.521) um in the partition
-     - eco_b on ``band_route_8``
+   * - The top of ``trestle_route_9`` misses hold at FF on the ADC inputs of ``u_band2`` and ``u_band3``, whose clock pins the router left 28 ps after those of ``u_band0`` and ``u_band1``. The hand-off below is of ``trestle_route_8``, which met it (hold +0.3 ps)
+     - hold -11.8 ps at FF in sign-off, 13 endpoints; flat timing passes there (+3.4 ps at FF across the partitions' pins)
+     - ``trestle_route_9`` with ``band_route_9``
    * - Supply analysis is static only, and current density is not judged
      - largest current in one VDD segment 1.64 mA
      - ``trestle_route_4``

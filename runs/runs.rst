@@ -17,6 +17,50 @@ Each row is one run of the flow that decided something. Slack is at SS in functi
      - Area
      - Commit
      - Record
+   * - band_route_9
+     - band
+     - GDS by make signoff from a clean clone (fifth rebuild), whole sign-off run: SIGNOFF PASS; the same layout as band_route_8
+     - +52.6 ps (worst corner)
+     - 0
+     - +6.2 ps (worst corner)
+     - 0
+     - clean
+     - core 16,528 um2 (fixed), cells 6,395 um2
+     - da662e5
+     - ``rebuild_9.rst``
+   * - eco_b on band_route_9
+     - band_b
+     - metal-only ECO and whole sign-off run: SIGNOFF PASS
+     - +52.6 ps (worst corner)
+     - 0
+     - +6.3 ps (worst corner)
+     - 0
+     - clean
+     - as band_route_9
+     - da662e5, on band_route_9
+     - ``rebuild_9.rst``
+   * - trestle_route_9
+     - trestle
+     - GDS by make signoff from a clean clone (fifth rebuild), whole sign-off run: SIGNOFF FAIL on hold at FF on the ADC inputs of two partitions; port skew passes; the project's checks pass
+     - +18.9 ps (worst corner)
+     - 0
+     - -11.8 ps (FF)
+     - 0
+     - clean
+     - die 167,896 um2
+     - da662e5
+     - ``rebuild_9.rst``
+   * - trestle_route_9b
+     - trestle
+     - copy of trestle_route_9 from its tree stage, global route to GDS with 60 ps of hold margin on the ADC and chain inputs (commit 50236cd, stage scripts run by hand); the flow's final report only: the same hold misses at FF
+     - +13.7 ps (SS)
+     - 0
+     - -9.6 ps (FF, flow's report)
+     - 0
+     - clean
+     - die 167,896 um2
+     - 50236cd
+     - ``rebuild_9.rst``
    * - band_route_8
      - band
      - GDS by make signoff from a clean clone (fourth rebuild, new half-band), whole sign-off run: SIGNOFF PASS
