@@ -217,11 +217,15 @@ upper = $(subst s,S,$(subst f,F,$(1)))
 # analysis with the partitions' views, with the views' margin (the SDC) and
 # without it (the SDC with the margin set to nothing), at each mode and
 # corner. A view may read no pin more than 1 ps better than flat timing.
+# The views' sessions count the port budgets from the registers that the
+# flat run of the same mode and corner names, and in shift free the clock
+# gates' SE as it does (checks/top_timing.tcl).
 BOUNDARY_REPORTS ?= $(CHECKS_WORK)/boundary_table
 BOUNDARY_RUNS := func-ss func-ff shift-ss shift-ff
 boundary_mode = $(word 1,$(subst -, ,$(1)))
 boundary_corner = $(word 2,$(subst -, ,$(1)))
 boundary_flat_corner = $(if $(filter ss,$(call boundary_corner,$(1))),slow,fast)
+boundary_reference = $(BOUNDARY_REPORTS)/flat/port_reference_$(call boundary_mode,$(1))_$(call boundary_flat_corner,$(1)).txt
 
 define boundary_run
 .PHONY: boundary-table-$(1)
@@ -235,14 +239,16 @@ boundary-table-$(1):
 	  || { tail -3 $$(BOUNDARY_REPORTS)/flat_$(1).log; exit 1; }
 	cd $(CHECKS_ROOT) && MODE=$(call boundary_mode,$(1)) CORNER=$(call boundary_flat_corner,$(1)) \
 	  REPORT_DIR=$$(BOUNDARY_REPORTS)/flat BOUNDARY_SLACKS=$$(BOUNDARY_REPORTS)/flat_$(1).txt \
-	  PORT_REFERENCE=$$(BOUNDARY_REPORTS)/flat/port_reference_$(call boundary_mode,$(1))_$(call boundary_flat_corner,$(1)).txt \
+	  PORT_REFERENCE=$(call boundary_reference,$(1)) \
 	  $(CHECKS_STA) checks/flat_timing.tcl >> $$(BOUNDARY_REPORTS)/flat_$(1).log 2>&1 || true
 	@test -s $$(BOUNDARY_REPORTS)/flat_$(1).txt || { tail -3 $$(BOUNDARY_REPORTS)/flat_$(1).log; exit 1; }
 	cd $(CHECKS_ROOT) && LEVEL=trestle BUILD_DIR=build/trestle CORNER=$(call boundary_corner,$(1)) \
+	  MODE=$(call boundary_mode,$(1)) PORT_REFERENCE=$(call boundary_reference,$(1)) \
 	  SDC=flow/constraints/trestle_$(call boundary_mode,$(1)).sdc OUTPUT=$$(BOUNDARY_REPORTS)/after_$(1).txt \
 	  $(CHECKS_OPENROAD) checks/view_slack.tcl > $$(BOUNDARY_REPORTS)/after_$(1).log 2>&1 \
 	  || { tail -3 $$(BOUNDARY_REPORTS)/after_$(1).log; exit 1; }
 	cd $(CHECKS_ROOT) && LEVEL=trestle BUILD_DIR=build/trestle CORNER=$(call boundary_corner,$(1)) \
+	  MODE=$(call boundary_mode,$(1)) PORT_REFERENCE=$(call boundary_reference,$(1)) \
 	  SDC=$$(BOUNDARY_REPORTS)/before_$(call boundary_mode,$(1)).sdc OUTPUT=$$(BOUNDARY_REPORTS)/before_$(1).txt \
 	  $(CHECKS_OPENROAD) checks/view_slack.tcl > $$(BOUNDARY_REPORTS)/before_$(1).log 2>&1 \
 	  || { tail -3 $$(BOUNDARY_REPORTS)/before_$(1).log; exit 1; }
