@@ -41,6 +41,9 @@ proc read_port_references {file} {
 # Every clock needs its reference, every reference its clock, and each
 # reference the clock's rising edge. Returns a line for each clock.
 proc port_reference_latencies {file} {
+  # OpenSTA crashes on a pin's arrival before anything has built the
+  # timing graph, so the design is timed first.
+  worst_slack -max
   set clock_names [lmap clock [all_clocks] {get_name $clock}]
   foreach name $clock_names {
     if {![info exists ::port_reference($name)]} {
