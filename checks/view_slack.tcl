@@ -61,6 +61,7 @@ if {$mode eq "shift"} {
   puts [join $lines "\n"]
 }
 
+# Reference latencies
 if {[catch {port_reference_latencies $port_reference_file} lines]} {
   stop $lines
 }
