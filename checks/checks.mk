@@ -233,7 +233,7 @@ boundary-table-$(1):
 	@mkdir -p $$(BOUNDARY_REPORTS)/flat
 	sed -e 's/^set view_setup_margin .*/set view_setup_margin 0/' -e 's/^set view_hold_margin .*/set view_hold_margin 0/' \
 	  -e 's/^set view_early_derate .*/set view_early_derate 0.95/' \
-	  $(CHECKS_ROOT)/flow/constraints/trestle_$(call boundary_mode,$(1)).sdc > $$(BOUNDARY_REPORTS)/before_$(call boundary_mode,$(1)).sdc
+	  $(CHECKS_ROOT)/flow/constraints/trestle_$(call boundary_mode,$(1)).sdc > $$(BOUNDARY_REPORTS)/before_$(1).sdc
 	cd $(CHECKS_ROOT) && MODE=$(call boundary_mode,$(1)) CORNER=$(call boundary_flat_corner,$(1)) STEP=reference \
 	  REPORT_DIR=$$(BOUNDARY_REPORTS)/flat $(CHECKS_STA) checks/flat_timing.tcl > $$(BOUNDARY_REPORTS)/flat_$(1).log 2>&1 \
 	  || { tail -3 $$(BOUNDARY_REPORTS)/flat_$(1).log; exit 1; }
@@ -249,7 +249,7 @@ boundary-table-$(1):
 	  || { tail -3 $$(BOUNDARY_REPORTS)/after_$(1).log; exit 1; }
 	cd $(CHECKS_ROOT) && LEVEL=trestle BUILD_DIR=build/trestle CORNER=$(call boundary_corner,$(1)) \
 	  MODE=$(call boundary_mode,$(1)) PORT_REFERENCE=$(call boundary_reference,$(1)) \
-	  SDC=$$(BOUNDARY_REPORTS)/before_$(call boundary_mode,$(1)).sdc OUTPUT=$$(BOUNDARY_REPORTS)/before_$(1).txt \
+	  SDC=$$(BOUNDARY_REPORTS)/before_$(1).sdc OUTPUT=$$(BOUNDARY_REPORTS)/before_$(1).txt \
 	  $(CHECKS_OPENROAD) checks/view_slack.tcl > $$(BOUNDARY_REPORTS)/before_$(1).log 2>&1 \
 	  || { tail -3 $$(BOUNDARY_REPORTS)/before_$(1).log; exit 1; }
 	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) checks/boundary_table.py --label "$(1)" --flat $$(BOUNDARY_REPORTS)/flat_$(1).txt \

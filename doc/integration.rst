@@ -274,6 +274,9 @@ Known limits
    * - The top of ``trestle_route_9`` misses hold at FF on the ADC inputs of ``u_band2`` and ``u_band3``, whose clock pins the router left 28 ps after those of ``u_band0`` and ``u_band1``. The hand-off below is of ``trestle_route_8``, which met it (hold +0.3 ps)
      - hold -11.8 ps at FF in sign-off, 13 endpoints; flat timing passes there (+3.4 ps at FF across the partitions' pins)
      - ``trestle_route_9`` with ``band_route_9``
+   * - In shift mode OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, so the flow's own shift reports (``reports/final_shift.txt``) time only the top's ungated registers and take their port budgets' reference from them. The project's flat check and boundary table free the gates' enable and hold the scan flops in shift instead; the sign-off command times the gated registers itself
+     - 322 of 6,054 clk_core register clock pins of the top take the rising edge in the flow's shift analysis
+     - ``trestle_route_9``
    * - Supply analysis is static only, and current density is not judged
      - largest current in one VDD segment 1.64 mA
      - ``trestle_route_4``

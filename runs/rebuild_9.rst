@@ -111,7 +111,16 @@ In shift mode the check of this commit times only the registers that see a risin
 
 The worst shift paths now end on data pins: ASAP7's scan flop has a setup and hold check on D with no condition on SE, so OpenSTA times D in shift too. They are the functional mode's paths, at the same slack.
 
-FIXME_BOUNDARY
+The boundary table (``make -f checks/checks.mk boundary-table``, ``runs/boundary_table_9.txt``) now takes the ADC pins in, since the flat side counts from the top's registers. At commit 1da3736 it passed in functional mode and failed in shift mode, because the view side still counted the port budgets from the mean of the 312 top registers that see a rising edge in shift (``spare_7_4_14``, 25.2 ps after the flat side's reference at SS), and left the gated ones untimed::
+
+    FAIL boundary_table shift-ss: 19 of the 20 worst pin checks read more than 1.0 ps better with the views than flat, worst u_band3/adc_i[1] hold 121.3 against 96.8 ps
+
+The view side now takes the flat run's reference registers and frees the clock gates in shift as the flat check does (commit 2b71319), and all four runs pass::
+
+    PASS boundary_table func-ss: none of the 20 worst pin checks reads more than 1.0 ps better with the views than flat
+    PASS boundary_table shift-ff: none of the 20 worst pin checks reads more than 1.0 ps better with the views than flat
+
+Beyond the 20 worst pins, 18 setup checks at SS read 4.5 to 16.9 ps better with the views, all with at least 482 ps of flat slack in functional mode (``u_band1/code_rsp_chips[11]`` lowest) and 8,878 ps in shift; they were not looked into. At FF the views read the ADC inputs of ``u_band2`` and ``u_band3`` at -11.8 ps where flat timing reads +3.4 ps, so there the views' margin is the stricter judge.
 
 Before and after
 ----------------
