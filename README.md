@@ -76,7 +76,7 @@ The project needs the `signoff` command, which is its sign-off and is configured
 make test
 ```
 
-runs the model's tests, the four-state simulation of both levels with its self-test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement with its floorplan check (and the check's own self-test), and `signoff run --early` on the placed partition and on the top's synthesized netlist. `.ci/run` installs what is missing and calls it. On a clean checkout, with an empty environment, it passed at commit c87d151 in 20 minutes (1,189 s) beside two layout runs, and at commit 04d83e6 in 15 minutes (898 s) alone on the machine, and took 18 minutes alone at commit 482d757, most of it in the mutant runs and the partition's placement; at commit 60c5b54 the partition's grid and spare stages wrote the same databases there, byte for byte, as the build of `band_route_4`. Other targets: `make place-band`, `make synth-trestle`, `make -C flow trestle-place` (which first writes the partition's abstract views), and `make cases`, which regenerates the bench vectors from the model.
+runs the model's tests, the four-state simulation of both levels with its self-test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement with its floorplan check (and the check's own self-test), and `signoff run --early` on the placed partition and on the top's synthesized netlist. `.ci/run` installs what is missing and calls it. On a clean checkout, with an empty environment, it passed at commit 07dd46b in 14 minutes (832 s), at commit c87d151 in 20 minutes (1,189 s) beside two layout runs, and at commit 04d83e6 in 15 minutes (898 s) alone on the machine, and took 18 minutes alone at commit 482d757, most of it in the mutant runs and the partition's placement; at commit 60c5b54 the partition's grid and spare stages wrote the same databases there, byte for byte, as the build of `band_route_4`. Other targets: `make place-band`, `make synth-trestle`, `make -C flow trestle-place` (which first writes the partition's abstract views), and `make cases`, which regenerates the bench vectors from the model.
 
 `make signoff` builds both levels from the RTL to GDS, writes the partition's views from its routed database, runs the sign-off command on each level with `--record`, builds revision B of the partition and the top around it (`make band_b trestle_b`, from `eco/eco.mk`) and judges both, and then runs the project's own checks: four-state simulation, flat timing at both corners in both modes, the targets, the chain output gates, the shift simulation through every chain of all four final netlists (`make scan-shift-final`) and the layer XOR of the two tops (`make gds-xor-top`). Each whole run is a target of its own report, so after a fix make judges again only what the fix touched; `make -k -j4 signoff` shows every result and runs the partition's sign-off and revision B beside the top's layout. Thread counts are pinned in the settings and the Makefile, and `make tool-versions` stops the layout when a tool on PATH differs from `flow/tool_versions.txt`, since a layout repeats only with the same programs. In the fourth rebuild the top took 55 minutes of detailed route on twelve threads; a whole run takes 15 to 25 minutes for a partition and 40 to 50 minutes for a top. The fifth rebuild's `make -k -j4 signoff` took 2 h 26 min, and its project checks another 31 minutes. The checks include the views' margin (`checks/view_margin.tcl` on both revisions of the partition). Other reports: `make -f checks/checks.mk boundary-table` compares the views' slack with flat timing at every partition pin, `make -f checks/checks.mk handoff-margin` measures on the hand-off the margin that the chip's analysis must add at the block's pins, and `make -C flow clock-calibration` and `make -C flow wire-calibration` write the reports from which the top's clock wire values are chosen.
 
