@@ -44,7 +44,7 @@ own_trestle_2_2_macros := $(SCRIPTS)/top_macro_place.tcl
 own_trestle_2_3_pins := $(SCRIPTS)/top_pin_place.tcl
 own_trestle_2_5_pdn := $(SCRIPTS)/top_pdn.tcl
 own_trestle_4_cts := $(SCRIPTS)/top_cts.tcl $(SCRIPTS)/top_wires.tcl
-own_trestle_5_1_global_route := $(SCRIPTS)/top_wires.tcl
+own_trestle_5_1_global_route := $(SCRIPTS)/top_wires.tcl $(SCRIPTS)/top_branch_layers.tcl
 own_trestle_5_3_route_eco := $(SCRIPTS)/top_wires.tcl $(SCRIPTS)/top_clock_swap.tcl
 
 define level

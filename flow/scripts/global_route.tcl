@@ -142,6 +142,19 @@ if {$antenna_nets > 0} {
   error "$antenna_nets nets break the antenna rules, and the library has no diode"
 }
 
+# BRANCH LAYERS
+# The top's branch to the partitions takes one horizontal layer in both
+# halves (top_branch_layers.tcl).
+if {[llength $hard_blocks]} {
+  source $flow_dir/scripts/top_branch_layers.tcl
+  lassign [lift_branch_guides M4 M6] nets runs length
+  set line [format "branch layers: %d runs of %d nets moved from M4 to M6, %.1f um" $runs $nets $length]
+  puts $line
+  set handle [open $report a]
+  puts $handle $line
+  close $handle
+}
+
 # REPORTS
 report_worst_slack -max -digits 1 >> $report
 report_tns -max -digits 1 >> $report
