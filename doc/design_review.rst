@@ -208,7 +208,7 @@ Release 1.0 (commit 915c48a) ended SIGNOFF PASS at both levels in both revisions
 Findings of the fourth and fifth rebuilds
 -----------------------------------------
 
-The fourth rebuild (``runs/rebuild_8.rst``) left three items open, and the fifth (``runs/rebuild_9.rst``) found one more. Their outcomes are in ``runs/rebuild_9.rst``.
+The fourth rebuild (``runs/rebuild_8.rst``) left three items open, and the fifth (``runs/rebuild_9.rst``) found one more. Their outcomes are in ``runs/rebuild_9.rst``, and that of E5 in ``runs/rebuild_10.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -242,8 +242,8 @@ The fourth rebuild (``runs/rebuild_8.rst``) left three items open, and the fifth
    * - E5
      - The router took the east half of the partitions' clk_core branch on M4 and the west half on M6, so ``u_band2`` and ``u_band3`` were clocked 28 ps after the others at FF. Their ADC inputs missed hold at FF by 11.8 ps in sign-off.
      - high
-     - Not fixed. More hold margin on these inputs at global route (60 ps against 30) did not move the miss, since that stage estimates the top's registers 65 ps later at FF than extraction. To be tried: the branch kept on the upper layers, the global route's register tree estimated from a routed top, or delay added on these inputs in the route ECO.
-     - open: ``signoff/pending``; ``runs/rebuild_9.rst`` (``trestle_route_9b``)
+     - More hold margin on these inputs at global route (60 ps against 30) did not move the miss, since that stage estimates the top's registers 65 ps later at FF than extraction. The global route stage now moves the branch's long M4 guides to M6, so that both halves run on one layer (``top_branch_layers.tcl``, Clock tree in the back-end note).
+     - the sign-off of ``trestle_route_9c`` (slack, clocks and electrical) and of the sixth rebuild (``runs/rebuild_10.rst``)
    * - E6
      - ``make`` deleted a failed sign-off run's report, since the included makefiles set ``.DELETE_ON_ERROR``.
      - low

@@ -271,9 +271,9 @@ Known limits
    * - LVS traces metal and vias to the cells' pins, since the kit has no LVS deck. The kit has no antenna rules
      - clean
      - ``trestle_route_7``, ``band_route_7``
-   * - The top of ``trestle_route_9`` misses hold at FF on the ADC inputs of ``u_band2`` and ``u_band3``, whose clock pins the router left 28 ps after those of ``u_band0`` and ``u_band1``. The hand-off below is of ``trestle_route_8``, which met it (hold +0.3 ps)
-     - hold -11.8 ps at FF in sign-off, 13 endpoints; flat timing passes there (+3.4 ps at FF across the partitions' pins)
-     - ``trestle_route_9`` with ``band_route_9``
+   * - The top's clock branch to the partitions is held on M6 after global routing; the tree stage still estimates it with a wire value fitted to mixed M4 and M6 routes, so after routing the partitions are clocked before the top's registers at SS
+     - clk_core: partitions 39.8 ps before the top's registers at SS and 1.8 ps after at FF; the four partition pins within 10.9 ps at FF
+     - ``trestle_route_10``
    * - In shift mode OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, so the flow's own shift reports (``reports/final_shift.txt``) time only the top's ungated registers and take their port budgets' reference from them. The project's flat check and boundary table free the gates' enable and hold the scan flops in shift instead; the sign-off command times the gated registers itself
      - 322 of 6,054 clk_core register clock pins of the top take the rising edge in the flow's shift analysis
      - ``trestle_route_9``
@@ -290,7 +290,7 @@ Known limits
 Run figures
 -----------
 
-Revision A is ``trestle_route_8`` around ``band_route_8``, built by ``make signoff`` from a clean clone (the fourth rebuild, ``runs/rebuild_8.rst``, commit 877856e for the top from its global route on), and revision B is the ECO on ``band_route_8`` with the same top. The verdicts of the whole sign-off runs are in the README; the partition of revision B fails on one routing marker. Figures not measured again on these layouts name their run. Timing figures are measured on extracted parasitics. Outline, keep-out and bump sites are the same as in ``trestle_route_4``, since the partition's outline is fixed.
+Release 1.1 hands off ``trestle_route_10`` around ``band_route_10`` (revision A) and the ECO on ``band_route_10`` with the same top (revision B), built by ``make signoff`` from a clean clone (the sixth rebuild, ``runs/rebuild_10.rst``, commit bbdd735). ``band_route_10`` is the same layout as ``band_route_8``, byte for byte, and ``trestle_route_10`` differs from ``trestle_route_8`` in its routing and its route ECO. The figures below were measured on ``trestle_route_8`` around ``band_route_8`` (the fourth rebuild, ``runs/rebuild_8.rst``) unless a row names another run; they were not measured again on ``trestle_route_10``. The verdicts of the whole sign-off runs are in the README. Timing figures are measured on extracted parasitics. Outline, keep-out and bump sites are the same as in ``trestle_route_4``, since the partition's outline is fixed.
 
 .. list-table::
    :header-rows: 1

@@ -17,6 +17,39 @@ Each row is one run of the flow that decided something. Slack is at SS in functi
      - Area
      - Commit
      - Record
+   * - band_route_10
+     - band
+     - GDS by make signoff from a clean clone (sixth rebuild), whole sign-off run: SIGNOFF PASS; the same layout as band_route_9 and band_route_8; release bars: SIGNOFF PASS
+     - +52.6 ps (worst corner)
+     - 0
+     - +6.2 ps (worst corner)
+     - 0
+     - clean
+     - core 16,528 um2 (fixed), cells 6,395 um2
+     - bbdd735
+     - ``rebuild_10.rst``
+   * - eco_b on band_route_10
+     - band_b
+     - metal-only ECO and whole sign-off run: SIGNOFF PASS; release bars: SIGNOFF PASS
+     - +52.6 ps (worst corner)
+     - 0
+     - +6.3 ps (worst corner)
+     - 0
+     - clean
+     - as band_route_10
+     - bbdd735, on band_route_10
+     - ``rebuild_10.rst``
+   * - trestle_route_10
+     - trestle
+     - GDS by make signoff from a clean clone (sixth rebuild), whole sign-off run: SIGNOFF PASS, and revision B's top SIGNOFF PASS; the same database as trestle_route_9c
+     - +19.5 ps (worst corner)
+     - 0
+     - +5.8 ps (SS), +6.0 ps (FF)
+     - 0
+     - clean
+     - die 167,896 um2
+     - bbdd735
+     - ``rebuild_10.rst``
    * - band_route_9
      - band
      - GDS by make signoff from a clean clone (fifth rebuild), whole sign-off run: SIGNOFF PASS; the same layout as band_route_8
@@ -61,6 +94,17 @@ Each row is one run of the flow that decided something. Slack is at SS in functi
      - die 167,896 um2
      - 50236cd
      - ``rebuild_9.rst``
+   * - trestle_route_9c
+     - trestle
+     - copy of trestle_route_9 from its global route, with the branch's M4 guides moved to M6 (commit bbdd735, stage scripts run by hand), detailed route to GDS; sign-off run of slack, clocks and electrical only: all three pass but for the stale pending row of the ADC miss, which the run asked to remove
+     - +19.5 ps (SS)
+     - 0
+     - +5.8 ps (SS), +6.0 ps (FF)
+     - 0
+     - 0 router markers; drc not run
+     - die 167,896 um2
+     - bbdd735
+     - ``rebuild_10.rst``
    * - band_route_8
      - band
      - GDS by make signoff from a clean clone (fourth rebuild, new half-band), whole sign-off run: SIGNOFF PASS

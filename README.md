@@ -2,17 +2,19 @@
 
 TRESTLE-BB is the baseband tracking array of a four-band GNSS receiver, in ASAP7 at 900 MHz. Four copies of the hardened partition `band` each take a 3-bit I/Q sigma-delta ADC pair at 900 Msps, mix it to baseband, decimate it by 12 to 75 Msps (comb by 2, minimum-phase IIR by 3, half-band by 2) and correlate it for 48 channels with four correlator lanes, using 2 x 64x256 state SRAMs. The top, `trestle`, holds the shared memory codes (8 x 256x128 SRAMs behind a four-way arbiter), corrects every dump for the decimator's group delay, and streams records from a 512-record dump buffer (2 x 256x256 SRAMs) over 64-bit AXI4-Stream. A 16-bit register ring on its own clock reaches every level.
 
-![trestle, routed (trestle_route_9), with the four partitions along the south edge](runs/trestle_route.png)
+![trestle, routed (trestle_route_10), with the four partitions along the south edge](runs/trestle_route.png)
 
-The design is not signed off. A fifth rebuild by `make signoff`, run once from a clean clone at commit da662e5 and not restarted (`band_route_9`, revision B on it, `trestle_route_9`; record in [runs/rebuild_9.rst](runs/rebuild_9.rst)), gave:
+Release 1.1 is commit bbdd735, and it is signed off under the specification's rule (Verification and sign-off). A sixth rebuild by `make signoff`, run once from a clean clone at that commit with an empty build folder and not restarted (`band_route_10`, revision B on it, `trestle_route_10`; record in [runs/rebuild_10.rst](runs/rebuild_10.rst)), gave:
 
-- `band`: SIGNOFF PASS, 28 checks passed (setup +52.6 ps, hold +6.2 ps). The layout is the same as `band_route_8`, byte for byte.
+- `band`: SIGNOFF PASS, 28 checks passed (setup +52.6 ps, hold +6.2 ps). The layout is the same as `band_route_8` and `band_route_9`, byte for byte.
 - `band_b` (revision B of the partition): SIGNOFF PASS, 29 checks passed.
-- `trestle`: SIGNOFF FAIL on slack alone: hold -11.8 ps at FF on 13 ADC inputs of `u_band2` and `u_band3`, whose clock pins the router left 28 ps after those of `u_band0` and `u_band1`. Setup +18.9 ps, and the other 28 checks pass, port skew included.
-- `trestle_b` (the same top with revision B's partition): SIGNOFF FAIL on the same hold miss; levels now passes.
-- The project's checks all pass on these layouts, started by their make targets because `make signoff` stops before them once a level fails. Flat timing passes the whole block at both corners in both modes (functional hold +6.7 ps at SS and +3.4 ps at FF), with the port budgets now counted from the top's own registers.
+- `trestle`: SIGNOFF PASS, 29 checks passed (setup +19.5 ps, hold +5.8 ps at SS and +6.0 ps at FF).
+- `trestle_b` (the same top with revision B's partition): SIGNOFF PASS, 29 checks passed.
+- `make signoff` then ran the project's checks, and all passed: four-state simulation, flat timing of the whole block at both corners in both modes (hold +5.8 ps at SS and +6.0 ps at FF; across the partitions' pins +71.1 ps and +39.5 ps), the targets, the chain output gates, the views' margin, the shift simulation of all four final netlists and the layer XOR of the two tops.
 
-The hold miss is listed in `signoff/pending`. A larger hold margin on those inputs at global route, tried on a copy of the build, did not move it, because that stage estimates the top's registers 65 ps later at FF than extraction does; the record names the fixes still to try. No release was cut, and release 1.0 stays the last release.
+`make handoff` then ran on the same build folder (24 files for revision A, 28 for revision B), and `make release` passed the release bars at `band` (29 checks), `band_b` (30) and `trestle` (30). The release run of `trestle_b` was killed by the out-of-memory killer while it ran beside other runs, after passing every check it had reached; it has no verdict yet, and the tag waits for it. `signoff/pending` is empty. `.ci/run` passed on a clean clone of commit bbdd735 with an empty HOME in 1,067 s, beside the release runs.
+
+The fifth rebuild's one miss, hold at FF on the ADC inputs of `u_band2` and `u_band3`, came from the router, which laid the east half of the top's clock branch to the partitions on M4 and the west half on M6, so that those two partitions were clocked 28 ps late at FF. The global route stage now holds the branch's long runs on M6 in both halves (`flow/scripts/top_branch_layers.tcl`), and the four partition pins lie within 10.9 ps at FF.
 
 Release 1.0 (commit 915c48a, tag `v1.0`) is not signed off under the specification's rule (Verification and sign-off), which needs one clean `make signoff` with SIGNOFF PASS at every level and every project script passing. Its run ended SIGNOFF PASS at all four levels, but the project's flat timing check failed: hold -8.7 ps at FF from the top's `band_core_rst_n[2]` into `u_band2`, and -4.8 ps at SS from `u_band0/dump_data[36]` into the top's dump ingress. The partition's timing views carry none of the constraints' derates and hold only the late clock-to-output table, so the top was repaired and judged against views that read the paths that flat timing finds worst about 30 ps kinder (`u_band0/dump_data[36]`: +26.8 ps against -4.8 ps at SS). The fourth rebuild answers that review (doc/design_review.rst, D1 to D8): the top's SDC now gives the views that margin, measured on the partition by `checks/view_margin.tcl`; the top's clock tree is estimated with wire values from a routed top and balanced at SS and FF; the route ECO ends with a flat analysis across the partitions' pins; and the half-band takes (1, 42) and (17, 58), which meet Table 5.9 (31.5 dB and 0.0031 dB, from a search of every stable 7-bit set, `model/halfband_search.py`).
 
@@ -20,7 +22,7 @@ The RTL of both levels was frozen at commit 34433b7. Three changes followed, eac
 
 ## Targets and results
 
-Figures come from the whole sign-off runs (`runs/signoff.csv`) and the project's checks of the fifth rebuild (`band_route_9`, `trestle_route_9` and revision B on them; commit da662e5, see [runs/rebuild_9.rst](runs/rebuild_9.rst)), unless a row names another run. The partition of the fifth rebuild is the same layout as `band_route_8`, so rows that name `band_route_8` hold for both.
+Figures come from the whole sign-off runs (`runs/signoff.csv`) and the project's checks of the sixth rebuild (`band_route_10`, `trestle_route_10` and revision B on them; commit bbdd735, see [runs/rebuild_10.rst](runs/rebuild_10.rst)), unless a row names another run. The partition of the sixth rebuild is the same layout as `band_route_8` and `band_route_9`, so rows that name `band_route_8` hold for all three.
 
 | Target | Required | Measured | Run | Commit | Status |
 |---|---|---|---|---|---|
@@ -29,28 +31,28 @@ Figures come from the whole sign-off runs (`runs/signoff.csv`) and the project's
 | Bench runs against the reference model | all pass | bench 11 of 11 items at both levels; gate-level runs band 14 of 14, top 12 of 12 items | `signoff`, bench and gatesim, `band_route_8`, `trestle_route_8` | 877856e | met |
 | Mutants caught, all / control | 85% / 70% | band 90% / 95%; top passed its two items (its survivors are listed in the run) | `signoff`, mutants, `band_route_8`, `trestle_route_8` | 877856e | met |
 | Coverage, lines / branches | 90% / 90% | band 98.8% / 96.5%; top passed its three items | `signoff`, coverage, `band_route_8`, `trestle_route_8` | 877856e | met |
-| clk_core 900 MHz at SS after routing, hold at FF | slack not negative | partition setup +52.6 ps, hold +6.2 ps; top setup +18.9 ps, hold -11.8 ps at FF in both modes, on 13 ADC inputs of `u_band2` and `u_band3` (worst of SS, TT and FF, `runs/signoff.csv`) | `band_route_9`, `trestle_route_9` | da662e5 | open at the top (pending) |
+| clk_core 900 MHz at SS after routing, hold at FF | slack not negative | partition setup +52.6 ps, hold +6.2 ps; top setup +19.5 ps, hold +5.8 ps at SS and +6.0 ps at FF in both modes (worst of SS, TT and FF, `runs/signoff.csv`) | `band_route_10`, `trestle_route_10` | bbdd735 | met |
 | Partition views against flat timing | no view slack more than 1 ps better than flat among the 20 worst pins | none of the 20 worst pins by flat slack, at SS and FF in both modes, reads more than 1 ps better with the views (without the margin up to 30 ps do); the ADC pins are compared again, and in shift mode both sides now time the gated registers ([runs/boundary_table_9.txt](runs/boundary_table_9.txt)) | `make -f checks/checks.mk boundary-table` on `trestle_route_9` | 76de309 | met |
 | Partition views' margin | each figure within the SDC's margin | partition of both revisions within 45 ps setup, 30 ps hold, early derate 0.84 (`band_route_8`: 39.9 ps, 24.3 ps, 0.855 at SS) | `make checks`, view margin | 877856e | met |
-| Clock balance of partitions against the top's registers | small at both corners | clk_core: partitions within 2 ps of each other at the tree stage and at global route; after routing 14.5 ps early at SS and 26.8 ps late at FF on average, `u_band2` and `u_band3` 28 ps after `u_band0` and `u_band1` at FF (the east half of the branch routed on M4, the west on M6); clk_ring 16.3 ps early at SS and 15.8 ps late at FF | tree stage and route ECO reports of `trestle_route_9` | da662e5 | reported |
+| Clock balance of partitions against the top's registers | small at both corners | clk_core: the four partition pins within 10.9 ps of each other at FF after routing (28.6 ps in `trestle_route_9`, where the router laid the branch's east half on M4); the partitions 39.8 ps before the top's registers at SS and 1.8 ps after at FF on average, since the branch on M6 is faster than the tree stage's wire value assumes; clk_ring 42.5 ps early at SS and 10.3 ps early at FF | route ECO report of `trestle_route_10` | bbdd735 | reported |
 | Transition, capacitance, fanout, clock slew | within Liberty, SDC and 60 ps on clock pins | none over at either level | `band_route_8`, `trestle_route_8` | 877856e | met |
-| Skew at port registers | 5% of the period (55.6 ps) | partition 53.2 ps; top: the clocks check passes all 22 items (`u_dump_buffer.write_pointer[0]`, 94.1 ps after the mean at SS in `trestle_route_8`, now +19.6 ps at SS and +30.0 ps at FF by the flow's own measure) | `band_route_9`, `trestle_route_9` | da662e5 | met |
+| Skew at port registers | 5% of the period (55.6 ps) | partition 53.2 ps; top: the clocks check passes all 22 items | `band_route_10`, `trestle_route_10` | bbdd735 | met |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.31% (2.2 mV); top passes (the command's voltage map puts the lowest VDD pin at 11.4 mV, 1.62%) | `band_route_8`, `trestle_route_8` | 877856e | met |
-| DRC, LVS, antennas, routing | clean | clean at every level and in both revisions (the command's DRC ran on 341 of 1,701 windows at the top; its LVS traces metal and vias to the cells' pins, since the kit has no LVS deck; the kit has no antenna rules). Revision B's corner-spacing marker of `rebuild_8.rst` is gone | `band_route_9`, `trestle_route_9`, revision B | da662e5 | met |
-| Power | reported | partition 26.1 mW, whole die 178.9 mW in the workload at TT | `band_route_9`, `trestle_route_9` | da662e5 | reported |
+| DRC, LVS, antennas, routing | clean | clean at every level and in both revisions (the command's DRC ran on 341 of 1,701 windows at the top; its LVS traces metal and vias to the cells' pins, since the kit has no LVS deck; the kit has no antenna rules). Revision B's routing is clean | `band_route_10`, `trestle_route_10`, revision B | bbdd735 | met |
+| Power | reported | partition 26.1 mW, whole die 178.9 mW in the workload at TT | `band_route_10`, `trestle_route_10` | bbdd735 | reported |
 | Outline | partition 17,100 um2, top 168,000 um2 at most | 17,091 um2 (core fixed in the settings), 167,896 um2 | `band_route_8`, `trestle_route_8` | 877856e | met |
-| Hold buffers | as few as the causes allow | partition 1,807 at the tree stage and 97 at global route; top 1,786 at the tree stage and 613 at global route (2,192 and 252 in `trestle_route_7`; the views' margin adds the rest) | tree and global route logs of `band_route_9`, `trestle_route_9` | da662e5 | reported |
+| Hold buffers | as few as the causes allow | partition 1,807 at the tree stage and 97 at global route; top 1,786 at the tree stage and 613 at global route, the same as `trestle_route_9` (2,192 and 252 in `trestle_route_7`; the views' margin adds the rest) | tree and global route logs of `band_route_10`, `trestle_route_10` | bbdd735 | reported |
 | Spare cells | 2% of cell area, in every tile, spare flops on clock leaves and in chains | all targets met, every spare flop on a clk_core leaf and in a chain | `checks/targets.py` on `band_route_8`, `trestle_route_8` | 877856e | met |
 | Scan chains | 8 clk_core and 1 clk_ring chain a partition, 10 at the top, lockup latches | the shift simulation passes every chain of the final netlists of `band`, `band_b`, `trestle` and `trestle_b` | `make scan-shift-final` | 877856e | met |
 | No control output unknown after reset | none | none at either level | `checks/four_state.py` | 877856e | met |
 | IIR by 3 against the reference's Table 5.9 | 25 dB stopband, 0.007 dB ripple | 25.4 dB, 0.0049 dB with bb = -3/4 (22.7 dB and 0.0105 dB with the Appendix A.2 set) | `tests/test_decimator.py`, `model/iir3_search.py` | 9b4c903 | met |
 | Half-band against Table 5.9 | 26 dB stopband, 0.007 dB ripple | 31.5 dB, 0.0031 dB with (1, 42) and (17, 58) (25.6 dB and 0.012 dB with the Appendix A.2 set of release 1.0) | `tests/test_decimator.py`, `model/halfband_search.py` | e36569b | met |
 | Cells | plan 118,000 for the whole design | 172,859 placed (4 x 37,340 + 23,499) and 18 SRAMs; the partition's planned size corrected to about 37,000 at four lanes (specification, Lane count) | `band_route_5`, `trestle_route_5` | c0abf9a | planned size corrected |
-| Metal-only respin for the two late changes | signed off, XOR clean | partition of revision B: SIGNOFF PASS, 29 checks; top of revision B: SIGNOFF FAIL on the top's hold miss only (levels passes); layer XOR clean | revision B on `band_route_9` | da662e5 | open at the top (pending) |
-| Flat timing across the hierarchy | slack not negative | whole block, functional: setup +18.9 ps and hold +6.7 ps at SS, hold +3.4 ps at FF; shift: hold +14.3 ps at SS and +6.3 ps at FF, and +6.7 and +3.4 ps with the gated registers timed too (commit 91f482e, run on the same databases). Across the partitions' pins: functional hold +88.1 ps at SS and +3.4 ps at FF | `checks/flat_timing.tcl` on `trestle_route_9` with `band_route_9` | da662e5 | met |
+| Metal-only respin for the two late changes | signed off, XOR clean | partition of revision B: SIGNOFF PASS, 29 checks; top of revision B: SIGNOFF PASS, 29 checks; layer XOR clean | revision B on `band_route_10` | bbdd735 | met |
+| Flat timing across the hierarchy | slack not negative | whole block, functional: setup +19.5 ps and hold +5.8 ps at SS, hold +6.0 ps at FF; shift: hold +5.8 ps at SS and +6.0 ps at FF, with the gated registers timed. Across the partitions' pins: functional hold +71.1 ps at SS and +39.5 ps at FF | `checks/flat_timing.tcl` on `trestle_route_10` with `band_route_10` | bbdd735 | met |
 | Layer XOR of the two revisions | V1 and above only | partition and top (with the partitions in it): differences on M2 to M6 and V1 to V5 only | `make gds-xor`, `make gds-xor-top` | 877856e | met |
 
-The project's checks were started by their make targets after the whole runs, because `make signoff` stops before them once a level fails; their lines are in the record.
+`make signoff` ran the project's checks itself after the four whole runs passed; their lines are in the record.
 
 ## Layout of the repository
 
