@@ -80,11 +80,11 @@ make test
 
 runs the model's tests, the four-state simulation of both levels with its self-test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement with its floorplan check (and the check's own self-test), and `signoff run --early` on the placed partition and on the top's synthesized netlist. `.ci/run` installs what is missing and calls it. On a clean checkout, with an empty environment, it passed at commit 07dd46b in 14 minutes (832 s), at commit c87d151 in 20 minutes (1,189 s) beside two layout runs, and at commit 04d83e6 in 15 minutes (898 s) alone on the machine, and took 18 minutes alone at commit 482d757, most of it in the mutant runs and the partition's placement; at commit 60c5b54 the partition's grid and spare stages wrote the same databases there, byte for byte, as the build of `band_route_4`. Other targets: `make place-band`, `make synth-trestle`, `make -C flow trestle-place` (which first writes the partition's abstract views), and `make cases`, which regenerates the bench vectors from the model.
 
-`make signoff` builds both levels from the RTL to GDS, writes the partition's views from its routed database, runs the sign-off command on each level with `--record`, builds revision B of the partition and the top around it (`make band_b trestle_b`, from `eco/eco.mk`) and judges both, and then runs the project's own checks: four-state simulation, flat timing at both corners in both modes, the targets, the chain output gates, the shift simulation through every chain of all four final netlists (`make scan-shift-final`) and the layer XOR of the two tops (`make gds-xor-top`). Each whole run is a target of its own report, so after a fix make judges again only what the fix touched; `make -k -j4 signoff` shows every result and runs the partition's sign-off and revision B beside the top's layout. Thread counts are pinned in the settings and the Makefile, and `make tool-versions` stops the layout when a tool on PATH differs from `flow/tool_versions.txt`, since a layout repeats only with the same programs. In the fourth rebuild the top took 55 minutes of detailed route on twelve threads; a whole run takes 15 to 25 minutes for a partition and 40 to 50 minutes for a top. The fifth rebuild's `make -k -j4 signoff` took 2 h 26 min, and its project checks another 31 minutes. The checks include the views' margin (`checks/view_margin.tcl` on both revisions of the partition). Other reports: `make -f checks/checks.mk boundary-table` compares the views' slack with flat timing at every partition pin, `make -f checks/checks.mk handoff-margin` measures on the hand-off the margin that the chip's analysis must add at the block's pins, and `make -C flow clock-calibration` and `make -C flow wire-calibration` write the reports from which the top's clock wire values are chosen.
+`make signoff` builds both levels from the RTL to GDS, writes the partition's views from its routed database, runs the sign-off command on each level with `--record`, builds revision B of the partition and the top around it (`make band_b trestle_b`, from `eco/eco.mk`) and judges both, and then runs the project's own checks: four-state simulation, flat timing at both corners in both modes, the targets, the chain output gates, the shift simulation through every chain of all four final netlists (`make scan-shift-final`) and the layer XOR of the two tops (`make gds-xor-top`). Each whole run is a target of its own report, so after a fix make judges again only what the fix touched; `make -k -j4 signoff` shows every result and runs the partition's sign-off and revision B beside the top's layout. Thread counts are pinned in the settings and the Makefile, and `make tool-versions` stops the layout when a tool on PATH differs from `flow/tool_versions.txt`, since a layout repeats only with the same programs. In the fourth rebuild the top took 55 minutes of detailed route on twelve threads; a whole run takes 15 to 25 minutes for a partition and 40 to 50 minutes for a top. The fifth rebuild's `make -k -j4 signoff` took 2 h 26 min, and its project checks another 31 minutes; the sixth's took 3 h 34 min with its checks, sharing the machine with other runs. The checks include the views' margin (`checks/view_margin.tcl` on both revisions of the partition). Other reports: `make -f checks/checks.mk boundary-table` compares the views' slack with flat timing at every partition pin, `make -f checks/checks.mk handoff-margin` measures on the hand-off the margin that the chip's analysis must add at the block's pins, and `make -C flow clock-calibration` and `make -C flow wire-calibration` write the reports from which the top's clock wire values are chosen.
 
 ## Hand-off
 
-`make handoff` writes the views of both revisions from the final databases into `build/handoff/A` and `build/handoff/B`, each with `trestle/` and `band/`: GDS with the partitions, LEF abstract (the top's with the keep-out open for the PLL), Liberty at SS, TT and FF (one OpenROAD session a corner), final netlists with and without physical-only cells, SPEF at sign-off's corners, the SDC of both modes, and a manifest with each file's size and checksum. Revision B adds the ECO's patch log, its equivalence result from the sign-off run of `band_b`, and the layer XOR reports of the partition and the top. It ran on the databases of the third rebuild at commit 915c48a and wrote 24 files for revision A and 28 for revision B; on the fourth rebuild it ran for revision A only (24 files), and on the fifth it was not run. The Liberty views carry none of the block's derates, and the integration notes (Views) give the margin that the chip's analysis must add at the block's pins. Nothing built is committed; [runs/handoff.rst](runs/handoff.rst) keeps an excerpt of the manifests and reports. The chip team's notes are in `doc/integration.rst`.
+`make handoff` writes the views of both revisions from the final databases into `build/handoff/A` and `build/handoff/B`, each with `trestle/` and `band/`: GDS with the partitions, LEF abstract (the top's with the keep-out open for the PLL), Liberty at SS, TT and FF (one OpenROAD session a corner), final netlists with and without physical-only cells, SPEF at sign-off's corners, the SDC of both modes, and a manifest with each file's size and checksum. Revision B adds the ECO's patch log, its equivalence result from the sign-off run of `band_b`, and the layer XOR reports of the partition and the top. It ran on the databases of the third rebuild at commit 915c48a and wrote 24 files for revision A and 28 for revision B; on the fourth rebuild it ran for revision A only (24 files), on the fifth it was not run, and on the sixth (release 1.1) it wrote 24 and 28 files. The Liberty views carry none of the block's derates, and the integration notes (Views) give the margin that the chip's analysis must add at the block's pins. Nothing built is committed; [runs/handoff.rst](runs/handoff.rst) keeps an excerpt of the manifests and reports. The chip team's notes are in `doc/integration.rst`.
 
 ## Release
 
@@ -95,4 +95,4 @@ Release 1.0 is commit 915c48a, tagged `v1.0`. It is not signed off under the spe
 - `band_b`: SIGNOFF PASS, 30 checks passed.
 - `trestle_b`: SIGNOFF PASS, 30 checks passed.
 
-Open at the release, each with its row in `signoff/pending` then: the project's flat timing check (hold -8.7 ps at FF across a partition's reset pin and -4.8 ps at SS across a partition output, where sign-off with the partition's views passed: the views carry none of the constraints' derates and only the late clock-to-output table) and the half-band's stopband (25.6 dB against 26 dB). The fourth rebuild closes both across the partitions' pins and in the RTL, and is not released (see the top of this page). Open now, with its rows in `signoff/pending`: the top's hold at FF on the ADC inputs of `u_band2` and `u_band3` (the fifth rebuild). The flat check's reference, revision B's routing marker and the top's port skew, open after the fourth rebuild, are closed. Other known limits are listed in the integration notes (Known limits).
+Open at the release, each with its row in `signoff/pending` then: the project's flat timing check (hold -8.7 ps at FF across a partition's reset pin and -4.8 ps at SS across a partition output, where sign-off with the partition's views passed: the views carry none of the constraints' derates and only the late clock-to-output table) and the half-band's stopband (25.6 dB against 26 dB). The fourth rebuild closes both across the partitions' pins and in the RTL, and is not released (see the top of this page). The top's hold at FF on the ADC inputs of `u_band2` and `u_band3`, open after the fifth rebuild, is closed in release 1.1 (commit bbdd735, the sixth rebuild, [runs/rebuild_10.rst](runs/rebuild_10.rst)), whose state is given at the top of this page; `signoff/pending` is empty. Other known limits are listed in the integration notes (Known limits).
