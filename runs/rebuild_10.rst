@@ -162,12 +162,14 @@ Hand-off and release
     SIGNOFF PASS band_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS trestle: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The release run of ``trestle_b`` was killed by the kernel's out-of-memory killer 22 minutes in (``make: *** [Makefile:153: release-trestle_b] Killed``), while it ran beside the release run of ``trestle``, the hand-off and the project's checks; it had passed every check it reached. It was started again alone afterwards; its verdict is not part of this record.
+The release run of ``trestle_b`` was killed by the kernel's out-of-memory killer 22 minutes in (``make: *** [Makefile:153: release-trestle_b] Killed``), while it ran beside the release run of ``trestle``, the hand-off and the project's checks; it had passed every check it reached. Started again alone on the same clone and build folder (``make release-trestle_b``, 02:24 to 03:20 UTC), it passed::
+
+    SIGNOFF PASS trestle_b: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 What was not run
 ----------------
 
-- The release bars of ``trestle_b`` have no verdict in this record (above). Its whole run in ``make signoff`` passed.
+- The first release run of ``trestle_b`` was killed (above) and ran again alone.
 - The boundary table was not run on this build.
 - ``make -f checks/checks.mk handoff-margin`` was not run on the new hand-off; the integration notes' margin figures are of ``trestle_route_8``.
 - The tree stage's wire value for the branch (``lone_wire_rc``) was not fitted to a branch on M6, so the partitions are clocked 39.8 ps before the top's registers at SS.

@@ -12,7 +12,7 @@ Release 1.1 is commit bbdd735, and it is signed off under the specification's ru
 - `trestle_b` (the same top with revision B's partition): SIGNOFF PASS, 29 checks passed.
 - `make signoff` then ran the project's checks, and all passed: four-state simulation, flat timing of the whole block at both corners in both modes (hold +5.8 ps at SS and +6.0 ps at FF; across the partitions' pins +71.1 ps and +39.5 ps), the targets, the chain output gates, the views' margin, the shift simulation of all four final netlists and the layer XOR of the two tops.
 
-`make handoff` then ran on the same build folder (24 files for revision A, 28 for revision B), and `make release` passed the release bars at `band` (29 checks), `band_b` (30) and `trestle` (30). The release run of `trestle_b` was killed by the out-of-memory killer while it ran beside other runs, after passing every check it had reached; it has no verdict yet, and the tag waits for it. `signoff/pending` is empty. `.ci/run` passed on a clean clone of commit bbdd735 with an empty HOME in 1,067 s, beside the release runs.
+`make handoff` then ran on the same build folder (24 files for revision A, 28 for revision B), and `make release` passed the release bars at `band` (29 checks), `band_b` (30) and `trestle` (30). The first release run of `trestle_b` was killed by the out-of-memory killer while it ran beside other runs; started again alone on the same folder, it passed the release bars (30 checks). Release 1.1 is tagged `v1.1`. `signoff/pending` is empty. `.ci/run` passed on a clean clone of commit bbdd735 with an empty HOME in 1,067 s, beside the release runs.
 
 The fifth rebuild's one miss, hold at FF on the ADC inputs of `u_band2` and `u_band3`, came from the router, which laid the east half of the top's clock branch to the partitions on M4 and the west half on M6, so that those two partitions were clocked 28 ps late at FF. The global route stage now holds the branch's long runs on M6 in both halves (`flow/scripts/top_branch_layers.tcl`), and the four partition pins lie within 10.9 ps at FF.
 
