@@ -150,9 +150,6 @@ Before and after
      - passed (not recorded in ``rebuild_9.rst``)
      - 1.62% (11.3 mV) / 1.51% (10.6 mV) against 2.5%; partition 0.31% / 0.30% against 0.5%
 
-What was not run
-----------------
-
 Hand-off and release
 --------------------
 
