@@ -167,7 +167,7 @@ Release 1.0 (commit 915c48a) ended SIGNOFF PASS at both levels in both revisions
      - The partition's timing views carry no derates, and the top was repaired and signed off against them. A check at a partition pin read up to about 14 ps kinder than the flat analysis.
      - high
      - ``checks/view_margin.tcl`` measures on the partition, for every pin, what the derates add to the check of an input and how early an output can be against the view's table. The top's SDC gives the views the largest figure of each kind with some room (Partition views in the back-end note): 45 ps more setup and 30 ps more hold uncertainty on their clock pins, and an early cell derate of 0.84 on their arcs. Flow repair and sign-off both read it.
-     - ``make checks`` (view margin on both revisions of the partition); ``make -f checks/checks.mk boundary-table`` (the 20 worst pins at each mode and corner, view slack before and after against flat, ``runs/boundary_table_8.txt``, where the ADC pins were left out until the flat analysis counted the top's port budgets from the top's own registers, ``runs/boundary_table_9.txt`` with them); the flat check
+     - ``make checks`` (view margin on both revisions of the partition); ``make -f checks/checks.mk boundary-table`` (the 20 worst pins at each mode and corner, view slack before and after against flat, ``runs/boundary_table_8.txt``, where the ADC pins were left out until the flat analysis counted the top's port budgets from the top's own registers, ``runs/boundary_table_9.txt`` with them, ``runs/boundary_table_11.txt`` on the layout of release 1.1); the flat check
    * - D2
      - ``u_band0/dump_data[36]`` into the dump ingress missed hold at SS by 4.8 ps flat where the view read +26.8 ps.
      - medium
@@ -197,7 +197,7 @@ Release 1.0 (commit 915c48a) ended SIGNOFF PASS at both levels in both revisions
      - A clean build elsewhere did not repeat the top of the third rebuild.
      - medium
      - Two clean builds of the top on this machine, one in a bare environment with an empty HOME, gave the same database at every stage. The builds can then part only on the programs, so ``flow/tool_versions.txt`` holds each tool's version and checksum and the layout stops on a difference.
-     - ``make tool-versions``; the two builds of ``runs/rebuild_8.rst``
+     - ``make tool-versions``; the two builds of ``runs/rebuild_8.rst``; the sixth and seventh rebuilds, on two machines, with the same sign-off figures and stage reports (``runs/rebuild_11.rst``)
    * - D8
      - The README's partition slacks were said to differ from the whole run's.
      - low

@@ -220,9 +220,9 @@ Views
 
 The LEF obstructs every layer up to M7 over the die less the keep-out, which stays open for the PLL (the top's own abstract for its flow blocks the whole die). The Liberty views keep the scan arcs with no condition on ``scan_en``, so the chip's functional mode holds ``scan_en`` at 0 by case analysis, as the block's own constraints do. The SDC files are written out resolved on the routed layout, so that each port budget refers to the register clock pin nearest the mean arrival at each corner. The kit has one set of extraction rules, so the three SPEF files carry the same parasitics.
 
-The Liberty views are written by ``write_timing_model``, which leaves out the block's derates of 0.95 and 1.05 on every cell and net (0.90 and 1.10 on the SRAMs), and each output has one clock-to-output table, the late one, indexed by load only. A chip analysis that reads the views must add at the block's pins what the derates and the early paths add inside the block. ``make -f checks/checks.mk handoff-margin`` measures it on the top's hand-off views of revision A, with the block's own analysis with and without its derates. The largest input differences are on the ring inputs for setup (``ring_in_valid``) and on the chain inputs for hold (``scan_in[4]``), and the earliest output is ``axis_tvalid``. On the hand-off of the third rebuild the figures were 56.2 ps, 45.1 ps and 0.787 at SS. The margin to add is rounded up with some room, and the measurement should be repeated on the hand-off that the chip takes:
+The Liberty views are written by ``write_timing_model``, which leaves out the block's derates of 0.95 and 1.05 on every cell and net (0.90 and 1.10 on the SRAMs), and each output has one clock-to-output table, the late one, indexed by load only. A chip analysis that reads the views must add at the block's pins what the derates and the early paths add inside the block. ``make -f checks/checks.mk handoff-margin`` measures it on the top's hand-off views of revision A, with the block's own analysis with and without its derates. The largest input differences are on the ring inputs for setup (``ring_in_valid``) and on the chain inputs for hold (``scan_in[3]``), and the earliest output is ``axis_tvalid``. On the hand-off of the third rebuild the figures were 56.2 ps, 45.1 ps and 0.787 at SS, and on that of ``trestle_route_8`` 62.6 ps, 57.8 ps and 0.788. The margin to add is rounded up with some room, and the measurement should be repeated on the hand-off that the chip takes:
 
-.. list-table:: Margin at the block's pins, measured on the hand-off of ``trestle_route_8`` (functional mode)
+.. list-table:: Margin at the block's pins, measured on the hand-off of ``trestle_route_11``, the layout of release 1.1 (functional mode)
    :header-rows: 1
 
    * - Figure
@@ -230,20 +230,20 @@ The Liberty views are written by ``write_timing_model``, which leaves out the bl
      - FF
      - To add in the chip's analysis
    * - Largest input setup difference
-     - 62.6 ps
-     - 36.6 ps
+     - 62.7 ps
+     - 37.1 ps
      - 70 ps more setup uncertainty on the block's clock pins
    * - Largest input hold difference
-     - 57.8 ps
-     - 34.6 ps
+     - 48.2 ps
+     - 29.5 ps
      - 65 ps more hold uncertainty on the block's clock pins
    * - Smallest early arrival over the view's delay
-     - 0.788
-     - 0.819
+     - 0.787
+     - 0.817
      - an early cell derate of 0.78 on the block's arcs
    * - Largest late arrival over the view's delay
-     - 1.027
-     - 1.034
+     - 1.026
+     - 1.032
      - the chip's own late cell derate of 1.05 covers it
 
 A clock pin's own uncertainty replaces the clock's in OpenSTA for both checks, so both must be set there. The block's own SDC does the same for its partitions' views (the back-end note, Partition views).
@@ -290,7 +290,7 @@ Known limits
 Run figures
 -----------
 
-Release 1.1 hands off ``trestle_route_10`` around ``band_route_10`` (revision A) and the ECO on ``band_route_10`` with the same top (revision B), built by ``make signoff`` from a clean clone (the sixth rebuild, ``runs/rebuild_10.rst``, commit bbdd735). ``band_route_10`` is the same layout as ``band_route_8``, byte for byte, and ``trestle_route_10`` differs from ``trestle_route_8`` in its routing and its route ECO. The figures below were measured on ``trestle_route_8`` around ``band_route_8`` (the fourth rebuild, ``runs/rebuild_8.rst``) unless a row names another run; they were not measured again on ``trestle_route_10``. The verdicts of the whole sign-off runs are in the README. Timing figures are measured on extracted parasitics. Outline, keep-out and bump sites are the same as in ``trestle_route_4``, since the partition's outline is fixed.
+Release 1.1 hands off ``trestle_route_10`` around ``band_route_10`` (revision A) and the ECO on ``band_route_10`` with the same top (revision B), built by ``make signoff`` from a clean clone (the sixth rebuild, ``runs/rebuild_10.rst``, commit bbdd735). ``band_route_10`` is the same layout as ``band_route_8``, byte for byte, and ``trestle_route_10`` differs from ``trestle_route_8`` in its routing and its route ECO. The seventh rebuild (``runs/rebuild_11.rst``, ``band_route_11`` and ``trestle_route_11``) built the same sources again on another machine and gave every sign-off figure and stage report of the sixth. The figures below name their run. Those of ``trestle_route_8`` and earlier were not measured again on the release layout. The verdicts of the whole sign-off runs are in the README. Timing figures are measured on extracted parasitics. Outline, keep-out and bump sites are the same as in ``trestle_route_4``, since the partition's outline is fixed.
 
 .. list-table::
    :header-rows: 1
@@ -321,16 +321,16 @@ Release 1.1 hands off ``trestle_route_10`` around ``band_route_10`` (revision A)
      - SS
      - FF
    * - ``clk_core``
-     - 765.5 ps
-     - 444.5 ps
+     - 763.9 ps
+     - 443.5 ps
    * - ``clk_nav``
-     - 174.6 ps
-     - 96.4 ps
+     - 174.8 ps
+     - 96.3 ps
    * - ``clk_ring``
-     - 601.7 ps
-     - 361.0 ps
+     - 599.2 ps
+     - 358.8 ps
 
-These are the flow's final report of ``trestle_route_8`` in functional mode (extracted parasitics). In shift mode ``clk_core`` reads 794.3 and 478.0 ps and ``clk_nav`` 165.7 and 92.9 ps.
+These are the flow's final report of ``trestle_route_11`` in functional mode (extracted parasitics). In shift mode ``clk_core`` reads 787.3 and 473.1 ps and ``clk_nav`` 165.6 and 92.8 ps.
 
 .. list-table::
    :header-rows: 1
@@ -339,20 +339,20 @@ These are the flow's final report of ``trestle_route_8`` in functional mode (ext
      - Figure
      - Run
    * - Setup, hold, worst of SS, TT and FF in both modes
-     - +14.0 ps, +0.3 ps
-     - ``trestle_route_8``
+     - +19.5 ps, +5.8 ps (SS; +6.0 ps at FF)
+     - ``trestle_route_10``, ``trestle_route_11``
    * - Flat timing across the hierarchy
-     - across the partitions' pins: functional setup +231.0 ps and hold +65.1 ps at SS, hold +21.4 ps at FF; shift hold +71.4 ps at SS and +26.4 ps at FF. Whole block: functional hold -26.2 ps at SS on the top's chain inputs (Known limits), +5.0 ps at FF; shift +6.6 ps at SS and +6.8 ps at FF
-     - ``trestle_route_8`` with ``band_route_8``
+     - across the partitions' pins: functional setup +165.2 ps and hold +71.1 ps at SS, hold +39.5 ps at FF; shift hold +71.1 ps at SS and +39.5 ps at FF. Whole block: functional setup +19.5 ps, hold +5.8 ps at SS and +6.0 ps at FF; shift hold +5.8 ps at SS and +6.0 ps at FF
+     - ``trestle_route_10`` and ``trestle_route_11`` with their partitions
    * - Power in the workload at TT
-     - 178.7 mW for the whole block, 26.1 mW for the partition in its own run. About 255 mA a net and 4.6 mA a bump site (derived)
-     - ``trestle_route_8``, ``band_route_8``
+     - 178.9 mW for the whole block, 26.1 mW for the partition in its own run. About 255 mA a net and 4.6 mA a bump site (derived)
+     - ``trestle_route_11``, ``band_route_11``
    * - Static drop, top
-     - VDD 2.00% (14.0 mV), VSS 1.84% (12.9 mV) against 2.5%. In ``trestle_route_8`` the check passes, and its voltage map puts the lowest VDD pin at 11.4 mV (1.62%)
-     - ``trestle_route_7``, ``trestle_route_8``
+     - VDD 1.62% (11.3 mV), VSS 1.51% (10.6 mV) against 2.5%
+     - ``trestle_route_10``, ``trestle_route_11``
    * - Static drop, partition
-     - 0.31% (2.2 mV) against 0.5%. With the top's, at most 2.31% on VDD (sum of the two analyses, estimate)
-     - ``band_route_8``
+     - 0.31% (2.2 mV) against 0.5%. With the top's, at most 1.93% on VDD (sum of the two analyses, estimate)
+     - ``band_route_11``
    * - Scan chain lengths at the top
      - chains 0 to 7, 752 flops at the top and 890 or 891 in each partition (4,312 or 4,316). Chain 8, 577 and 573 (2,869). Chain 9, 73
      - ``trestle_route_7``, ``band_route_7``

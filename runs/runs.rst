@@ -17,6 +17,39 @@ Each row is one run of the flow that decided something. Slack is at SS in functi
      - Area
      - Commit
      - Record
+   * - band_route_11
+     - band
+     - GDS by make signoff from a clean clone on another machine (seventh rebuild), whole sign-off run: SIGNOFF PASS with every figure of band_route_10; hand-off written
+     - +52.6 ps (worst corner)
+     - 0
+     - +6.2 ps (worst corner)
+     - 0
+     - clean
+     - core 16,528 um2 (fixed), cells 6,395 um2
+     - 9b42a7a (sources of bbdd735)
+     - ``rebuild_11.rst``
+   * - eco_b on band_route_11
+     - band_b
+     - metal-only ECO and whole sign-off run: SIGNOFF PASS with every figure of eco_b on band_route_10
+     - +52.6 ps (worst corner)
+     - 0
+     - +6.3 ps (worst corner)
+     - 0
+     - clean
+     - as band_route_11
+     - 9b42a7a, on band_route_11
+     - ``rebuild_11.rst``
+   * - trestle_route_11
+     - trestle
+     - GDS by make signoff from a clean clone on another machine (seventh rebuild), whole sign-off run: SIGNOFF PASS, and revision B's top SIGNOFF PASS, with every figure of trestle_route_10; boundary table and hand-off margin measured
+     - +19.5 ps (worst corner)
+     - 0
+     - +5.8 ps (SS), +6.0 ps (FF)
+     - 0
+     - clean
+     - die 167,896 um2
+     - 9b42a7a (sources of bbdd735)
+     - ``rebuild_11.rst``
    * - band_route_10
      - band
      - GDS by make signoff from a clean clone (sixth rebuild), whole sign-off run: SIGNOFF PASS; the same layout as band_route_9 and band_route_8; release bars: SIGNOFF PASS

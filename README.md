@@ -14,6 +14,8 @@ Release 1.1 is commit bbdd735, and it is signed off under the specification's ru
 
 `make handoff` then ran on the same build folder (24 files for revision A, 28 for revision B), and `make release` passed the release bars at `band` (29 checks), `band_b` (30) and `trestle` (30). The first release run of `trestle_b` was killed by the out-of-memory killer while it ran beside other runs; started again alone on the same folder, it passed the release bars (30 checks). Release 1.1 is tagged `v1.1`. `signoff/pending` is empty. `.ci/run` passed on a clean clone of commit bbdd735 with an empty HOME in 1,067 s, beside the release runs.
 
+A seventh rebuild ran the same sources (commit 9b42a7a) on another machine, by one `make -k -j4 signoff` from a clean clone with an empty build folder (`band_route_11`, `trestle_route_11`; record in [runs/rebuild_11.rst](runs/rebuild_11.rst)). It ended SIGNOFF PASS at all four levels, and every figure that the sign-off command wrote to `runs/signoff.csv` equals the sixth rebuild's, as do the tree stage's and global route's hold buffer counts and the route ECO's report. Every project check passed again. On that build the boundary table and the hand-off margin were measured for the release layout (both pass, below), and `make handoff` wrote 24 and 28 files ([runs/handoff.rst](runs/handoff.rst)). `make release` was not run on it.
+
 The fifth rebuild's one miss, hold at FF on the ADC inputs of `u_band2` and `u_band3`, came from the router, which laid the east half of the top's clock branch to the partitions on M4 and the west half on M6, so that those two partitions were clocked 28 ps late at FF. The global route stage now holds the branch's long runs on M6 in both halves (`flow/scripts/top_branch_layers.tcl`), and the four partition pins lie within 10.9 ps at FF.
 
 Release 1.0 (commit 915c48a, tag `v1.0`) is not signed off under the specification's rule (Verification and sign-off), which needs one clean `make signoff` with SIGNOFF PASS at every level and every project script passing. Its run ended SIGNOFF PASS at all four levels, but the project's flat timing check failed: hold -8.7 ps at FF from the top's `band_core_rst_n[2]` into `u_band2`, and -4.8 ps at SS from `u_band0/dump_data[36]` into the top's dump ingress. The partition's timing views carry none of the constraints' derates and hold only the late clock-to-output table, so the top was repaired and judged against views that read the paths that flat timing finds worst about 30 ps kinder (`u_band0/dump_data[36]`: +26.8 ps against -4.8 ps at SS). The fourth rebuild answers that review (doc/design_review.rst, D1 to D8): the top's SDC now gives the views that margin, measured on the partition by `checks/view_margin.tcl`; the top's clock tree is estimated with wire values from a routed top and balanced at SS and FF; the route ECO ends with a flat analysis across the partitions' pins; and the half-band takes (1, 42) and (17, 58), which meet Table 5.9 (31.5 dB and 0.0031 dB, from a search of every stable 7-bit set, `model/halfband_search.py`).
@@ -32,19 +34,19 @@ Figures come from the whole sign-off runs (`runs/signoff.csv`) and the project's
 | Mutants caught, all / control | 85% / 70% | band 90% / 95%; top passed its two items (its survivors are listed in the run) | `signoff`, mutants, `band_route_8`, `trestle_route_8` | 877856e | met |
 | Coverage, lines / branches | 90% / 90% | band 98.8% / 96.5%; top passed its three items | `signoff`, coverage, `band_route_8`, `trestle_route_8` | 877856e | met |
 | clk_core 900 MHz at SS after routing, hold at FF | slack not negative | partition setup +52.6 ps, hold +6.2 ps; top setup +19.5 ps, hold +5.8 ps at SS and +6.0 ps at FF in both modes (worst of SS, TT and FF, `runs/signoff.csv`) | `band_route_10`, `trestle_route_10` | bbdd735 | met |
-| Partition views against flat timing | no view slack more than 1 ps better than flat among the 20 worst pins | none of the 20 worst pins by flat slack, at SS and FF in both modes, reads more than 1 ps better with the views (without the margin up to 30 ps do); the ADC pins are compared again, and in shift mode both sides now time the gated registers ([runs/boundary_table_9.txt](runs/boundary_table_9.txt)) | `make -f checks/checks.mk boundary-table` on `trestle_route_9` | 76de309 | met |
+| Partition views against flat timing | no view slack more than 1 ps better than flat among the 20 worst pins | none of the 20 worst pins by flat slack, at SS and FF in both modes, reads more than 1 ps better with the views (without the margin up to 30 ps do); the worst is an ADC input of `u_band1` at FF, view +24.3 ps against flat +39.5 ps ([runs/boundary_table_11.txt](runs/boundary_table_11.txt)) | `make -f checks/checks.mk boundary-table` on `trestle_route_11` | 9b42a7a | met |
 | Partition views' margin | each figure within the SDC's margin | partition of both revisions within 45 ps setup, 30 ps hold, early derate 0.84 (`band_route_8`: 39.9 ps, 24.3 ps, 0.855 at SS) | `make checks`, view margin | 877856e | met |
 | Clock balance of partitions against the top's registers | small at both corners | clk_core: the four partition pins within 10.9 ps of each other at FF after routing (28.6 ps in `trestle_route_9`, where the router laid the branch's east half on M4); the partitions 39.8 ps before the top's registers at SS and 1.8 ps after at FF on average, since the branch on M6 is faster than the tree stage's wire value assumes; clk_ring 42.5 ps early at SS and 10.3 ps early at FF | route ECO report of `trestle_route_10` | bbdd735 | reported |
-| Transition, capacitance, fanout, clock slew | within Liberty, SDC and 60 ps on clock pins | none over at either level | `band_route_8`, `trestle_route_8` | 877856e | met |
+| Transition, capacitance, fanout, clock slew | within Liberty, SDC and 60 ps on clock pins | none over at either level | `band_route_11`, `trestle_route_11` | 9b42a7a | met |
 | Skew at port registers | 5% of the period (55.6 ps) | partition 53.2 ps; top: the clocks check passes all 22 items | `band_route_10`, `trestle_route_10` | bbdd735 | met |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.31% (2.2 mV); top passes (the command's voltage map puts the lowest VDD pin at 11.4 mV, 1.62%) | `band_route_8`, `trestle_route_8` | 877856e | met |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.31% (2.2 mV); top VDD 1.62% (11.3 mV), VSS 1.51% (10.6 mV) | `band_route_11`, `trestle_route_11` | 9b42a7a | met |
 | DRC, LVS, antennas, routing | clean | clean at every level and in both revisions (the command's DRC ran on 341 of 1,701 windows at the top; its LVS traces metal and vias to the cells' pins, since the kit has no LVS deck; the kit has no antenna rules). Revision B's routing is clean | `band_route_10`, `trestle_route_10`, revision B | bbdd735 | met |
 | Power | reported | partition 26.1 mW, whole die 178.9 mW in the workload at TT | `band_route_10`, `trestle_route_10` | bbdd735 | reported |
-| Outline | partition 17,100 um2, top 168,000 um2 at most | 17,091 um2 (core fixed in the settings), 167,896 um2 | `band_route_8`, `trestle_route_8` | 877856e | met |
+| Outline | partition 17,100 um2, top 168,000 um2 at most | 17,091 um2 (core fixed in the settings), 167,896 um2 | `band_route_11`, `trestle_route_11` | 9b42a7a | met |
 | Hold buffers | as few as the causes allow | partition 1,807 at the tree stage and 97 at global route; top 1,786 at the tree stage and 613 at global route, the same as `trestle_route_9` (2,192 and 252 in `trestle_route_7`; the views' margin adds the rest) | tree and global route logs of `band_route_10`, `trestle_route_10` | bbdd735 | reported |
-| Spare cells | 2% of cell area, in every tile, spare flops on clock leaves and in chains | all targets met, every spare flop on a clk_core leaf and in a chain | `checks/targets.py` on `band_route_8`, `trestle_route_8` | 877856e | met |
-| Scan chains | 8 clk_core and 1 clk_ring chain a partition, 10 at the top, lockup latches | the shift simulation passes every chain of the final netlists of `band`, `band_b`, `trestle` and `trestle_b` | `make scan-shift-final` | 877856e | met |
-| No control output unknown after reset | none | none at either level | `checks/four_state.py` | 877856e | met |
+| Spare cells | 2% of cell area, in every tile, spare flops on clock leaves and in chains | all targets met, every spare flop on a clk_core leaf and in a chain (partition 2.22% in 12 of 12 tiles, top 2.42% in 16 of 16) | `checks/targets.py` on `band_route_11`, `trestle_route_11` | 9b42a7a | met |
+| Scan chains | 8 clk_core and 1 clk_ring chain a partition, 10 at the top, lockup latches | the shift simulation passes every chain of the final netlists of `band`, `band_b`, `trestle` and `trestle_b` | `make scan-shift-final` on `band_route_11`, `trestle_route_11` | 9b42a7a | met |
+| No control output unknown after reset | none | none at either level | `checks/four_state.py`, seventh rebuild | 9b42a7a | met |
 | IIR by 3 against the reference's Table 5.9 | 25 dB stopband, 0.007 dB ripple | 25.4 dB, 0.0049 dB with bb = -3/4 (22.7 dB and 0.0105 dB with the Appendix A.2 set) | `tests/test_decimator.py`, `model/iir3_search.py` | 9b4c903 | met |
 | Half-band against Table 5.9 | 26 dB stopband, 0.007 dB ripple | 31.5 dB, 0.0031 dB with (1, 42) and (17, 58) (25.6 dB and 0.012 dB with the Appendix A.2 set of release 1.0) | `tests/test_decimator.py`, `model/halfband_search.py` | e36569b | met |
 | Cells | plan 118,000 for the whole design | 172,859 placed (4 x 37,340 + 23,499) and 18 SRAMs; the partition's planned size corrected to about 37,000 at four lanes (specification, Lane count) | `band_route_5`, `trestle_route_5` | c0abf9a | planned size corrected |
@@ -80,11 +82,11 @@ make test
 
 runs the model's tests, the four-state simulation of both levels with its self-test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement with its floorplan check (and the check's own self-test), and `signoff run --early` on the placed partition and on the top's synthesized netlist. `.ci/run` installs what is missing and calls it. On a clean checkout, with an empty environment, it passed at commit 07dd46b in 14 minutes (832 s), at commit c87d151 in 20 minutes (1,189 s) beside two layout runs, and at commit 04d83e6 in 15 minutes (898 s) alone on the machine, and took 18 minutes alone at commit 482d757, most of it in the mutant runs and the partition's placement; at commit 60c5b54 the partition's grid and spare stages wrote the same databases there, byte for byte, as the build of `band_route_4`. Other targets: `make place-band`, `make synth-trestle`, `make -C flow trestle-place` (which first writes the partition's abstract views), and `make cases`, which regenerates the bench vectors from the model.
 
-`make signoff` builds both levels from the RTL to GDS, writes the partition's views from its routed database, runs the sign-off command on each level with `--record`, builds revision B of the partition and the top around it (`make band_b trestle_b`, from `eco/eco.mk`) and judges both, and then runs the project's own checks: four-state simulation, flat timing at both corners in both modes, the targets, the chain output gates, the shift simulation through every chain of all four final netlists (`make scan-shift-final`) and the layer XOR of the two tops (`make gds-xor-top`). Each whole run is a target of its own report, so after a fix make judges again only what the fix touched; `make -k -j4 signoff` shows every result and runs the partition's sign-off and revision B beside the top's layout. Thread counts are pinned in the settings and the Makefile, and `make tool-versions` stops the layout when a tool on PATH differs from `flow/tool_versions.txt`, since a layout repeats only with the same programs. In the fourth rebuild the top took 55 minutes of detailed route on twelve threads; a whole run takes 15 to 25 minutes for a partition and 40 to 50 minutes for a top. The fifth rebuild's `make -k -j4 signoff` took 2 h 26 min, and its project checks another 31 minutes; the sixth's took 3 h 34 min with its checks, sharing the machine with other runs. The checks include the views' margin (`checks/view_margin.tcl` on both revisions of the partition). Other reports: `make -f checks/checks.mk boundary-table` compares the views' slack with flat timing at every partition pin, `make -f checks/checks.mk handoff-margin` measures on the hand-off the margin that the chip's analysis must add at the block's pins, and `make -C flow clock-calibration` and `make -C flow wire-calibration` write the reports from which the top's clock wire values are chosen.
+`make signoff` builds both levels from the RTL to GDS, writes the partition's views from its routed database, runs the sign-off command on each level with `--record`, builds revision B of the partition and the top around it (`make band_b trestle_b`, from `eco/eco.mk`) and judges both, and then runs the project's own checks: four-state simulation, flat timing at both corners in both modes, the targets, the chain output gates, the shift simulation through every chain of all four final netlists (`make scan-shift-final`) and the layer XOR of the two tops (`make gds-xor-top`). Each whole run is a target of its own report, so after a fix make judges again only what the fix touched; `make -k -j4 signoff` shows every result and runs the partition's sign-off and revision B beside the top's layout. Thread counts are pinned in the settings and the Makefile, and `make tool-versions` stops the layout when a tool on PATH differs from `flow/tool_versions.txt`, since a layout repeats only with the same programs. In the fourth rebuild the top took 55 minutes of detailed route on twelve threads; a whole run takes 15 to 25 minutes for a partition and 40 to 50 minutes for a top. The fifth rebuild's `make -k -j4 signoff` took 2 h 26 min, and its project checks another 31 minutes; the sixth's took 3 h 34 min with its checks, sharing the machine with other runs, and the seventh's 3 h 39 min with its checks, on another machine. The checks include the views' margin (`checks/view_margin.tcl` on both revisions of the partition). Other reports: `make -f checks/checks.mk boundary-table` compares the views' slack with flat timing at every partition pin, `make -f checks/checks.mk handoff-margin` measures on the hand-off the margin that the chip's analysis must add at the block's pins, and `make -C flow clock-calibration` and `make -C flow wire-calibration` write the reports from which the top's clock wire values are chosen.
 
 ## Hand-off
 
-`make handoff` writes the views of both revisions from the final databases into `build/handoff/A` and `build/handoff/B`, each with `trestle/` and `band/`: GDS with the partitions, LEF abstract (the top's with the keep-out open for the PLL), Liberty at SS, TT and FF (one OpenROAD session a corner), final netlists with and without physical-only cells, SPEF at sign-off's corners, the SDC of both modes, and a manifest with each file's size and checksum. Revision B adds the ECO's patch log, its equivalence result from the sign-off run of `band_b`, and the layer XOR reports of the partition and the top. It ran on the databases of the third rebuild at commit 915c48a and wrote 24 files for revision A and 28 for revision B; on the fourth rebuild it ran for revision A only (24 files), on the fifth it was not run, and on the sixth (release 1.1) it wrote 24 and 28 files. The Liberty views carry none of the block's derates, and the integration notes (Views) give the margin that the chip's analysis must add at the block's pins. Nothing built is committed; [runs/handoff.rst](runs/handoff.rst) keeps an excerpt of the manifests and reports. The chip team's notes are in `doc/integration.rst`.
+`make handoff` writes the views of both revisions from the final databases into `build/handoff/A` and `build/handoff/B`, each with `trestle/` and `band/`: GDS with the partitions, LEF abstract (the top's with the keep-out open for the PLL), Liberty at SS, TT and FF (one OpenROAD session a corner), final netlists with and without physical-only cells, SPEF at sign-off's corners, the SDC of both modes, and a manifest with each file's size and checksum. Revision B adds the ECO's patch log, its equivalence result from the sign-off run of `band_b`, and the layer XOR reports of the partition and the top. It ran on the databases of the third rebuild at commit 915c48a and wrote 24 files for revision A and 28 for revision B; on the fourth rebuild it ran for revision A only (24 files), on the fifth it was not run, on the sixth (release 1.1) it wrote 24 and 28 files, and on the seventh, which repeats the sixth, 24 and 28 files again, whose manifests are recorded. The Liberty views carry none of the block's derates, and the integration notes (Views) give the margin that the chip's analysis must add at the block's pins. Nothing built is committed; [runs/handoff.rst](runs/handoff.rst) keeps an excerpt of the manifests and reports. The chip team's notes are in `doc/integration.rst`.
 
 ## Release
 
