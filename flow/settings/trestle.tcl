@@ -89,9 +89,13 @@ set partition_port_hold_margin 30
 # the partitions and its balance chains (top_wires.tcl). Routed alone (make
 # -C flow wire-calibration) they fit 20.0 and 0.12e-15, but in the routed
 # top of trestle_route_7 they reached the partition pins at 397.1 ps at SS
-# and 252.7 ps at FF on average, against 341.5 and 204.4 with those values.
-# These values read 397.3 and 249.2 there (make -C flow clock-calibration).
-set lone_wire_rc {30.0 0.15e-15}
+# and 252.7 ps at FF on average, against 341.5 and 204.4 with those values,
+# and 30.0 and 0.15e-15 read 397.3 and 249.2 there (make -C flow
+# clock-calibration). That branch ran partly on M4. In trestle_route_11 it
+# ran on M6, where 30.0 read the partition pins 26.6 ps late at SS and
+# 22.2 ps late at FF, and 25.0 read them 10.7 and 7.3 ps late (the same
+# report, run on that build's routed top before its route ECO).
+set lone_wire_rc {25.0 0.15e-15}
 
 # Resistance in kohm/um and capacitance in fF/um of the wires of the top's
 # register tree for the tree stage. With the platform's M5 values the
