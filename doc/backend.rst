@@ -46,7 +46,7 @@ At the top, each clock reaches the partition pins through a buffered tree of its
 
 The branch to the partitions and the balance chains are the top's own nets, and two faults of ``trestle_route_1`` came from them. First, each net had the name of the buffer that drives it. The SPEF then names a net's inner nodes like pins of that cell (``clkbuf_partition_clk_core_1:28``), which the reader drops with STA-1652, so the extracted timing saw those nets without their wires. The branch read about 90 ps faster than its wires are. The tree stage had also balanced on a placement estimate of the branch that was too slow, and together the two faults clocked the partitions about 190 ps before the top's registers, so every path from a partition into the top missed hold. The nets are now named ``clknet_*`` after their ``clkbuf_*`` drivers, and the route ECO stage stops when the SPEF names a node that the netlist lacks. Second, the estimates of these long nets miss extraction either way. Routed alone on the tree stage's database and extracted, the branch reached the partition pins at 293 to 307 ps on clk_core and 342 to 387 ps on clk_ring at SS, against 347 and 411 ps by the placement estimate and 365 and 434 ps by the global route's. After every estimate of the tree and global-route stages, those nets therefore get their own pi model and Elmore delays (``top_wires.tcl``, ``lone_wire_rc``). Routed alone, the branch fitted 20 ohm/um and 0.12 fF/um within 14 ps (``make -C flow wire-calibration``). In the routed top of ``trestle_route_7``, however, it reached the partition pins at 397.1 ps at SS and 252.7 ps at FF on average, against 341.5 and 204.4 ps with those values, so the stage now takes 30 ohm/um and 0.15 fF/um, which read 397.3 and 249.2 ps there (``make -C flow clock-calibration``). The spread between the partitions on clk_ring (44 ps) comes from detours in the routes, which no estimate shows. The global-route and route ECO stages write the balance as they see it to their reports.
 
-The global router chooses each branch net's layer by itself, and one wire value for every branch net hides that choice. In ``trestle_route_9`` it laid the east half of the clk_core branch on M4 and most of the west half on M6, so that ``u_band2`` and ``u_band3`` were clocked 28 ps after ``u_band0`` and ``u_band1`` at FF and 30 ps at SS, where the tree stage and the global route's estimate had them within 2 ps. The ADC inputs of the two late partitions then missed hold at FF by 11.8 ps in sign-off, and the route ECO had no cell on those paths left to swap, since a swap moves SS about three times as far as FF. After global routing the stage now moves every guide of a branch net that runs on M4 for more than two GCells to M6, and gives each GCell where the run meets the rest of the net a guide on M4 and M5, so that the detailed router climbs to it (``top_branch_layers.tcl``). Only the branch's guides change. On a copy of ``trestle_route_9`` from its global route with this edit alone (``trestle_route_9c``), the detailed route ended clean, the four clk_core pins came within 10.9 ps of each other at FF (439.2 to 450.1 ps with the views' insertion delay, against 455.8 to 484.4 ps), and the partitions came 39.8 ps before the top's registers at SS and 1.8 ps after them at FF, against 14.5 ps before and 26.8 ps after. The flow's final report read hold +5.8 ps at SS and +6.0 ps at FF in the functional mode, against -9.8 ps at FF. The branch is now faster than the tree stage's wire value (30 ohm/um, fitted to the mixed layers of ``trestle_route_7``) assumes, which is what leaves the partitions early at SS. That value was left as it stands for the next clean build, so that the build repeats the trial; fitting it to a branch on M6 is open. On the routed top of ``trestle_route_11`` the clock calibration reads the partition pins 26.6 ps late at SS and 22.2 ps late at FF with this value, and 10.7 and 7.3 ps late with 25 ohm/um and 0.15 fF/um (``runs/rebuild_11.rst``). A change of the value moves the top's tree stage and takes hold margin at FF from the ADC inputs, so it needs a new clean build.
+The global router chooses each branch net's layer by itself, and one wire value for every branch net hides that choice. In ``trestle_route_9`` it laid the east half of the clk_core branch on M4 and most of the west half on M6, so that ``u_band2`` and ``u_band3`` were clocked 28 ps after ``u_band0`` and ``u_band1`` at FF and 30 ps at SS, where the tree stage and the global route's estimate had them within 2 ps. The ADC inputs of the two late partitions then missed hold at FF by 11.8 ps in sign-off, and the route ECO had no cell on those paths left to swap, since a swap moves SS about three times as far as FF. After global routing the stage now moves every guide of a branch net that runs on M4 for more than two GCells to M6, and gives each GCell where the run meets the rest of the net a guide on M4 and M5, so that the detailed router climbs to it (``top_branch_layers.tcl``). Only the branch's guides change. On a copy of ``trestle_route_9`` from its global route with this edit alone (``trestle_route_9c``), the detailed route ended clean, the four clk_core pins came within 10.9 ps of each other at FF (439.2 to 450.1 ps with the views' insertion delay, against 455.8 to 484.4 ps), and the partitions came 39.8 ps before the top's registers at SS and 1.8 ps after them at FF, against 14.5 ps before and 26.8 ps after. The flow's final report read hold +5.8 ps at SS and +6.0 ps at FF in the functional mode, against -9.8 ps at FF. The branch is now faster than the tree stage's wire value (30 ohm/um, fitted to the mixed layers of ``trestle_route_7``) assumes, which is what leaves the partitions early at SS. That value was left as it stands for the next clean build, so that the build repeats the trial; fitting it to a branch on M6 is open. On the routed top of ``trestle_route_11`` the clock calibration reads the partition pins 26.6 ps late at SS and 22.2 ps late at FF with this value, and 10.7 and 7.3 ps late with 25 ohm/um and 0.15 fF/um (``runs/rebuild_11.rst``). A change of the value moves the top's tree stage and takes hold margin at FF from the ADC inputs, so it needed a new clean build. After release 1.1 the stage takes 25 ohm/um. In the eighth rebuild (``trestle_route_12``, ``runs/rebuild_12.rst``) the tree stage needed 10 balance stages on clk_core, against 11, and put the partitions 15.8 ps before the top's registers at SS and 20.0 ps after them at FF. After routing they were 22.4 ps before at SS and 11.9 ps after at FF, and flat hold across the partitions' pins at FF was +30.0 ps, against +39.5 ps in release 1.1.
 
 The builder can leave a register on a net that also drives tree buffers, one stage ahead of its neighbours and at the end of a long branch wire. In ``trestle_route_2`` the clock pin of ``u_dump_buffer.read_pointer[7]`` hung on such a net 90 um from its driver and saw 100 ps of slew at TT, against the limit of 60 ps. At the top every such register now gets a ``BUFx4`` of its own beside it, driven from the same net, before the partition trees are built. The builder's dummy loads (``clkload*``) drive nothing and do not count as tree buffers. The stage prints each register that it treats, two in ``trestle_route_3``.
 

@@ -177,7 +177,7 @@ Release 1.0 (commit 915c48a) ended SIGNOFF PASS at both levels in both revisions
      - The route ECO balanced the partitions' clock pins against the top's registers at SS by threshold swaps and left them 62.0 ps apart at FF.
      - medium
      - The tree stage estimates the top's tree and branch with wire values taken from a routed top (``make -C flow clock-calibration``), sizes the balance chain for the smaller worst offset of the two corners, and the route ECO keeps a swap only while it lowers the worse corner.
-     - the tree stage report and the route ECO report of ``trestle_route_8`` (offsets at SS and FF)
+     - the tree stage report and the route ECO report of ``trestle_route_8`` (offsets at SS and FF); after release 1.1, the branch's wire value was refit to the branch on M6, and the routed ``trestle_route_12`` has the partitions 22.4 ps early at SS and 11.9 ps late at FF, against 39.8 ps early and 1.8 ps late in release 1.1 (``runs/rebuild_12.rst``)
    * - D4
      - A miss across a partition's pins left after the route ECO was found only by the flat check.
      - medium

@@ -17,6 +17,39 @@ Each row is one run of the flow that decided something. Slack is at SS in functi
      - Area
      - Commit
      - Record
+   * - band_route_12
+     - band
+     - GDS by make signoff from a clean clone (eighth rebuild, the top's branch wire value refit), whole sign-off run: SIGNOFF PASS; the same 6_final.odb as band_route_11 by checksum
+     - +52.6 ps (worst corner)
+     - 0
+     - +6.2 ps (worst corner)
+     - 0
+     - clean
+     - core 16,528 um2 (fixed), cells 6,395 um2
+     - cea43ec
+     - ``rebuild_12.rst``
+   * - eco_b on band_route_12
+     - band_b
+     - metal-only ECO and whole sign-off run: SIGNOFF PASS
+     - +52.6 ps (worst corner)
+     - 0
+     - +6.3 ps (worst corner)
+     - 0
+     - clean
+     - as band_route_12
+     - cea43ec, on band_route_12
+     - ``rebuild_12.rst``
+   * - trestle_route_12
+     - trestle
+     - GDS by make signoff from a clean clone with lone_wire_rc 25 ohm/um (eighth rebuild), whole sign-off run: SIGNOFF PASS, and revision B's top SIGNOFF PASS; partitions 22.4 ps early at SS and 11.9 ps late at FF on clk_core; no hand-off or release
+     - +18.1 ps (worst corner)
+     - 0
+     - +1.9 ps (SS), +6.1 ps (FF)
+     - 0
+     - clean
+     - die 167,896 um2
+     - cea43ec
+     - ``rebuild_12.rst``
    * - band_route_11
      - band
      - GDS by make signoff from a clean clone on another machine (seventh rebuild), whole sign-off run: SIGNOFF PASS with every figure of band_route_10; hand-off written

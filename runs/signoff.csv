@@ -32,32 +32,32 @@ band_b,wire_length_um,218458
 trestle,bench_chunk_cycles,16
 trestle,bench_clocks_set_ns,425470
 trestle,bench_code_latency,4
-trestle,cell_area_um2,4663.34
+trestle,cell_area_um2,4661.62
 trestle,core_area_um2,165970
 trestle,die_area_um2,167896
 trestle,excepted_endpoints,672
 trestle,exceptions,23
-trestle,hold_slack_ns,0.00584
+trestle,hold_slack_ns,0.0019
 trestle,max_delays_ns,21.111
 trestle,period_ns,1.111
-trestle,power_mw,178.87
-trestle,setup_slack_ns,0.019477
+trestle,power_mw,178.865
+trestle,setup_slack_ns,0.018149
 trestle,synth_cells,20969
 trestle,timed_endpoints,30566
-trestle,wire_length_um,402566
+trestle,wire_length_um,402800
 trestle_b,bench_chunk_cycles,16
 trestle_b,bench_clocks_set_ns,425470
 trestle_b,bench_code_latency,4
-trestle_b,cell_area_um2,4663.34
+trestle_b,cell_area_um2,4661.62
 trestle_b,core_area_um2,165970
 trestle_b,die_area_um2,167896
 trestle_b,excepted_endpoints,672
 trestle_b,exceptions,23
-trestle_b,hold_slack_ns,0.00584
+trestle_b,hold_slack_ns,0.0019
 trestle_b,max_delays_ns,21.111
 trestle_b,period_ns,1.111
-trestle_b,power_mw,178.878
-trestle_b,setup_slack_ns,0.019477
+trestle_b,power_mw,178.873
+trestle_b,setup_slack_ns,0.018149
 trestle_b,synth_cells,20969
 trestle_b,timed_endpoints,30566
-trestle_b,wire_length_um,402566
+trestle_b,wire_length_um,402800

@@ -16,6 +16,8 @@ Release 1.1 is commit bbdd735, and it is signed off under the specification's ru
 
 A seventh rebuild ran the same sources (commit 9b42a7a) on another machine, by one `make -k -j4 signoff` from a clean clone with an empty build folder (`band_route_11`, `trestle_route_11`; record in [runs/rebuild_11.rst](runs/rebuild_11.rst)). It ended SIGNOFF PASS at all four levels, and every figure that the sign-off command wrote to `runs/signoff.csv` equals the sixth rebuild's, as do the tree stage's and global route's hold buffer counts and the route ECO's report. Every project check passed again. On that build the boundary table and the hand-off margin were measured for the release layout (both pass, below), and `make handoff` wrote 24 and 28 files ([runs/handoff.rst](runs/handoff.rst)). `make release` was not run on it.
 
+After release 1.1, main takes one change of the flow's settings. The tree stage's wire value for the top's clock branch to the partitions (`lone_wire_rc`) goes from 30 to 25 ohm/um, fitted to the branch on M6 (commit cea43ec). An eighth rebuild, one `make -k -j4 signoff` from a clean clone at that commit with an empty build folder, not restarted (`band_route_12`, `trestle_route_12`; record in [runs/rebuild_12.rst](runs/rebuild_12.rst)), ended SIGNOFF PASS at all four levels (28, 29, 29 and 29 checks), and every project check passed. The partition is the same layout as release 1.1's. At the top, the partitions' clk_core pins now sit 22.4 ps before the top's registers at SS and 11.9 ps after them at FF, against 39.8 ps before and 1.8 ps after in release 1.1. Setup is +18.1 ps. Hold is +1.9 ps at SS, on a path between two of the top's registers that the route ECO could not fix, and +6.1 ps at FF. `make handoff` and `make release` were not run on this build, so it is not a release. The target table and the integration notes below describe release 1.1, except where a row names `trestle_route_12`, and `runs/signoff.csv` holds the eighth rebuild's figures.
+
 The fifth rebuild's one miss, hold at FF on the ADC inputs of `u_band2` and `u_band3`, came from the router, which laid the east half of the top's clock branch to the partitions on M4 and the west half on M6, so that those two partitions were clocked 28 ps late at FF. The global route stage now holds the branch's long runs on M6 in both halves (`flow/scripts/top_branch_layers.tcl`), and the four partition pins lie within 10.9 ps at FF.
 
 Release 1.0 (commit 915c48a, tag `v1.0`) is not signed off under the specification's rule (Verification and sign-off), which needs one clean `make signoff` with SIGNOFF PASS at every level and every project script passing. Its run ended SIGNOFF PASS at all four levels, but the project's flat timing check failed: hold -8.7 ps at FF from the top's `band_core_rst_n[2]` into `u_band2`, and -4.8 ps at SS from `u_band0/dump_data[36]` into the top's dump ingress. The partition's timing views carry none of the constraints' derates and hold only the late clock-to-output table, so the top was repaired and judged against views that read the paths that flat timing finds worst about 30 ps kinder (`u_band0/dump_data[36]`: +26.8 ps against -4.8 ps at SS). The fourth rebuild answers that review (doc/design_review.rst, D1 to D8): the top's SDC now gives the views that margin, measured on the partition by `checks/view_margin.tcl`; the top's clock tree is estimated with wire values from a routed top and balanced at SS and FF; the route ECO ends with a flat analysis across the partitions' pins; and the half-band takes (1, 42) and (17, 58), which meet Table 5.9 (31.5 dB and 0.0031 dB, from a search of every stable 7-bit set, `model/halfband_search.py`).
@@ -24,7 +26,7 @@ The RTL of both levels was frozen at commit 34433b7. Three changes followed, eac
 
 ## Targets and results
 
-Figures come from the whole sign-off runs (`runs/signoff.csv`) and the project's checks of the sixth rebuild (`band_route_10`, `trestle_route_10` and revision B on them; commit bbdd735, see [runs/rebuild_10.rst](runs/rebuild_10.rst)), unless a row names another run. The partition of the sixth rebuild is the same layout as `band_route_8` and `band_route_9`, so rows that name `band_route_8` hold for all three.
+Figures come from the whole sign-off runs (`runs/signoff.csv` at commit bbdd735) and the project's checks of the sixth rebuild (`band_route_10`, `trestle_route_10` and revision B on them; commit bbdd735, see [runs/rebuild_10.rst](runs/rebuild_10.rst)), unless a row names another run. The partition of the sixth rebuild is the same layout as `band_route_8` and `band_route_9`, so rows that name `band_route_8` hold for all three.
 
 | Target | Required | Measured | Run | Commit | Status |
 |---|---|---|---|---|---|
@@ -36,7 +38,7 @@ Figures come from the whole sign-off runs (`runs/signoff.csv`) and the project's
 | clk_core 900 MHz at SS after routing, hold at FF | slack not negative | partition setup +52.6 ps, hold +6.2 ps; top setup +19.5 ps, hold +5.8 ps at SS and +6.0 ps at FF in both modes (worst of SS, TT and FF, `runs/signoff.csv`) | `band_route_10`, `trestle_route_10` | bbdd735 | met |
 | Partition views against flat timing | no view slack more than 1 ps better than flat among the 20 worst pins | none of the 20 worst pins by flat slack, at SS and FF in both modes, reads more than 1 ps better with the views (without the margin up to 30 ps do); the worst is an ADC input of `u_band1` at FF, view +24.3 ps against flat +39.5 ps ([runs/boundary_table_11.txt](runs/boundary_table_11.txt)) | `make -f checks/checks.mk boundary-table` on `trestle_route_11` | 9b42a7a | met |
 | Partition views' margin | each figure within the SDC's margin | partition of both revisions within 45 ps setup, 30 ps hold, early derate 0.84 (`band_route_8`: 39.9 ps, 24.3 ps, 0.855 at SS) | `make checks`, view margin | 877856e | met |
-| Clock balance of partitions against the top's registers | small at both corners | clk_core: the four partition pins within 10.9 ps of each other at FF after routing (28.6 ps in `trestle_route_9`, where the router laid the branch's east half on M4); the partitions 39.8 ps before the top's registers at SS and 1.8 ps after at FF on average, since the branch on M6 is faster than the tree stage's wire value assumes; clk_ring 42.5 ps early at SS and 10.3 ps early at FF | route ECO report of `trestle_route_10` | bbdd735 | reported |
+| Clock balance of partitions against the top's registers | small at both corners | clk_core: the four partition pins within 10.9 ps of each other at FF after routing (28.6 ps in `trestle_route_9`, where the router laid the branch's east half on M4); the partitions 39.8 ps before the top's registers at SS and 1.8 ps after at FF on average, since the branch on M6 is faster than the tree stage's wire value assumes; clk_ring 42.5 ps early at SS and 10.3 ps early at FF. With the branch's wire value refit on main (`trestle_route_12`): clk_core 22.4 ps early at SS and 11.9 ps late at FF, clk_ring 31.5 and 5.9 ps early | route ECO reports of `trestle_route_10` and `trestle_route_12` | bbdd735, cea43ec | reported |
 | Transition, capacitance, fanout, clock slew | within Liberty, SDC and 60 ps on clock pins | none over at either level | `band_route_11`, `trestle_route_11` | 9b42a7a | met |
 | Skew at port registers | 5% of the period (55.6 ps) | partition 53.2 ps; top: the clocks check passes all 22 items | `band_route_10`, `trestle_route_10` | bbdd735 | met |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.31% (2.2 mV); top VDD 1.62% (11.3 mV), VSS 1.51% (10.6 mV) | `band_route_11`, `trestle_route_11` | 9b42a7a | met |
