@@ -6,7 +6,7 @@ Release 1.1 left one remainder of D3 in the review table. The tree stage estimat
 How the build ran
 -----------------
 
-``make -k -j4 signoff`` ran once from a clean clone at commit cea43ec with an empty build folder, from 08:51 to 15:13 UTC (6 h 22 min with the project's checks; the two top shift simulations took 1,183 and 1,147 s side by side, against 557 and 534 s), and was not restarted. No stage ran by hand, and ``make`` reported no error. ``make tool-versions`` found the same programs as ``flow/tool_versions.txt``. A continuous integration run (``.ci/run`` with an empty HOME on a clean clone of commit 6fa82a2) shared the machine for the first 31 minutes and passed in 1,835 s. That is why the partition's detailed route took 3,143 s where the seventh rebuild took 1,399 s. The top's detailed route took 5,690 s on twelve threads, against 3,457 s.
+``make -k -j4 signoff`` ran once from a clean clone at commit cea43ec with an empty build folder, from 08:51 to 15:13 UTC (6 h 22 min with the project's checks; the two top shift simulations took 1,183 and 1,147 s side by side, against 557 and 534 s), and was not restarted. No stage ran by hand, and ``make`` reported no error. ``make tool-versions`` found the same programs as ``flow/tool_versions.txt``. A continuous integration run (``.ci/run`` with an empty HOME on a clean clone of commit 6fa82a2) shared the machine for the first 31 minutes and passed in 1,835 s. The partition's detailed route took 3,143 s, partly beside that run, where the seventh rebuild took 1,399 s. The top's took 5,690 s on twelve threads, against 3,457 s, with no other run on the machine. The cause of the longer times was not looked into.
 
 The partition does not read the changed setting. Its ``1_synth.v``, ``4_cts.odb`` and ``6_final.odb`` have the checksums of the seventh rebuild (``01a3f41e949df59e``, ``dc8fb651d189a5e9``, ``05007358bbf7171f``), and so does the top's ``3_place.odb`` (``2e918e684a1dba60``). From the tree stage on, the top differs: ``4_cts.odb`` ``c5b032a5a080b871``, ``5_1_global_route.odb`` ``0d58fc5692c1ba74``, ``5_2_detail_route.odb`` ``ac0b402d5e29a35f``, ``6_final.odb`` ``6cab418de8c8d92a`` (first 16 digits of the MD5 sums that the flow writes).
 
