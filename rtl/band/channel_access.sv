@@ -75,12 +75,17 @@ module channel_access (
   // The running and in-flight lookups are registered, so they are one clock old
   // when used. A load is in flight from its decision, two clocks before its read,
   // so a read-modify-write decided on the old value still never overlaps a job.
+  // The channel register takes a new access's channel on the clock that leaves
+  // IDLE, so in the first clock of WRITE_WAIT the lookups still describe the
+  // previous access's channel, and that clock decides nothing.
   logic running;
   logic in_flight;
+  logic lookup_stale;
 
   always_ff @(posedge clk) begin
     running <= channel_running;
     in_flight <= channel_in_flight;
+    lookup_stale <= (state == IDLE);
   end
 
   // ACCESS CONTROL
@@ -108,7 +113,9 @@ module channel_access (
       READ_ISSUE:   state_next = READ_DONE;
       READ_DONE:    state_next = IDLE;
       WRITE_WAIT: begin
-        if (running) begin
+        if (lookup_stale) begin
+          state_next = WRITE_WAIT;
+        end else if (running) begin
           state_next = MERGE_WAIT;
         end else if (!in_flight && ram_window) begin
           state_next = MODIFY_ISSUE;

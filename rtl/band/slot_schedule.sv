@@ -151,6 +151,7 @@ module slot_schedule (
     end
   end
 
-  assign channel_running = (active | starting) & channel_enable;
+  // A channel runs from its epoch strobe on: armed, starting or active.
+  assign channel_running = (armed | active | starting) & channel_enable;
 
 endmodule
