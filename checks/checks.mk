@@ -12,11 +12,11 @@ CHECKS_STA := sta -no_splash -exit
 # Stage whose databases the target check reads.
 TARGETS_SOURCE ?= 6_final
 
-.PHONY: checks checks-selftest four-state four-state-selftest flat-timing flat-timing-placed \
+.PHONY: checks checks-selftest four-state four-state-selftest flat-timing flat-timing-b flat-timing-placed \
         flat-timing-selftest targets targets-selftest scan-out-gate scan-out-gate-selftest \
         view-margin view-margin-selftest
 
-checks: four-state flat-timing targets scan-out-gate view-margin
+checks: four-state flat-timing flat-timing-b targets scan-out-gate view-margin
 
 checks-selftest: four-state-selftest flat-timing-selftest targets-selftest scan-out-gate-selftest view-margin-selftest
 
@@ -53,6 +53,16 @@ endef
 $(foreach run,$(FLAT_RUNS),$(eval $(call flat_run,$(run))))
 
 flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
+
+# Revision B: the same top with revision B's partition netlist and SPEF in
+# each copy, at both corners in both modes.
+FLAT_B_REPORTS ?= $(CHECKS_WORK)/flat_timing_b
+
+.PHONY: flat-timing-b
+flat-timing-b:
+	@echo "flat timing of revision B:"
+	$(MAKE) -f $(CHECKS)/checks.mk flat-timing FLAT_REPORTS=$(FLAT_B_REPORTS) \
+	  FLAT_SETTINGS="PARTITION_NETLIST=build/band_b/6_final.v PARTITION_SPEF=build/band_b/6_final.spef"
 
 # Before routing, the placed databases stand in, with estimated parasitics
 # and ideal clocks.
