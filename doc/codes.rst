@@ -69,7 +69,7 @@ The chip of a state is the XOR of the output stages of its registers.
 Stepping
 --------
 
-To go from chip ``i`` to chip ``i + 1``, the generator reloads the start state when ``i + 1`` equals the code length, and otherwise steps every register once. In L5 and B2a register A is set to all ones instead of stepping when ``i + 1`` is 8190, which cuts XA and G1 to 8190 chips. The reload is tested first, so a code length of 8190 or less never reaches the cut.
+To go from chip ``i`` to chip ``i + 1``, the generator reloads the start state when ``i + 1`` equals the code length, and otherwise steps every register once. In L5 and B2a register A is set to all ones instead of stepping when ``i + 1`` is 8190, which cuts XA and G1 to 8190 chips. The reload is tested first, so a code length of 8190 or less never reaches the cut. A reload copies the start state whole, unused bits included.
 
 C/A and GLONASS have their register's full period as their length, so for them the reload gives the same state as a step. L2C, L5, E5a and B2a are cut short of their registers' periods and rely on the reload. The code length is a channel field, and a shorter length restarts the code early in the same way.
 

@@ -332,7 +332,7 @@ The RTL shows these events on ``saturation_count`` in clocks ``12m + 33`` (I) an
 Epochs, chunks and the chunk buffer
 -----------------------------------
 
-``band_timing`` counts output samples. The epoch strobe is high with ``sample_valid`` for sample ``E - 1`` of each epoch, where ``E`` is ``EPOCH_LENGTH`` as it stood one clock before. A length of 0 acts as 1, and a length below the current position ends the epoch at the next sample. ``chunk_done`` is high with ``sample_valid`` for sample ``64k + 63``, and from the next clock ``chunk_number`` reads ``k``.
+``band_timing`` counts output samples. The epoch strobe is high with ``sample_valid`` for sample ``E - 1`` of each epoch, where ``E`` is ``EPOCH_LENGTH`` as it stood one clock before. A length of 0 acts as 1, and a length at or below the number of samples already counted in the epoch ends it at the next sample. ``chunk_done`` is high with ``sample_valid`` for sample ``64k + 63``, and from the next clock ``chunk_number`` reads ``k``.
 
 ``chunk_buffer`` writes sample ``m`` to bank ``(m / 64) mod 2`` at index ``m mod 64``. A read of bank ``b`` and group ``g`` returns samples ``g L`` to ``g L + L - 1`` of that bank in the next clock, and 0 for lanes past sample 63. Each of the 128 entries has its own clock gate. A reset opens every gate and so fills the buffer with zero samples.
 

@@ -230,14 +230,14 @@ Record format
      - chunk number of the chunk that ends the integration
    * - 255:240
      - Epoch count
-     - integration intervals ended, this one included (1 on the first record)
+     - integration intervals ended modulo 2^16, this one included (1 on the first record)
 
 The top replaces the code phase by the corrected one and passes every other bit, flags included, unchanged.
 
 AXI4-Stream output
 ~~~~~~~~~~~~~~~~~~
 
-The record FIFO holds two records. Each record is sent as one packet of four 64-bit beats, beat 0 first, with ``axis_tlast`` on beat 3. ``axis_tvalid`` stays low while ``rst_nav_n`` is asserted and until a whole record is queued. A beat is transferred on a ``clk_nav`` edge with both ``axis_tvalid`` and ``axis_tready`` high, and ``axis_tdata`` holds while ``axis_tready`` is low. Records of one band come out in the order in which that band sent them; the order between bands is free.
+The record FIFO holds two records. A record leaves the FIFO when its last beat enters the output register, so a nav reset discards up to three records, and up to three records from before a core reset still come out. Each record is sent as one packet of four 64-bit beats, beat 0 first, with ``axis_tlast`` on beat 3. ``axis_tvalid`` stays low while ``rst_nav_n`` is asserted and until a whole record is queued. A beat is transferred on a ``clk_nav`` edge with both ``axis_tvalid`` and ``axis_tready`` high, and ``axis_tdata`` holds while ``axis_tready`` is low. Records of one band come out in the order in which that band sent them; the order between bands is free.
 
 Register ring
 -------------
@@ -276,7 +276,7 @@ Fields and their two halves
 Registers are 32-bit fields at even word addresses. The low half of field ``a`` is word ``a`` and the high half is word ``a + 1``. A field narrower than 32 bits reads its unused bits as 0.
 
 - A write of the low half goes to the node's holding register and is answered done. A write of the high half commits the whole field, with the low half taken from the holding register. There is one holding register a node, so a high half that was answered busy is repeated together with its low half.
-- The identity field is read-only. A write to it is answered done and has no effect.
+- The identity field is read-only. A write to it is answered done and changes no field. Its low half still loads the holding register, and its high half empties the read buffer.
 - A read of either half of a field that is not in the node's read buffer starts a read of the whole field if no read is in flight, and is answered busy. Once the value has arrived, a read of either half of that field is answered done with that half. A done read of the high half empties the buffer, and so does any committed write, which also drops the value of a read still in flight. A read is answered busy without starting while the queue is full.
 
 Status
@@ -286,14 +286,14 @@ Status
 - Busy: the access was not taken, because the posted-write queue is full or a read is not finished. Firmware repeats it.
 - In reset: the access was not taken, because the clock domain behind the field is in reset. Firmware repeats it after the reset.
 
-Each node has a posted queue of eight entries, on the ring side, and one more access can be in transfer to ``clk_core`` beside them. Writes and read starts enter it in order, so a read returns the value after every earlier write of that node. The ring side passes one entry at a time to ``clk_core`` by a request and acknowledge handshake through two-flop synchronizers, with the entry held stable. Core-domain fields answer in reset while ``rst_core_n`` is asserted and until the ring side has seen the release. Ring-domain fields (the identity field and the holding registers) answer in reset only while ``rst_ring_n`` is asserted. Core fields also answer in reset during a ring reset and for three ring cycles after its release. At the top, ``rst_ring_n`` passes a two-stage synchronizer, so every field of every node answers in reset for the first ring cycles after the pin is released.
+Each node has a posted queue of eight entries, on the ring side, and one more access can be in transfer to ``clk_core`` beside them. Writes and read starts enter it in order, so a read returns the value after every earlier write of that node. A write to a read-only core field is answered and queued like any write and changes nothing. The ring side passes one entry at a time to ``clk_core`` by a request and acknowledge handshake through two-flop synchronizers, with the entry held stable. Core-domain fields answer in reset while ``rst_core_n`` is asserted and until the ring side has seen the release. Ring-domain fields (the identity field and the holding registers) answer in reset only while ``rst_ring_n`` is asserted. Core fields also answer in reset during a ring reset and for three ring cycles after its release. At the top, ``rst_ring_n`` passes a two-stage synchronizer, so every field of every node answers in reset for the first ring cycles after the pin is released.
 
 A core reset discards every queued entry and any transfer in progress, whether it was answered done or not. None of them takes effect after the release, and firmware must issue them again. A ring reset discards the queue, the holding registers and the read buffer, and the clk_core logic keeps running on its last settings. A ring access in the first cycle after either reset ends is answered by the rule for the state that the node is then in: in reset until the ring side has seen the core release, then normally.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
 
-Word addresses of the low halves. RW fields reset to the value given when ``rst_core_n`` is asserted.
+Word addresses of the low halves. RW fields reset to the value given when ``rst_core_n`` is asserted. A partition register takes a written value on the ``clk_core`` edge at the end of its ``core_request`` cycle.
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +354,7 @@ Word addresses of the low halves. RW fields reset to the value given when ``rst_
      - accumulator field f (0 to 9) of channel c
      - not reset
 
-The mixer phase accumulates from the core reset, so a change of ``FREQ`` keeps the phase continuous and takes effect from the sample at which the write is performed. An access to an address outside the map (an unused partition address, channel 48 or above, field 10 or above of a channel word) is answered done, reads 0 and changes nothing. The slot offset applies from the next chunk boundary and may only be changed while every channel is disabled. Writing the same offset to every partition makes their code requests meet in one cycle, which is how the arbiter's worst case is tested.
+The mixer phase accumulates from the core reset, so a change of ``FREQ`` keeps the phase continuous and takes effect from the sample at which the write is performed. An access to an address outside the map (an unused partition address, channel 48 or above, field 10 or above of a channel word) is handled as a core field that reads 0, and a write to it changes nothing. The slot offset applies from the next chunk boundary and may only be changed while every channel is disabled. Writing the same offset to every partition makes their code requests meet in one cycle, which is how the arbiter's worst case is tested.
 
 Channel state fields (``nco_ram``, one 256-bit word a channel):
 
@@ -465,12 +465,12 @@ Channel accesses
 
 A write to a field of a running channel, or of one that starts with the next chunk, is merged into the channel's state at its next state load, so the job that follows writes it back with the new value and a job in flight cannot overwrite it. It is answered done when posted and holds the queue until that job's write-back, up to about 820 clocks. On a channel's first job the accumulators, integration count and epoch count are cleared first and a pending write is merged after. A write to any other channel, disabled or enabled but still waiting for its epoch, is a read-modify-write of the state word in cycles that the sequencer leaves free, and waits while that channel's slot is between its load and its write-back. Reads return the word as last written back. The state memories are not cleared, so a field that neither a write nor a job has set reads back whatever the memory held at power-up. Firmware writes every field that it relies on, the code base included, which LFSR codes ignore. Firmware writes the carrier phase, the code phase fraction, the chip index, the generator state and the six accumulators only while the channel is disabled; the other fields may be changed on a running channel. Jobs write the unused bits of both words (255:241 and 255:218) as 0. A chip index at or above the code length, or a code rate at or above 0x3333_3333, gives undefined results.
 
-A channel's enable applies at the next band epoch. Its first job processes the first chunk that starts after that epoch strobe, and that job starts from accumulators, integration count and epoch count of zero. Clearing an enable stops the channel from its next slot. A core reset clears every enable.
+A channel's enable applies at the next band epoch. Its first job processes the first chunk that starts after that epoch strobe, and that job starts from accumulators, integration count and epoch count of zero. Clearing an enable stops the channel from its next slot. An enable that is cleared and set again before the channel's next slot still stops the channel, which starts again at the next band epoch strobe. A core reset clears every enable.
 
 Top registers
 ~~~~~~~~~~~~~
 
-Node 0. RW fields reset to 0 when ``rst_core_n`` is asserted. ``CODE_WRITE`` and ``CODE_READ`` read as 0. GLONASS slots -8 and +7, which the configuration word can hold, get a delay of 0.
+Node 0. RW fields reset to 0 when ``rst_core_n`` is asserted. ``CODE_WRITE`` and ``CODE_READ`` read as 0. GLONASS slots -8 and +7, which the configuration word can hold, get a delay of 0. Addresses outside this map are answered as in a partition.
 
 .. list-table::
    :header-rows: 1

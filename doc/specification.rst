@@ -39,7 +39,7 @@ The decimator of each partition turns the ADC stream into 75 Msps complex sample
 Epochs and chunks
 ~~~~~~~~~~~~~~~~~
 
-Output samples are numbered from 0 after the core reset. Chunk ``k`` holds samples ``64k`` to ``64k + 63``, and the 24-bit chunk counter gives its number, which serves as the record's time tag. The epoch counter counts output samples modulo ``EPOCH_LENGTH`` and gives the band epoch strobe on sample ``E - 1`` of each epoch. A length of 0 acts as 1, and a length lowered below the current count ends the epoch at the next sample. The saturation events of an epoch are counted, saturating at 65535, and the count moves to ``SATURATION`` at the strobe.
+Output samples are numbered from 0 after the core reset. Chunk ``k`` holds samples ``64k`` to ``64k + 63``, and the 24-bit chunk counter gives its number, which serves as the record's time tag. The epoch counter counts output samples modulo ``EPOCH_LENGTH`` and gives the band epoch strobe on sample ``E - 1`` of each epoch. A length of 0 acts as 1, and a length at or below the number of samples already counted in the epoch ends it at the next sample. The saturation events of an epoch are counted, saturating at 65535, and the count moves to ``SATURATION`` at the strobe.
 
 Chunk buffer
 ~~~~~~~~~~~~
@@ -117,7 +117,7 @@ The entries are ``round(7 cos(2 pi (i + 0.5) / 16))`` and the like for sine. The
 
 Code positions. With chip index ``I0``, fraction ``F0`` and code rate ``R``, the prompt position of sample ``s`` is ``P(s) = I0 2^32 + F0 + s R`` in 2^-32 chip. Positions are signed integers, so the late tap of sample 0 at chip index 0 lies below zero and its floor is -1. The early position is ``P(s) + D R`` and the late one ``P(s) - D R``, where ``D`` is 4 samples (2 in revision B when configuration bit 15 is set). For a tap at position ``X``, the chip is window bit ``floor(X / 2^32) - I0 + 1`` and the tap's half is bit 31 of ``X``.
 
-Code window. Window bit 0 is the previous chip and bits 1 to 15 are chips ``I0`` to ``I0 + 14`` of the code, each index taken modulo the code length. Because ``R`` is below 0.2 chip a sample (0x3333_3333), every tap of the job lies in the window. Sums for larger rates are undefined. LFSR codes take the chips from the code generator. Memory codes take them from the top, with one request a job for address ``code base + I0``, whose response bits 0 to 14 become window bits 1 to 15.
+Code window. Window bit 0 is the previous chip and bits 1 to 15 are chips ``I0`` to ``I0 + 14`` of the code, each index taken modulo the code length. Because ``R`` is below 0.2 chip a sample (0x3333_3333), every tap of the job lies in the window. Sums for larger rates are undefined. LFSR codes take the chips from the code generator. Memory codes take them from the top, with one request a job for address ``code base + I0`` modulo 2^18, whose response bits 0 to 14 become window bits 1 to 15.
 
 Replica. A chip bit ``b`` gives ``+1`` for 0 and ``-1`` for 1. Each tap multiplies it by a factor from the tap's half ``h``:
 
