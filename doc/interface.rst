@@ -463,7 +463,7 @@ Configuration word:
 Channel accesses
 ~~~~~~~~~~~~~~~~
 
-A write to a field of a running channel, or of one that starts with the next chunk, is merged into the channel's state at its next state load, so the job that follows writes it back with the new value and a job in flight cannot overwrite it. It is answered done when posted and holds the queue until that job's write-back, up to about 820 clocks. On a channel's first job the accumulators, integration count and epoch count are cleared first and a pending write is merged after. A write to any other channel, disabled or enabled but still waiting for its epoch, is a read-modify-write of the state word in cycles that the sequencer leaves free, and waits while that channel's slot is between its load and its write-back. Reads return the word as last written back. The state memories are not cleared, so a field that neither a write nor a job has set reads back whatever the memory held at power-up. Firmware writes every field that it relies on, the code base included, which LFSR codes ignore. Firmware writes the carrier phase, the code phase fraction, the chip index, the generator state and the six accumulators only while the channel is disabled; the other fields may be changed on a running channel. Jobs write the unused bits of both words (255:241 and 255:218) as 0. A chip index at or above the code length, or a code rate at or above 0x3333_3333, gives undefined results.
+A write to a field of a running channel, or of one that starts with the next chunk, is merged into the channel's state at its next state load, so the job that follows writes it back with the new value and a job in flight cannot overwrite it. It is answered done when posted and holds the queue until that job's write-back, up to about 820 clocks, or up to about 2,320 clocks when the job is the channel's first. On a channel's first job the accumulators, integration count and epoch count are cleared first and a pending write is merged after. A write to any other channel, disabled or enabled but still waiting for its epoch, is a read-modify-write of the state word in cycles that the sequencer leaves free, and waits while that channel's slot is between its load and its write-back. Reads return the word as last written back. The state memories are not cleared, so a field that neither a write nor a job has set reads back whatever the memory held at power-up. Firmware writes every field that it relies on, the code base included, which LFSR codes ignore. Firmware writes the carrier phase, the code phase fraction, the chip index, the generator state and the six accumulators only while the channel is disabled; the other fields may be changed on a running channel. Jobs write the unused bits of both words (255:241 and 255:218) as 0. A chip index at or above the code length, or a code rate at or above 0x3333_3333, gives undefined results.
 
 A channel's enable applies at the next band epoch. Its first job processes the first chunk that starts after that epoch strobe, and that job starts from accumulators, integration count and epoch count of zero. Clearing an enable stops the channel from its next slot. An enable that is cleared and set again before the channel's next slot still stops the channel, which starts again at the next band epoch strobe. A core reset clears every enable.
 

@@ -187,8 +187,10 @@ The figures below assume a core access that takes ``S`` clocks from ``core_reque
      - 6 ``clk_ring`` cycles (120 ns)
    * - Whole transfer at 50 MHz, ``S`` = 768
      - 48 ``clk_ring`` cycles (960 ns)
+   * - Whole transfer at 50 MHz, ``S`` = 2,320
+     - 134 ``clk_ring`` cycles (2.7 us)
 
-A posted write to an idle node therefore reaches ``core_request`` about 23 ns after its data word has been taken. A write accepted into the last free queue entry waits for the transfer in progress and seven entries ahead of it. With core registers that answer within a few clocks, it reaches ``core_request`` after at most about 49 ring cycles (1 us). When every entry ahead of it is a write to an enabled channel, which holds the link until the merge at the next state load (up to 768 clocks), it reaches ``core_request`` after at most about 8 x 48 + 1 = 385 ring cycles, or 7.7 us.
+A posted write to an idle node therefore reaches ``core_request`` about 23 ns after its data word has been taken. A write accepted into the last free queue entry waits for the transfer in progress and seven entries ahead of it. With core registers that answer within a few clocks, it reaches ``core_request`` after at most about 49 ring cycles (1 us). When every entry ahead of it is a write to an enabled channel, which holds the link until the merge at the next state load (up to 768 clocks), it reaches ``core_request`` after at most about 8 x 48 + 1 = 385 ring cycles, or 7.7 us. A write to a channel between its epoch strobe and its first job holds the link until that job's write-back, up to about 2,320 clocks, so with such a write ahead of them the figure grows to about 134 + 7 x 48 + 1 = 471 ring cycles, or 9.4 us.
 
 Firmware writes a 32-bit field with two frames, which take 8 ring cycles at full ring rate. One transfer every 6 ring cycles keeps up with that, so a stream of field writes to core registers never fills the queue. Writes to enabled channels drain one every 48 ring cycles at worst, and a stream of them fills the queue after about ten fields, from where firmware sees busy answers and repeats the writes.
 
