@@ -48,7 +48,8 @@
       "+test=ring",
       "+test=resets",
       "+test=control",
-      "+test=mixer"
+      "+test=mixer",
+      "+test=access"
     ]
   },
   "spec": "doc/specification.rst",

@@ -345,7 +345,7 @@ class Band:
         return (self.registers[CONTROL] >> 4) & 0xF
 
     def running(self):
-        return (self.active | self.starting) & self.enable
+        return (self.armed | self.starting | self.active) & self.enable
 
     # EVENTS
 

@@ -1369,6 +1369,109 @@ def band_control():
     ControlRun("control", plan, ring_ps=2500, run_chunks=20).build()
 
 
+# CHANNEL ACCESSES
+
+# Four chips a job, so that an integration of four chips ends with every job
+ACCESS_RATE = 0x1000_0000
+
+
+class AccessRun(BandRun):
+    """Field writes near a running channel's load, and between a channel's strobe and the end of its chunk."""
+
+    trial_offsets = ()
+
+    # At the 2.5 ns ring period the core takes a field write at the model
+    # clock of the step that sends it, within a clock: its way through the
+    # ring and the node lasts about as long as the model's clocks trail the
+    # bench's. Trials keep six clocks clear of a load decision.
+    def write_at(self, script, clock, address, value):
+        script.wait_core(clock, slack=20)
+        script.write(self.plan.band_id + 1, address, value)
+        self.model.write(address, value, 0, clock)
+
+    def enable_at(self, script, clock, mask):
+        script.wait_core(clock, slack=DECIMATION * self.plan.epoch_length // 2)
+        script.write(self.plan.band_id + 1, ENABLE_LOW, mask)
+        self.model.write(ENABLE_LOW, mask, 0, clock + 1)
+
+    def start_with_write(self, script, channel, field_number, first_value, value):
+        """Starts a channel at a strobe early in its chunk with a write of one of its fields after the strobe,
+        and stops it a few jobs later."""
+        plan = self.plan
+        node = plan.band_id + 1
+        epoch = script.clock // (DECIMATION * plan.epoch_length) + 1
+        while ((epoch + 1) * plan.epoch_length - 1) % CHUNK_SAMPLES > 27:
+            epoch += 1
+        channel.enable_epoch = epoch
+        plan.channels.append(channel)
+        nco, acc = self.builder.build(plan, channel)
+        self.states[channel.number] = (nco, acc)
+        self.model.set_channel(channel.number, nco=nco, acc=acc)
+        channel_writes(script, node, channel.number, nco, acc, False)
+        address = acc_address(channel.number, field_number)
+        script.write(node, address, first_value)
+        self.model.write(address, first_value, 0, script.clock)
+        self.enable_at(script, enable_clock(plan, epoch), self.mask | 1 << channel.number)
+
+        # The read leaves this channel as the node's last access, so that the
+        # write is judged on its own channel's lookups
+        script.read(node, address, first_value)
+        strobe = DECIMATION * (epoch + 1) * plan.epoch_length
+        self.write_at(script, strobe + 80, address, value)
+
+        # Stop half a chunk away from the channel's slot
+        chunk = first_job_chunk(plan, channel) + 5
+        self.enable_at(script, self.load_clock(chunk, channel.number) + CHUNK_CLOCKS // 2, self.mask)
+
+    def steps(self, script):
+        plan = self.plan
+        node = plan.band_id + 1
+        running = plan.channels[0].number
+        stopped = 4
+        self.mask = 1 << running
+        fraction = 0x4444_4444
+        script.write(node, nco_address(stopped, CODE_FRACTION), fraction)
+
+        # Epoch count written after the strobe, merged after the first job's clear
+        channel = ChannelPlan(1, satellite=0, offset=0.5, integration=4, code_rate=ACCESS_RATE)
+        self.start_with_write(script, channel, EPOCH_COUNT, 0x0777, 0xB029)
+
+        # Integration count written after the strobe, so that the first job dumps
+        channel = ChannelPlan(2, satellite=0, offset=-0.25, integration=10, code_rate=ACCESS_RATE)
+        self.start_with_write(script, channel, INTEGRATION_COUNT, 3, 7)
+
+        # Rate writes to the running channel stepped across its load, each
+        # right after a read of the stopped channel. The read back waits for
+        # the write-back of the job that merges the write.
+        rate = self.states[running][0]['carrier_rate']
+        address = nco_address(running, CARRIER_RATE)
+        for offset in self.trial_offsets:
+            chunk = script.clock // CHUNK_CLOCKS + 2
+            load = self.load_clock(chunk, running)
+            script.wait_core(load - 400)
+            script.read(node, nco_address(stopped, CODE_FRACTION), fraction)
+            rate = (rate + 0x0011_0101) & MASK32
+            self.write_at(script, load + 1 + offset, address, rate)
+            script.read(node, address, rate)
+            script.clock = load + CHUNK_CLOCKS + 100
+
+
+# Channel 3 runs from the start. Channels 1 and 2 each start at a strobe with
+# a write of one of their counts after it, and then rate writes to channel 3
+# reach the core from before its load until after its write-back.
+def band_access():
+    satellites = [Satellite("bpsk", codes.CA, 3, 1.0e6, 4.6875e6, 300.4, 3)]
+    channels = [ChannelPlan(3, satellite=0, integration=4, code_rate=ACCESS_RATE)]
+    plan = BandPlan(1, BandSignal(satellites), channels, epoch_length=100, gain_shift=4)
+    run = AccessRun("access", plan, ring_ps=2500, run_chunks=4)
+
+    # Clocks after the load decision: the first two writes are merged at that
+    # load and the others at the next, and those from 6 to 42 reach the core
+    # between the load and the job's write-back.
+    run.trial_offsets = (-24, -12, 6, 12, 18, 24, 30, 36, 42, 60)
+    run.build()
+
+
 BAND_RUNS = {
     "workload": band_workload,
     "codes": band_codes,
@@ -1377,6 +1480,7 @@ BAND_RUNS = {
     "resets": band_resets,
     "control": band_control,
     "mixer": band_mixer,
+    "access": band_access,
 }
 
 

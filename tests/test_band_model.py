@@ -225,6 +225,20 @@ class Sequencing(unittest.TestCase):
         nco_after, _ = partition.channel_fields(7)
         self.assertEqual(nco_after['carrier_rate'], 0x0123_0000)
 
+    def test_merge_after_strobe_into_first_job(self):
+        # The strobe falls on sample 27 of chunk 1, and a write 80 clocks after
+        # it is merged after the clear of the first job, on chunk 2.
+        partition = band.Band(epoch_length=92)
+        nco, acc = ca_channel(integration_length=1)
+        partition.set_channel(7, nco, acc)
+        partition.write(band.ENABLE_LOW, 1 << 7, 0, 10)
+        chunk, clock = band.strobe_clock(0, 92)
+        partition.write(band.field_address(7, band.ACC, 8), 0xB029, chunk, clock + 80)
+        samples_i, samples_q = quiet_samples(5)
+        records = partition.run(samples_i, samples_q)
+        self.assertEqual(records[0][0], 2)
+        self.assertEqual(band.unpack_record(records[0][1])['epoch_count'], 0xB02A)
+
 
 if __name__ == '__main__':
     unittest.main()
