@@ -108,12 +108,17 @@ if {[info exists partition_port_hold_margin]} {
 }
 
 # TIMING REPAIR
+# The top takes 20 ps of hold margin. With 10 ps, its ring writes into the
+# gated code and delay table registers (core_write_data to firmware_word and
+# table_data) lost up to 13 ps more at FF after routing, and missed by 2.9 ps
+# once the route ECO had no cell left to swap (trestle_route_13).
+set hold_margin [expr {[llength $hard_blocks] ? 20 : 10}]
 reroute_after {
   set_cell_usage $timing_repair_vts
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80
   set_cell_usage $repair_vts
   allow_delay_cells
-  repair_timing -hold -hold_margin 10 -max_utilization 80
+  repair_timing -hold -hold_margin $hold_margin -max_utilization 80
 }
 if {[info exists partition_port_hold_margin]} {
   port_hold_delay $partition_port_hold_sdc_min

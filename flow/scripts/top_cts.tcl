@@ -483,6 +483,20 @@ foreach pin $port_pins {
   dict set port_registers [$inst getName] $clock_pin
 }
 
+# A register behind a clock gate must stay behind it, so its run starts
+# from the net that the gate drives, found by walking up the buffers.
+proc clock_domain_net {pin} {
+  set net [$pin getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return $net
+}
+
 set port_limit 30.0
 set register_means {}
 set moved {}
@@ -495,7 +509,7 @@ dict for {name pin} $port_registers {
   if {abs([dict get $offsets ss]) <= $port_limit && abs([dict get $offsets ff]) <= $port_limit} {
     continue
   }
-  set root [[$block findBTerm [get_property [lindex [get_property [get_clocks $clock] sources] 0] name]] getNet]
+  set root [clock_domain_net $pin]
   hang_sink $pin $root [dict get $register_means $clock ss] [sink_stem port $pin]
   lappend moved $name $pin $root $clock $offsets
 }
