@@ -107,18 +107,33 @@ if {[info exists partition_port_hold_margin]} {
   port_hold_delay [expr {$partition_port_hold_sdc_min - $partition_port_hold_margin}]
 }
 
+# RING WRITE HOLD MARGIN
+# At the top, the ring's write data register feeds the gated code and delay
+# table registers (firmware_word, table_data), whose clock comes later at FF
+# after routing than this stage estimates: in trestle_route_13 those paths
+# lost up to 13 ps and missed by 2.9 ps once the route ECO had no cell left
+# to swap. For this repair only, their registers take 18 ps of hold
+# uncertainty on their clock pins, the SDC's 8 ps and 10 ps more, which
+# replaces the clock's own. A margin of 20 ps on every path found 7,957
+# endpoints to repair, against 1,412 with 10 ps.
+if {[llength $hard_blocks]} {
+  set ring_write_registers [get_pins {firmware_word[*]$_DFF_P_/CLK table_data[*]$_DFF_P_/CLK}]
+  if {![llength $ring_write_registers]} {
+    error "ring write hold margin: no firmware_word or table_data register"
+  }
+  set_clock_uncertainty -hold 18 $ring_write_registers
+}
+
 # TIMING REPAIR
-# The top takes 20 ps of hold margin. With 10 ps, its ring writes into the
-# gated code and delay table registers (core_write_data to firmware_word and
-# table_data) lost up to 13 ps more at FF after routing, and missed by 2.9 ps
-# once the route ECO had no cell left to swap (trestle_route_13).
-set hold_margin [expr {[llength $hard_blocks] ? 20 : 10}]
 reroute_after {
   set_cell_usage $timing_repair_vts
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80
   set_cell_usage $repair_vts
   allow_delay_cells
-  repair_timing -hold -hold_margin $hold_margin -max_utilization 80
+  repair_timing -hold -hold_margin 10 -max_utilization 80
+}
+if {[llength $hard_blocks]} {
+  unset_clock_uncertainty -hold $ring_write_registers
 }
 if {[info exists partition_port_hold_margin]} {
   port_hold_delay $partition_port_hold_sdc_min
