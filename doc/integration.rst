@@ -277,6 +277,12 @@ Known limits
    * - In shift mode OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, so the flow's own shift reports (``reports/final_shift.txt``) time only the top's ungated registers and take their port budgets' reference from them. The project's flat check and boundary table free the gates' enable and hold the scan flops in shift instead; the sign-off command times the gated registers itself
      - 322 of 6,054 clk_core register clock pins of the top take the rising edge in the flow's shift analysis
      - ``trestle_route_9``
+   * - A cleared enable whose write reaches the core in the last two clocks before the channel's slot lets that slot still run, since the slot's load is decided two clocks ahead, where the interface says the channel stops from its next slot. No write is lost, since a later write waits for that slot's write-back
+     - one more job, and its record, at most
+     - reading of the RTL, not simulated
+   * - A slot offset written while every channel is disabled but a just-disabled channel's job is still in flight (about 48 clocks) moves the slot phases under that job. The effect on its write-back was not traced in full
+     - not measured
+     - reading of the RTL, not simulated
    * - Supply analysis is static only, and current density is not judged
      - largest current in one VDD segment 1.64 mA
      - ``trestle_route_4``
