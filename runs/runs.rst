@@ -17,6 +17,39 @@ Each row is one run of the flow that decided something. Slack is at SS in functi
      - Area
      - Commit
      - Record
+   * - band_route_13
+     - band
+     - GDS by make signoff from a clean clone after the channel-access mends (ninth rebuild), whole sign-off run: SIGNOFF PASS
+     - +20.1 ps (worst corner)
+     - 0
+     - +6.5 ps (worst corner)
+     - 0
+     - clean
+     - core 16,528 um2 (fixed), cells 6,256 um2
+     - da06454
+     - ``rebuild_13.rst``
+   * - eco_b on band_route_13
+     - band_b
+     - metal-only ECO and whole sign-off run: SIGNOFF PASS
+     - +20.1 ps (worst corner)
+     - 0
+     - +6.7 ps (worst corner)
+     - 0
+     - clean
+     - as band_route_13
+     - da06454, on band_route_13
+     - ``rebuild_13.rst``
+   * - trestle_route_13
+     - trestle
+     - GDS by make signoff after the channel-access mends (ninth rebuild; the tree stage's port-register runs and the global route's hold repair mended, and the top rebuilt from its tree stage on the same build folder), whole sign-off run: SIGNOFF PASS, and revision B's top SIGNOFF PASS; no hand-off or release
+     - +27.2 ps (worst corner)
+     - 0
+     - +15.2 ps (SS), +4.5 ps (FF)
+     - 0
+     - clean
+     - die 167,896 um2
+     - 72ed4d6
+     - ``rebuild_13.rst``
    * - band_route_12
      - band
      - GDS by make signoff from a clean clone (eighth rebuild, the top's branch wire value refit), whole sign-off run: SIGNOFF PASS; the same 6_final.odb as band_route_11 by checksum
