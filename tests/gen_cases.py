@@ -730,6 +730,13 @@ def stored_codes(chosen=None):
     return memory, bases
 
 
+def load_clock(plan, chunk, channel):
+    """Clock at which a channel's state is loaded for its job on a chunk."""
+    offset = plan.slot_offset if plan.slot_offset is not None else 4 * plan.band_id
+    return (CHUNK_CLOCKS * chunk - 1 + band_model_module.LOAD_DECISION + offset
+            + band_model_module.SLOT_CLOCKS * channel)
+
+
 def watchdog_us(last_clock):
     return int(last_clock * 1.111e-3 * 1.5) + 100
 
@@ -819,10 +826,7 @@ class BandRun:
         return CHUNK_CLOCKS * chunk
 
     def load_clock(self, chunk, channel):
-        """Clock at which a channel's state is loaded for its job on a chunk."""
-        offset = self.plan.slot_offset if self.plan.slot_offset is not None else 4 * self.plan.band_id
-        return (CHUNK_CLOCKS * chunk - 1 + band_model_module.LOAD_DECISION + offset
-                + band_model_module.SLOT_CLOCKS * channel)
+        return load_clock(self.plan, chunk, channel)
 
 
 # WORKLOAD
@@ -1990,6 +1994,78 @@ def top_ring():
     run.build()
 
 
+def quiet_plan(band_id):
+    return BandPlan(band_id, BandSignal([]), [], epoch_length=128, gain_shift=4)
+
+
+# Band 3 runs C/A, which no other top run gives it, with one channel's code
+# cut to 13 chips so that it restarts from its start state inside every window.
+def top_generators():
+    satellites = [Satellite("bpsk", codes.CA, 5, -3.0e6, 7.5e6, 600.3, 4),
+                  Satellite("bpsk", codes.CA, 11, 2.0e6, 1.023e6, 200.8, 4)]
+    channels = [ChannelPlan(n, satellite=n % 2, integration=4, aligned=n < 2,
+                            offset=(0.0, 0.0, 0.5, -0.75, 2.0, 0.25)[n]) for n in range(6)]
+    channels[4].length = 13
+    plans = [quiet_plan(band_id) for band_id in range(3)]
+    plans.append(BandPlan(3, BandSignal(satellites), channels, epoch_length=128, gain_shift=4))
+    TopRun("generators", plans, ring_ps=1250, run_chunks=10).build()
+
+
+# Channels of band 1 stop by an ENABLE write that lands a few clocks after
+# their load decision, so the decided job still runs. A write of the stopped
+# channel's carrier rate follows at once and reaches the core before that job
+# writes back, and it must outlive the write-back. The reads then give the
+# written rate and the chip index that the job left.
+#
+# At the 1.25 ns ring period band 1 takes a write about 17 clocks after the
+# step that sends it, and decides a load 24 clocks after the model's decision
+# clock. So the ENABLE write lands about 7 clocks less than the trial's delay
+# after the decision, and the rate write some 22 clocks after it, while the
+# write-back comes 48 clocks after the decision.
+STOP_TRIALS = ((1, 12), (3, 18), (5, 24))
+
+
+def top_stopped():
+    satellites = [Satellite("bpsk", codes.CA, 7, -2.0e6, 7.5e6, 300.6, 4),
+                  Satellite("bpsk", codes.CA, 9, 4.0e6, 7.5e6, 700.2, 4)]
+    channels = [ChannelPlan(n, satellite=n % 2, integration=4, offset=(0.0, 0.5, -0.25)[n // 2])
+                for n in range(6)]
+    plans = [quiet_plan(0), BandPlan(1, BandSignal(satellites), channels, epoch_length=128, gain_shift=4)]
+    plans += [quiet_plan(2), quiet_plan(3)]
+    run = TopRun("stopped", plans, ring_ps=1250, run_chunks=8, run_ring_ps=1250)
+    plan = plans[1]
+    node = plan.band_id + 1
+    index_reads = []
+
+    def steps(script):
+        model = run.models[1]
+        mask = sum(1 << c.number for c in plan.channels)
+        first = max(first_job_chunk(plan, c) for c in plan.channels)
+        for trial, (channel, delay) in enumerate(STOP_TRIALS):
+            decision = load_clock(plan, first + 2 + trial, channel)
+            mask &= ~(1 << channel)
+            rate = (run.states[1][channel][0]['carrier_rate'] + 0x0123_4567) & MASK32
+            script.wait_core(decision + delay, slack=20)
+            script.write(node, ENABLE_LOW, mask)
+            model.write(ENABLE_LOW, mask, 0, decision + delay + 1)
+            script.write(node, nco_address(channel, CARRIER_RATE), rate)
+            model.write(nco_address(channel, CARRIER_RATE), rate, 0, decision + delay + 30)
+            script.read(node, nco_address(channel, CARRIER_RATE), rate)
+            index_reads.append((channel, script.read(node, nco_address(channel, CHIP_INDEX), 0)))
+        run.script = script
+    run.steps = steps
+
+    # The chip index read back is the one that the stopped channel's last job wrote
+    def expectation():
+        phases = TopRun.expectation(run)
+        for channel, line in index_reads:
+            nco, _ = run.models[1].channel_fields(channel)
+            run.script.set_expected(line, nco['chip_index'])
+        return phases
+    run.expectation = expectation
+    run.build()
+
+
 TOP_RUNS = {
     "workload": top_workload,
     "resets": top_resets,
@@ -1997,6 +2073,8 @@ TOP_RUNS = {
     "ring": top_ring,
     "contention": top_contention,
     "correction": top_correction,
+    "generators": top_generators,
+    "stopped": top_stopped,
 }
 
 
