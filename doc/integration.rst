@@ -220,9 +220,9 @@ Views
 
 The LEF obstructs every layer up to M7 over the die less the keep-out, which stays open for the PLL (the top's own abstract for its flow blocks the whole die). The Liberty views keep the scan arcs with no condition on ``scan_en``, so the chip's functional mode holds ``scan_en`` at 0 by case analysis, as the block's own constraints do. The SDC files are written out resolved on the routed layout, so that each port budget refers to the register clock pin nearest the mean arrival at each corner. The kit has one set of extraction rules, so the three SPEF files carry the same parasitics.
 
-The Liberty views are written by ``write_timing_model``, which leaves out the block's derates of 0.95 and 1.05 on every cell and net (0.90 and 1.10 on the SRAMs), and each output has one clock-to-output table, the late one, indexed by load only. A chip analysis that reads the views must add at the block's pins what the derates and the early paths add inside the block. ``make -f checks/checks.mk handoff-margin`` measures it on the top's hand-off views of revision A, with the block's own analysis with and without its derates. The largest input differences are on the ring inputs for setup (``ring_in_valid``) and on the chain inputs for hold (``scan_in[3]``), and the earliest output is ``axis_tvalid``. On the hand-off of the third rebuild the figures were 56.2 ps, 45.1 ps and 0.787 at SS, and on that of ``trestle_route_8`` 62.6 ps, 57.8 ps and 0.788. The margin to add is rounded up with some room, and the measurement should be repeated on the hand-off that the chip takes:
+The Liberty views are written by ``write_timing_model``, which leaves out the block's derates of 0.95 and 1.05 on every cell and net (0.90 and 1.10 on the SRAMs), and each output has one clock-to-output table, the late one, indexed by load only. A chip analysis that reads the views must add at the block's pins what the derates and the early paths add inside the block. ``make -f checks/checks.mk handoff-margin`` measures it on the top's hand-off views of revision A, with the block's own analysis with and without its derates. The largest input differences are on the ring inputs for setup (``ring_in_valid``) and on the chain inputs for hold (``scan_in[7]``), and the earliest output is ``axis_tvalid``. On the hand-off of the third rebuild the figures were 56.2 ps, 45.1 ps and 0.787 at SS, and on that of ``trestle_route_8`` 62.6 ps, 57.8 ps and 0.788. The margin to add is rounded up with some room, and the measurement should be repeated on the hand-off that the chip takes:
 
-.. list-table:: Margin at the block's pins, measured on the hand-off of ``trestle_route_11``, the layout of release 1.1 (functional mode)
+.. list-table:: Margin at the block's pins, measured on the hand-off of ``trestle_route_14``, the layout of release 1.2 (functional mode)
    :header-rows: 1
 
    * - Figure
@@ -230,19 +230,19 @@ The Liberty views are written by ``write_timing_model``, which leaves out the bl
      - FF
      - To add in the chip's analysis
    * - Largest input setup difference
-     - 62.7 ps
-     - 37.1 ps
+     - 60.0 ps
+     - 35.9 ps
      - 70 ps more setup uncertainty on the block's clock pins
    * - Largest input hold difference
-     - 48.2 ps
-     - 29.5 ps
+     - 48.4 ps
+     - 28.8 ps
      - 65 ps more hold uncertainty on the block's clock pins
    * - Smallest early arrival over the view's delay
-     - 0.787
-     - 0.817
+     - 0.786
+     - 0.818
      - an early cell derate of 0.78 on the block's arcs
    * - Largest late arrival over the view's delay
-     - 1.026
+     - 1.025
      - 1.032
      - the chip's own late cell derate of 1.05 covers it
 
@@ -296,7 +296,7 @@ Known limits
 Run figures
 -----------
 
-Release 1.1 hands off ``trestle_route_10`` around ``band_route_10`` (revision A) and the ECO on ``band_route_10`` with the same top (revision B), built by ``make signoff`` from a clean clone (the sixth rebuild, ``runs/rebuild_10.rst``, commit bbdd735). ``band_route_10`` is the same layout as ``band_route_8``, byte for byte, and ``trestle_route_10`` differs from ``trestle_route_8`` in its routing and its route ECO. The seventh rebuild (``runs/rebuild_11.rst``, ``band_route_11`` and ``trestle_route_11``) built the same sources again on another machine and gave every sign-off figure and stage report of the sixth. The figures below name their run. Those of ``trestle_route_8`` and earlier were not measured again on the release layout. The verdicts of the whole sign-off runs are in the README. Timing figures are measured on extracted parasitics. Outline, keep-out and bump sites are the same as in ``trestle_route_4``, since the partition's outline is fixed.
+Release 1.2 hands off ``trestle_route_14`` around ``band_route_14`` (revision A) and the ECO on ``band_route_14`` with the same top (revision B), built by ``make signoff`` from a clean clone (the tenth rebuild, ``runs/rebuild_14.rst``, commit 5066e10). Its databases are those of the ninth rebuild (``runs/rebuild_13.rst``) by checksum. The figures below name their run. Those of ``trestle_route_8`` and earlier were not measured again on the release layout. The verdicts of the whole sign-off runs are in the README. Timing figures are measured on extracted parasitics. Outline, keep-out and bump sites are the same as in ``trestle_route_4``, since the partition's outline is fixed.
 
 .. list-table::
    :header-rows: 1
@@ -327,16 +327,16 @@ Release 1.1 hands off ``trestle_route_10`` around ``band_route_10`` (revision A)
      - SS
      - FF
    * - ``clk_core``
-     - 763.9 ps
-     - 443.5 ps
+     - 744.1 ps
+     - 435.1 ps
    * - ``clk_nav``
-     - 174.8 ps
-     - 96.3 ps
+     - 177.9 ps
+     - 97.9 ps
    * - ``clk_ring``
-     - 599.2 ps
-     - 358.8 ps
+     - 552.3 ps
+     - 331.8 ps
 
-These are the flow's final report of ``trestle_route_11`` in functional mode (extracted parasitics). In shift mode ``clk_core`` reads 787.3 and 473.1 ps and ``clk_nav`` 165.6 and 92.8 ps.
+These are the flow's final report of ``trestle_route_14`` in functional mode (extracted parasitics). In shift mode ``clk_core`` reads 740.3 and 444.0 ps and ``clk_nav`` 169.3 and 94.3 ps.
 
 .. list-table::
    :header-rows: 1
@@ -345,20 +345,20 @@ These are the flow's final report of ``trestle_route_11`` in functional mode (ex
      - Figure
      - Run
    * - Setup, hold, worst of SS, TT and FF in both modes
-     - +19.5 ps, +5.8 ps (SS; +6.0 ps at FF)
-     - ``trestle_route_10``, ``trestle_route_11``
+     - +27.2 ps, +15.2 ps (SS; +4.5 ps at FF)
+     - ``trestle_route_14``
    * - Flat timing across the hierarchy
-     - across the partitions' pins: functional setup +165.2 ps and hold +71.1 ps at SS, hold +39.5 ps at FF; shift hold +71.1 ps at SS and +39.5 ps at FF. Whole block: functional setup +19.5 ps, hold +5.8 ps at SS and +6.0 ps at FF; shift hold +5.8 ps at SS and +6.0 ps at FF
-     - ``trestle_route_10`` and ``trestle_route_11`` with their partitions
+     - across the partitions' pins: functional setup +100.3 ps and hold +72.5 ps at SS, hold +42.3 ps at FF; shift hold +72.5 ps at SS and +42.3 ps at FF. Whole block: functional setup +20.1 ps, hold +15.2 ps at SS and +4.5 ps at FF; shift hold +15.2 ps at SS and +4.5 ps at FF. With revision B's partition the whole-block figures are the same, and hold across the pins is +73.6 ps at SS and +41.0 ps at FF
+     - ``trestle_route_14`` with ``band_route_14`` and with revision B's partition
    * - Power in the workload at TT
-     - 178.9 mW for the whole block, 26.1 mW for the partition in its own run. About 255 mA a net and 4.6 mA a bump site (derived)
-     - ``trestle_route_11``, ``band_route_11``
+     - 178.7 mW for the whole block, 26.1 mW for the partition in its own run. About 255 mA a net and 4.6 mA a bump site (derived)
+     - ``trestle_route_14``, ``band_route_14``
    * - Static drop, top
-     - VDD 1.62% (11.3 mV), VSS 1.51% (10.6 mV) against 2.5%
-     - ``trestle_route_10``, ``trestle_route_11``
+     - VDD 1.95% (13.6 mV), VSS 1.55% (10.9 mV) against 2.5%
+     - ``trestle_route_14``
    * - Static drop, partition
-     - 0.31% (2.2 mV) against 0.5%. With the top's, at most 1.93% on VDD (sum of the two analyses, estimate)
-     - ``band_route_11``
+     - 0.31% (2.2 mV) against 0.5%. With the top's, at most 2.26% on VDD (sum of the two analyses, estimate)
+     - ``band_route_14``
    * - Scan chain lengths at the top
      - chains 0 to 7, 752 flops at the top and 890 or 891 in each partition (4,312 or 4,316). Chain 8, 577 and 573 (2,869). Chain 9, 73
      - ``trestle_route_7``, ``band_route_7``
