@@ -58,7 +58,9 @@
       "+test=correction",
       "+test=resets",
       "+test=overflow",
-      "+test=ring"
+      "+test=ring",
+      "+test=generators",
+      "+test=stopped"
     ]
   },
   "spec": "doc/specification.rst",

@@ -124,7 +124,7 @@ The runs of ``band`` and ``band_b`` ran one after the other beside the top's det
 Mutant survivors
 ----------------
 
-Each sign-off run lists the mutants that no bench run caught. The partition's draw leaves the same four in both revisions, and the top's draw left four. The top's bench had no C/A channel on ``u_band3``, so a mutant that forces the L2C branch of the generator's step select (number 103, reported in the logic of ``shorted_once``) changed nothing that it checked. The new top case ``generators`` (commit 131807f) runs six C/A channels on band 3, one of them with a 13-chip code that restarts inside every window, and fails on that mutant (41 record mismatches on band 3) while passing on the RTL. The same commit adds the case ``stopped``, in which band 1's channels are disabled a few clocks after a load decision and a carrier rate write reaches the core before that job's write-back. It passes on the RTL and does not catch mutant 102 (below). At that commit the top's bench passed 13 of 13 items, its gate-level runs on this build's netlists 16 of 16, and its mutant check 100% and 85% of control, and a continuous integration run on a clean clone passed in 1,173 s.
+Each sign-off run lists the mutants that no bench run caught. The partition's draw leaves the same four in both revisions, and the top's draw left four. The top's bench had no C/A channel on ``u_band3``, so a mutant that forces the L2C branch of the generator's step select (number 103, reported in the logic of ``shorted_once``) changed nothing that it checked. The new top case ``generators`` (commit 131807f) runs six C/A channels on band 3, one of them with a 13-chip code that restarts inside every window, and fails on that mutant (41 record mismatches on band 3) while passing on the RTL. The same commit adds the case ``stopped``, in which band 1's channels are disabled a few clocks after a load decision and a carrier rate write reaches the core before that job's write-back. It passes on the RTL and does not catch mutant 102 (below). At that commit the top's bench passed 13 of 13 items, its gate-level runs on this build's netlists 16 of 16, and its mutant check 100% and 85% of control, and a continuous integration run on a clean clone passed in 1,173 s. A later commit adds both cases to revision B's top bench (``designs/trestle_b.json``). With the patched sources generated again, the revision B cases from before are the same files, and the design, bench (13 of 13), coverage, mutant and gate-level (16 of 16) checks of ``trestle_b`` passed on this build's netlists.
 
 No test was found for the others. Our reading of the RTL gives these reasons, which no proof backs, since the command's own proof was undecided within its time:
 
@@ -149,7 +149,7 @@ No test was found for the others. Our reading of the RTL gives these reasons, wh
 What was not run
 ----------------
 
-- At commit 131807f, which adds the top cases ``generators`` and ``stopped``, only the top's design, bench, coverage, mutant and gate-level checks ran again (``signoff run signoff/trestle.toml --only design,bench,coverage,mutants`` on a clean clone, and ``--only gatesim`` on this build's netlists). The partition's bench vectors are the same files there, and no RTL, constraint or flow script changed, so the other checks were not run again. Release 1.2 is the commit of this build and does not hold the two cases.
+- At commit 131807f, which adds the top cases ``generators`` and ``stopped``, and at the commit that adds them to revision B's top bench, only the top's design, bench, coverage, mutant and gate-level checks ran again in each revision (``signoff run ... --only``, on a clean clone or on this build's netlists). The partition's bench vectors are the same files there, and no RTL, constraint or flow script changed, so the other checks were not run again. Release 1.2 is the commit of this build and does not hold the two cases.
 - The remaining mutant survivors (above) rest on reading the RTL, not on a proof. The case ``stopped`` passes with mutant 102 in place.
 - The partition's ``4_cts.odb`` and the GDS files differ from the ninth rebuild's by checksum, while every later database and every figure is the same. The difference was not traced.
 - The route ECO of the top swaps threshold flavours only and inserts no buffer. It left 2 endpoints under its 6 ps target, both with positive slack.

@@ -14,7 +14,7 @@ Main is signed off under the specification's rule (Verification and sign-off) at
 
 This layout holds the mends of two faults of the partition's channel access, each of which lost a ring write that had been answered done: a write to a running channel right after an access to a stopped channel, and a write between a channel's epoch strobe and its first job (commit 621ca45, tested by the band case `access`). The final databases of the tenth rebuild equal the ninth's by checksum ([runs/rebuild_13.rst](runs/rebuild_13.rst)). That build was not one clean run, since its top was rebuilt from its tree stage on the same build folder after two mends of the flow (commits a3634f1 and 72ed4d6).
 
-Commit 131807f adds two cases to the top's bench after a survivor of the top's mutant draw: `generators` catches it, and `stopped` tests writes to a channel that stops with a job in flight. It changes no RTL, constraint or script of the flow. At that commit the top's design, bench, coverage and mutant checks passed (`signoff run signoff/trestle.toml --only design,bench,coverage,mutants`), and so did its gate-level runs on the tenth rebuild's netlists (`--only gatesim`, 16 of 16 items). The other checks were not run again. The remaining survivors of both levels are listed, with the reason that no test reaches them, in the tenth rebuild's record.
+Commit 131807f adds two cases to the top's bench after a survivor of the top's mutant draw: `generators` catches it, and `stopped` tests writes to a channel that stops with a job in flight. It changes no RTL, constraint or script of the flow. At that commit the top's design, bench, coverage and mutant checks passed (`signoff run signoff/trestle.toml --only design,bench,coverage,mutants`), and so did its gate-level runs on the tenth rebuild's netlists (`--only gatesim`, 16 of 16 items). A later commit adds the two cases to revision B's top bench, where the design, bench (13 of 13), coverage, mutant and gate-level (16 of 16) checks of `trestle_b` passed on the tenth rebuild's netlists. The other checks were not run again. The remaining survivors of both levels are listed, with the reason that no test reaches them, in the tenth rebuild's record.
 
 Release 1.2 is commit 5066e10, the commit of the tenth rebuild. It holds the channel-access mends, and its release bars passed at all four levels (see Release). Release 1.1 (commit bbdd735) is signed off under the rule ([runs/rebuild_10.rst](runs/rebuild_10.rst), [runs/rebuild_11.rst](runs/rebuild_11.rst)) and carries both channel-access faults. Release 1.0 (commit 915c48a) is not signed off, since the project's flat timing check failed on it ([runs/rebuild_7.rst](runs/rebuild_7.rst)).
 
