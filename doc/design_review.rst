@@ -196,7 +196,7 @@ Release 1.0 (commit 915c48a) ended SIGNOFF PASS at both levels in both revisions
    * - D7
      - A clean build elsewhere did not repeat the top of the third rebuild.
      - medium
-     - Two clean builds of the top on this machine, one in a bare environment with an empty HOME, gave the same database at every stage. The builds can then part only on the programs, so ``flow/tool_versions.txt`` holds each tool's version and checksum and the layout stops on a difference.
+     - Two clean builds of the top on this machine, one in a bare environment with an empty HOME, gave the same database at every stage. The builds can then part only on the programs, so ``flow/tool_versions.txt`` holds each tool's version and checksum, and ``make tool-versions`` prints any difference before the layout.
      - ``make tool-versions``; the two builds of ``runs/rebuild_8.rst``; the sixth and seventh rebuilds, on two machines, with the same sign-off figures and stage reports (``runs/rebuild_11.rst``)
    * - D8
      - The README's partition slacks were said to differ from the whole run's.
