@@ -17,6 +17,39 @@ Each row is one run of the flow that decided something. Slack is at SS in functi
      - Area
      - Commit
      - Record
+   * - band_route_15
+     - band
+     - GDS by make signoff from a clean clone, one run not restarted (eleventh rebuild), whole sign-off run: SIGNOFF PASS; the same 6_final.odb as band_route_14 by checksum
+     - +20.1 ps (worst corner)
+     - 0
+     - +6.5 ps (worst corner)
+     - 0
+     - clean
+     - core 16,528 um2 (fixed), cells 6,256 um2
+     - fcd32c7
+     - ``rebuild_15.rst``
+   * - eco_b on band_route_15
+     - band_b
+     - metal-only ECO and whole sign-off run: SIGNOFF PASS
+     - +20.1 ps (worst corner)
+     - 0
+     - +6.7 ps (worst corner)
+     - 0
+     - clean
+     - as band_route_15
+     - fcd32c7, on band_route_15
+     - ``rebuild_15.rst``
+   * - trestle_route_15
+     - trestle
+     - GDS by make signoff from a clean clone, one run not restarted (eleventh rebuild), whole sign-off run: SIGNOFF PASS, and revision B's top SIGNOFF PASS; the same 6_final.odb as trestle_route_14 by checksum
+     - +27.2 ps (worst corner)
+     - 0
+     - +15.2 ps (SS), +4.5 ps (FF)
+     - 0
+     - clean
+     - die 167,896 um2
+     - fcd32c7
+     - ``rebuild_15.rst``
    * - band_route_14
      - band
      - GDS by make signoff from a clean clone, one run not restarted (tenth rebuild), whole sign-off run: SIGNOFF PASS; the same 6_final.odb as band_route_13 by checksum; release bars passed

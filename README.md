@@ -4,7 +4,7 @@ TRESTLE-BB is the baseband tracking array of a four-band GNSS receiver, in ASAP7
 
 ![trestle, routed (trestle_route_14), with the four partitions along the south edge](runs/trestle_route.png)
 
-Main is signed off under the specification's rule (Verification and sign-off) at commit 5066e10. The tenth rebuild ran `make -k -j4 signoff` once at that commit, from a clean clone with an empty build folder, and was not restarted (`band_route_14`, revision B on it, `trestle_route_14`; record in [runs/rebuild_14.rst](runs/rebuild_14.rst)). It gave:
+Main is signed off under the specification's rule (Verification and sign-off) at commit fcd32c7. The eleventh rebuild ran `make -k -j4 signoff` once at that commit, from a clean clone with an empty build folder, and was not restarted (`band_route_15`, revision B on it, `trestle_route_15`; record in [runs/rebuild_15.rst](runs/rebuild_15.rst)). Its databases and figures equal those of the tenth rebuild at commit 5066e10 ([runs/rebuild_14.rst](runs/rebuild_14.rst)). It gave:
 
 - `band`: SIGNOFF PASS, 28 checks passed (setup +20.1 ps, hold +6.5 ps).
 - `band_b` (revision B of the partition): SIGNOFF PASS, 29 checks passed.
@@ -14,7 +14,7 @@ Main is signed off under the specification's rule (Verification and sign-off) at
 
 This layout holds the mends of two faults of the partition's channel access, each of which lost a ring write that had been answered done: a write to a running channel right after an access to a stopped channel, and a write between a channel's epoch strobe and its first job (commit 621ca45, tested by the band case `access`). The final databases of the tenth rebuild equal the ninth's by checksum ([runs/rebuild_13.rst](runs/rebuild_13.rst)). That build was not one clean run, since its top was rebuilt from its tree stage on the same build folder after two mends of the flow (commits a3634f1 and 72ed4d6).
 
-Commit 131807f adds two cases to the top's bench after a survivor of the top's mutant draw: `generators` catches it, and `stopped` tests writes to a channel that stops with a job in flight. It changes no RTL, constraint or script of the flow. At that commit the top's design, bench, coverage and mutant checks passed (`signoff run signoff/trestle.toml --only design,bench,coverage,mutants`), and so did its gate-level runs on the tenth rebuild's netlists (`--only gatesim`, 16 of 16 items). A later commit adds the two cases to revision B's top bench, where the design, bench (13 of 13), coverage, mutant and gate-level (16 of 16) checks of `trestle_b` passed on the tenth rebuild's netlists. The other checks were not run again. The remaining survivors of both levels are listed, with the reason that no test reaches them, in the tenth rebuild's record.
+The top's benches in both revisions hold two cases added after the tenth rebuild (commit 131807f): `generators` catches a survivor of the top's mutant draw, and `stopped` tests writes to a channel that stops with a job in flight. In the eleventh rebuild the top passed bench 13 of 13 and gate-level 16 of 16 items in both revisions, with mutants 100% and 85% of control. The remaining survivors of both levels are listed, with the reason that no test reaches them, in the tenth rebuild's record.
 
 Release 1.2 is commit 5066e10, the commit of the tenth rebuild. It holds the channel-access mends, and its release bars passed at all four levels (see Release). Release 1.1 (commit bbdd735) is signed off under the rule ([runs/rebuild_10.rst](runs/rebuild_10.rst), [runs/rebuild_11.rst](runs/rebuild_11.rst)) and carries both channel-access faults. Release 1.0 (commit 915c48a) is not signed off, since the project's flat timing check failed on it ([runs/rebuild_7.rst](runs/rebuild_7.rst)).
 
@@ -22,14 +22,14 @@ The RTL of both levels was frozen at commit 34433b7. Four changes followed: the 
 
 ## Targets and results
 
-Figures come from the whole sign-off runs (`runs/signoff.csv`) and the project's checks of the tenth rebuild (`band_route_14`, `trestle_route_14` and revision B on them, see [runs/rebuild_14.rst](runs/rebuild_14.rst)), unless a row names another run.
+Figures come from the whole sign-off runs (`runs/signoff.csv`) and the project's checks of the tenth rebuild (`band_route_14`, `trestle_route_14` and revision B on them, see [runs/rebuild_14.rst](runs/rebuild_14.rst)), unless a row names another run. The eleventh rebuild (`band_route_15`, `trestle_route_15`, commit fcd32c7) gave the same databases and the same figures.
 
 | Target | Required | Measured | Run | Commit | Status |
 |---|---|---|---|---|---|
 | Partition bench, all 48 channels busy | 16 clocks a job at most | 16.00 (`bench_chunk_cycles`) | band bench `workload`, `band_route_14` | 5066e10 | met |
 | Code round trip, four partitions asking in one cycle | 7 clocks at most | 7 with four requests in one cycle, 6 or 7 with one a clock late, 4 uncontended | top bench `contention`, `workload` | c0abf9a | met |
-| Bench runs against the reference model | all pass | bench 12 of 12 items at the partition and 11 of 11 at the top; gate-level runs band 16 of 16, top 12 of 12 items. At commit 131807f the top passes bench 13 of 13 and gate-level 16 of 16 items with the cases `generators` and `stopped` | `signoff`, bench and gatesim, `band_route_14`, `trestle_route_14` | 5066e10 | met |
-| Mutants caught, all / control | 85% / 70% | band 93.3% / 90%, top 100% / 80%, and 100% / 85% at commit 131807f; each survivor and why no test reaches it is in [runs/rebuild_14.rst](runs/rebuild_14.rst) | `signoff`, mutants, `band_route_14`, `trestle_route_14` | 5066e10 | met |
+| Bench runs against the reference model | all pass | bench 12 of 12 items at the partition and 13 of 13 at the top; gate-level runs 16 of 16 items at both levels | `signoff`, bench and gatesim, `band_route_15`, `trestle_route_15` | fcd32c7 | met |
+| Mutants caught, all / control | 85% / 70% | band 93.3% / 90%, top 100% / 85%; each survivor and why no test reaches it is in [runs/rebuild_14.rst](runs/rebuild_14.rst) | `signoff`, mutants, `band_route_15`, `trestle_route_15` | fcd32c7 | met |
 | Coverage, lines / branches | 90% / 90% | band 98.6% / 96.3%; top 96.3% / 92.9% | `signoff`, coverage, `band_route_14`, `trestle_route_14` | 5066e10 | met |
 | clk_core 900 MHz at SS after routing, hold at FF | slack not negative | partition setup +20.1 ps, hold +6.5 ps; top setup +27.2 ps, hold +15.2 ps at SS and +4.5 ps at FF in both modes (worst of SS, TT and FF, `runs/signoff.csv`) | `band_route_14`, `trestle_route_14` | 5066e10 | met |
 | Partition views against flat timing | no view slack more than 1 ps better than flat among the 20 worst pins | none of the 20 worst pins by flat slack, at SS and FF in both modes, reads better with the views, and the closest reads 10.4 ps worse (without the margin, views read up to 36.6 ps better); the worst pin is `u_band2/code_rsp_valid` at FF, view +26.8 ps against flat +42.3 ps ([runs/boundary_table_14.txt](runs/boundary_table_14.txt)) | `make -f checks/checks.mk boundary-table` on `trestle_route_14` | 5066e10 | met |
@@ -78,9 +78,9 @@ The project needs the `signoff` command, which is its sign-off and is configured
 make test
 ```
 
-runs the model's tests, the four-state simulation of both levels with its self-test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement with its floorplan check (and the check's own self-test), and `signoff run --early` on the placed partition and on the top's synthesized netlist. `.ci/run` installs what is missing and calls it. On a clean checkout, with an empty environment, it passed at commit 131807f in 20 minutes (1,173 s) beside a release run, most of it in the mutant runs and the partition's placement. Other targets: `make place-band`, `make synth-trestle`, `make -C flow trestle-place` (which first writes the partition's abstract views), and `make cases`, which regenerates the bench vectors from the model.
+runs the model's tests, the four-state simulation of both levels with its self-test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement with its floorplan check (and the check's own self-test), and `signoff run --early` on the placed partition and on the top's synthesized netlist. `.ci/run` installs what is missing and calls it. On a clean checkout, with an empty environment, it passed at commit fcd32c7 in 20 minutes (1,194 s) beside a whole `make signoff`, most of it in the mutant runs and the partition's placement. Other targets: `make place-band`, `make synth-trestle`, `make -C flow trestle-place` (which first writes the partition's abstract views), and `make cases`, which regenerates the bench vectors from the model.
 
-`make signoff` builds both levels from the RTL to GDS, writes the partition's views from its routed database, runs the sign-off command on each level with `--record`, builds revision B of the partition and the top around it (`make band_b trestle_b`, from `eco/eco.mk`) and judges both, and then runs the project's own checks: four-state simulation, flat timing at both corners in both modes with each revision's partition, the targets, the chain output gates, the shift simulation through every chain of all four final netlists (`make scan-shift-final`) and the layer XOR of the two tops (`make gds-xor-top`). Each whole run is a target of its own report, so after a fix make judges again only what the fix touched; `make -k -j4 signoff` shows every result and runs the partition's sign-off and revision B beside the top's layout. Thread counts are pinned in the settings and the Makefile, and before any layout `make tool-versions` compares the tools on PATH with `flow/tool_versions.txt`, the programs of the recorded runs. A difference is printed and kept in `build/tool_versions.diff`, and the layout goes on. With other programs the layout may not repeat the recorded figures, and the sign-off command judges it as built. In the tenth rebuild the partition took 34 minutes from the RTL to its views, the top's detailed route 44 minutes on twelve threads, and a whole sign-off run about 15 minutes for a partition and about an hour for a top. That `make -k -j4 signoff`, one clean run, took 3 h 34 min with its checks. The checks include the views' margin (`checks/view_margin.tcl` on both revisions of the partition). Other reports: `make -f checks/checks.mk boundary-table` compares the views' slack with flat timing at every partition pin, `make -f checks/checks.mk handoff-margin` measures on the hand-off the margin that the chip's analysis must add at the block's pins, and `make -C flow clock-calibration` and `make -C flow wire-calibration` write the reports from which the top's clock wire values are chosen.
+`make signoff` builds both levels from the RTL to GDS, writes the partition's views from its routed database, runs the sign-off command on each level with `--record`, builds revision B of the partition and the top around it (`make band_b trestle_b`, from `eco/eco.mk`) and judges both, and then runs the project's own checks: four-state simulation, flat timing at both corners in both modes with each revision's partition, the targets, the chain output gates, the shift simulation through every chain of all four final netlists (`make scan-shift-final`) and the layer XOR of the two tops (`make gds-xor-top`). Each whole run is a target of its own report, so after a fix make judges again only what the fix touched; `make -k -j4 signoff` shows every result and runs the partition's sign-off and revision B beside the top's layout. Thread counts are pinned in the settings and the Makefile, and before any layout `make tool-versions` compares the tools on PATH with `flow/tool_versions.txt`, the programs of the recorded runs. A difference is printed and kept in `build/tool_versions.diff`, and the layout goes on. With other programs the layout may not repeat the recorded figures, and the sign-off command judges it as built. In the tenth rebuild the partition took 34 minutes from the RTL to its views, the top's detailed route 44 minutes on twelve threads, and a whole sign-off run about 15 minutes for a partition and about an hour for a top. That `make -k -j4 signoff`, one clean run, took 3 h 34 min with its checks, and the eleventh rebuild's 4 h 08 min. The checks include the views' margin (`checks/view_margin.tcl` on both revisions of the partition). Other reports: `make -f checks/checks.mk boundary-table` compares the views' slack with flat timing at every partition pin, `make -f checks/checks.mk handoff-margin` measures on the hand-off the margin that the chip's analysis must add at the block's pins, and `make -C flow clock-calibration` and `make -C flow wire-calibration` write the reports from which the top's clock wire values are chosen.
 
 ## Hand-off
 
@@ -88,7 +88,7 @@ runs the model's tests, the four-state simulation of both levels with its self-t
 
 ## Release
 
-Release 1.2 is commit 5066e10. `make handoff` and `make release` ran on the tenth rebuild's build folder, and the release bars (`signoff run --release`, one folder a level under `build/release/`) passed at `band` (29 checks), `band_b` (30), `trestle` (30) and `trestle_b` (30). It holds the channel-access mends. The two top cases of commit 131807f came after it.
+Release 1.2 is commit 5066e10. `make handoff` and `make release` ran on the tenth rebuild's build folder, and the release bars (`signoff run --release`, one folder a level under `build/release/`) passed at `band` (29 checks), `band_b` (30), `trestle` (30) and `trestle_b` (30). It holds the channel-access mends. The two top cases of commit 131807f came after it. The eleventh rebuild (commit fcd32c7) is signed off, but `make handoff` and `make release` were not run on it.
 
 Release 1.1 is commit bbdd735. Its release bars passed at all four levels on the sixth rebuild ([runs/rebuild_10.rst](runs/rebuild_10.rst)). It carries the two channel-access faults.
 
